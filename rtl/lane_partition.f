@@ -1,0 +1,13 @@
+rtl/common/es_pkg.sv
+rtl/common/sram_256x32.sv
+rtl/common/clock_gate.sv
+rtl/common/clock_mux.sv
+rtl/common/sync_cell.sv
+rtl/common/reset_sync.sv
+rtl/partition/lane_receiver.sv
+rtl/partition/lane_fifo.sv
+rtl/partition/hit_sorter.sv
+rtl/partition/slice_bitmap.sv
+rtl/partition/slice_bank.sv
+rtl/partition/partition_port.sv
+rtl/partition/lane_partition.sv

@@ -1,0 +1,466 @@
+Event-selection block
+=====================
+
+The event-selection block reads the 2,048 detector channels of the readout
+aggregator over four front-end links, sorts the hits of each link into time
+slices and decides for each slice whether any of 24 programmable coincidence
+conditions holds. The hits of a selected slice leave as one packet on a
+128-bit AXI4-Stream port to the DMA block. A 130-bit host-link bus of the chip
+crosses the block with a fixed latency of two cycles.
+
+The block is built in IHP SG13G2 for 150 MHz at the slow corner (1.08 V,
+125 C). It has two levels. The lane partition ``lane_partition`` is hardened
+once and placed four times (``u_lane0`` to ``u_lane3``, one per link). The top
+``event_select`` holds the slice sequencer, the coincidence engine, the output
+builder, the configuration registers and the host-link pipe. The requirements
+of the event-selection block are the source of the targets in this
+specification.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   floorplan
+   constraints
+   protocol_model
+
+Data flow
+---------
+
+A front-end ASIC sends 16 bits on each edge of its forwarded 50 MHz lane
+clock, so one 32-bit word arrives per lane-clock cycle. The lane receiver
+assembles the word and writes it into an asynchronous FIFO, which hands it to
+``clk_core``. The hit sorter writes each hit into a slot of its region's bucket
+in the slice bank and sets the channel's bit in the slice bitmap. An
+end-of-slice word closes the slice in that partition.
+
+Each partition keeps two halves, one open for the slice that is arriving and
+one closed for the slice that is being decided or copied. Once the top has
+decided the slice before it, a partition sends the bitmap of its closed slice
+as four 128-bit beats. The coincidence engine counts the hit channels of each
+region, adds the masked counts for each condition and compares the sums with
+the thresholds. The slice sequencer closes a slice when every lane taking
+part has delivered its part, so the decision is made once for all four lanes.
+
+A rejected slice frees its halves at once. A selected slice is copied from the
+four partitions at the same time into the output buffer, which drains over
+AXI4-Stream. The word formats, the packet and the ordering rules are given in
+section Interface.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 58
+
+   * - Unit
+     - Level
+     - Clock
+     - Function and size
+   * - ``lane_receiver``
+     - partition
+     - lclk
+     - DDR capture, frame check and word assembly. The capture flops sit
+       next to the lane pins.
+   * - ``lane_fifo``
+     - partition
+     - lclk to clk_core
+     - 32 bits by 16 words in flops, Gray pointers through two-stage
+       synchronizers. A full FIFO drops hits only. One end-of-slice word can
+       wait in a register on lclk until an entry frees.
+   * - ``hit_sorter``
+     - partition
+     - clk_core
+     - Decodes the region (channel bits 8 to 5), allocates the slot from the
+       region's occupancy, writes the bank and the bitmap, and closes the
+       slice on an end-of-slice word. It accepts one word per cycle.
+   * - ``slice_bank``
+     - partition
+     - clk_core
+     - Four 256x32 SRAMs. SRAM k holds regions 4k to 4k+3 of both halves at
+       address {half, region[1:0], slot[4:0]}. A hit write has priority over
+       a read-out read.
+   * - ``slice_bitmap``
+     - partition
+     - clk_core
+     - REGIONS x 32 bits and a 6-bit occupancy per region, for each half, in
+       flops. A half is cleared in one cycle.
+   * - ``partition_port``
+     - partition
+     - clk_core
+     - Registered ``slice_*`` and ``stat_*`` buses to the top and registered
+       ``seq_*`` and ``cfg_*`` buses from it.
+   * - ``slice_sequencer``
+     - top
+     - clk_core
+     - Keeps a queue of up to four closes per lane, aligns lanes, grants
+       beats, closes slices in number order, and starts copies and releases.
+   * - ``coincidence_engine``
+     - top
+     - clk_core
+     - One region counter per partition (four 32-bit popcounts a beat), a
+       masked sum per condition over the beats of one cycle, a 12-bit
+       accumulator per condition and a compare with the threshold.
+   * - ``output_builder``
+     - top
+     - clk_core
+     - Reads the four partitions at the same time, packs the words into
+       128-bit lines in a buffer of four 256x32 SRAMs (256 lines), and
+       drives AXI4-Stream.
+   * - ``config_regs``
+     - top
+     - clk_cfg
+     - AXI4-Lite slave, lane enables, condition shadow and active sets, and
+       status read from clk_core.
+   * - ``host_link_pipe``
+     - top
+     - clk_core
+     - 130 bits through two register stages, with no reset and no clock gate.
+
+Clock gates, clock muxes, synchronizers and SRAMs are used only through the
+wrappers ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux`` (sg13g2_mux2_2),
+``sync_cell``, ``reset_sync`` and ``sram_256x32``. The SRAMs' BIST inputs are
+tied inactive in the wrapper, so memory test is outside this block.
+
+Sizing
+~~~~~~
+
+The sizing parameter is ``REGIONS``, the number of 32-channel regions per
+partition, in the package ``es_pkg`` that both levels read. It is planned at
+16. The requirements accept 6 to 20, and the buildable range is 6 to 16.
+
+The upper bound is 16 for three reasons. The chip's 2,048 channels over four
+links give 512 channels per lane, which is exactly 16 regions of 32, and the
+9-bit channel field of the front-end word cannot address more. The bank
+geometry also stops at 16, because one 256-word SRAM holds two halves of four
+regions of 32 slots and a partition has four SRAMs. Values from 17 to 20
+would need a wider word format, a fifth SRAM per partition and a new
+floorplan, and would serve no channel of this chip.
+
+Below 16 a partition serves REGIONS x 32 channels. Hits of a higher region are
+dropped and counted, mask bits of the missing regions read as zero, and the
+bitmap beats carry zeros for them. A bank SRAM that would hold no region is
+not built. The floorplan, the sign-off and the figures here are for
+REGIONS = 16.
+
+Throughput and latency
+----------------------
+
+Each lane delivers one word per lane-clock cycle, which is one word per three
+core cycles. With four lanes sending hits the block takes 200 Mhits/s. The
+sorter accepts one word per cycle, so a FIFO that filled during a stall
+drains, and a lane clock up to 1% fast is absorbed.
+
+A partition writes at most one hit per three cycles on average, which leaves
+each of its SRAMs at least two cycles in three for read-out wherever the hits
+fall. Because the four partitions are copied at the same time, each reads out
+only its own lane's hits and the builder receives up to 2.67 words a cycle.
+The output buffer alternates 128-bit writes and reads, so it carries two
+words a cycle against the 1.33 hits a cycle that arrive.
+
+Lanes are never back-pressured. While ``axis_tready`` holds the output, the
+next slice finds no free half, the sorter stalls, the FIFO fills, and only
+then are words dropped and counted.
+
+Shortest slice at the full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let each lane send H hits and one end-of-slice word per slice at one word
+per lane-clock cycle. A slice then occupies 3(H + 1) core cycles, and three
+per-slice services at the top must keep up with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Service
+     - Cycles per slice (estimated)
+     - Condition
+   * - decision
+     - about 12, from the beat grant through the beats (6), the counts (3),
+       the decision (2) and the next grant (1)
+     - 3(H + 1) >= 12, so H >= 3
+   * - copy
+     - 2(H + 1) for the header and H lines at one buffer write every second
+       cycle, plus about 8 from the copy request to the last partition's end
+     - 3(H + 1) >= 2(H + 1) + 8, so H >= 7
+   * - free half
+     - at H = 7 the half of slice n is free 19 + 2 + 24 = 45 cycles after
+       its end-of-slice (decision, copy request, copy), and the first hit of
+       slice n+2 reaches the sorter after 24 + 3 + 8 = 35
+     - the 10-cycle stall fills 4 of the 16 FIFO entries, so it holds
+
+The copy sets the bound. The shortest slice that is carried without loss at
+the full rate is estimated at 7 hits per lane (8 lane-clock cycles). The
+copy overhead is an estimate until the RTL exists, so the specification
+guarantees no loss at the full rate for slices of 16 hits per lane or more,
+which leaves 9 cycles of margin on the copy. Each region holds at most 32
+hits of a slice, so the longest slice is 512 hits per lane, or 128 when all
+hits of a lane fall in one SRAM.
+
+Latency
+~~~~~~~
+
+The decision must be valid within 25 core cycles of the last lane's
+end-of-slice at the port, without contention. The budget is as follows.
+
+=========================================================  ===========
+Step                                                       Core cycles
+=========================================================  ===========
+word assembly and FIFO write (up to one lane-clock half)           2
+pointer synchronizer and FIFO read                                 4
+sorter (decode, write, local close)                                2
+bitmap beats 0 to 3 out of the partition, registered               6
+region count, masked sum, accumulate                               3
+compare, OR of enabled conditions, decision register               2
+total (limit 25)                                                  19
+=========================================================  ===========
+
+The testbench measures it in the workload run as ``decision_latency_cycles``,
+from the lane-clock edge that samples the low half of the last lane's
+end-of-slice word to the cycle in which the decision is valid. It reads the
+decision through the first header on the stream, less the fixed delay from
+the decision to the header that section Interface states. The same run
+reports ``throughput_mhits_per_s``, the hits delivered on the stream divided
+by the hit words sent per lane times 20 ns, with all four lanes at one hit
+per lane-clock cycle, all slices selected and ``axis_tready`` high. Its
+slices spread their hits over all regions in some slices and into one SRAM
+of each partition in others. It is 200 when nothing is lost.
+
+Clocks, resets and modes
+------------------------
+
+================  =========================  =========  ============================================
+Clock             Port                       Period     Use
+================  =========================  =========  ============================================
+clk_core          ``clk_core``               6.667 ns   everything but configuration and lane capture
+clk_cfg           ``clk_cfg``                13.333 ns  AXI4-Lite slave and configuration registers
+lclk0 to lclk3    ``lclk0`` to ``lclk3``     20 ns      lane receiver and FIFO write side, both edges
+scan_clk          ``scan_clk``               40 ns      scan shift and capture
+================  =========================  =========  ============================================
+
+``clk_cfg`` is divided 2:1 from the same source as ``clk_core`` and is
+edge-aligned with it, so the two are timed as one synchronous pair and no
+synchronizer sits between them. The lane clocks are asynchronous to the core
+and to each other, and cross only through the lane FIFOs' Gray pointers, the
+lclk-side counters (Gray-coded, through ``sync_cell``) and the lane resets.
+
+The resets are ``rst_core_n`` for clk_core and the lanes, ``rst_cfg_n`` for
+the configuration, and one lane reset per partition, which follows the core
+reset and the lane's enable. What each does alone, and its minimum length,
+is given in section Interface. Both top resets are asynchronous at their
+ports and pass a ``reset_sync`` at the top. Registers that feed the other of
+the two synchronous domains take the synchronized reset as a synchronous
+reset, so they change on a clock edge at assertion as well as at release,
+and a reset of one domain changes the inputs of the other only on a timed
+edge. The core
+reset reaches all four partitions through the same two pipeline stages, so
+they leave reset in the same cycle.
+
+Modes
+~~~~~
+
+================  =================  ===================  ==============================
+Mode              ``scan_mode``      ``scan_enable``      Timing
+================  =================  ===================  ==============================
+``func``          0                  0                    slow and fast corners
+``scan_shift``    1                  1                    slow and fast corners
+``scan_capture``  1                  0                    slow and fast corners, open
+                                                          until the constraints and the
+                                                          layout show it
+================  =================  ===================  ==============================
+
+A ``clock_mux`` at the root of each domain selects ``scan_clk`` when
+``scan_mode`` is high. At the top it sits on ``clk_core``, whose output also
+feeds the partitions' ``clk_core`` ports, and on ``clk_cfg``. In each
+partition it sits on ``lclk``, with the partition's ``scan_clk`` port as
+its scan input. In scan mode all domains run on ``scan_clk``, the
+synchronizers are bypassed, and each reset, the partitions' core and lane
+resets included, is taken straight from its reset port. The tester holds the
+resets inactive during shift, so no scan flop can reset logic while the
+chains shift.
+
+In ``scan_capture`` all domains are clocked together, which makes the paths
+between the asynchronous domains into timed paths. They are timed at both
+corners in that mode and their hold violations are repaired.
+
+Every flop is a scan flop. The block has 20 chains, four at the top and four
+in each partition, balanced by flop count. Lockup latches are placed where a
+chain changes domain, and the falling-edge capture flops stand at the head of
+their chain. Clock-gate test enables come from ``scan_enable``.
+
+Floorplan and clocking
+----------------------
+
+The outline is derived from the planned areas. The figures in this section
+are planned, and is redone from the first synthesis in section Floorplan.
+
+=====================================================  =========================
+Quantity                                               Planned value
+=====================================================  =========================
+SRAM RM_IHPSG13_1P_256x32_c2_bm_bist                   416.64 x 118.78 um, 0.0495 mm2
+partition, cells (estimate)                            23,000
+partition outline                                      785 x 1,120 um, 0.879 mm2
+partition area outside its four SRAMs                  0.681 mm2
+cell area that fills it at 62%                         0.422 mm2 (18.4 um2 a cell)
+top, cells (estimate)                                  28,000, 0.545 mm2 (19.5 um2 a cell)
+block width: 2 x 7.5 + 4 x 785 + 3 x 15 um             3,200 um
+block height: 20 + 1,120 + 285 um                      1,425 um (2.25:1)
+top area outside the partitions and its four SRAMs     4.560 - 3.517 - 0.198 = 0.845 mm2
+top utilization                                        64.5%
+=====================================================  =========================
+
+The four partitions sit in one row along the south edge, all R0, with gaps
+of 15 um (the requirements allow 40 um at most), margins of 7.5 um at the
+west and east edges and a strip of 20 um of standard-cell rows below them for
+the top's lane port buffers. The top owns the band of 285 um above them.
+
+The estimates give the partitions 18.4 um2 a cell and the top 19.5 um2. If
+the partitions come out at 19.5 um2 a cell as well, each needs 0.921 mm2,
+which at 785 um width is 1,174 um high and makes the outline 3,200 by
+1,479 um. The partition height is therefore the figure most likely to move.
+
+Inside a partition the four bank SRAMs are turned R90 and MXR90 into two
+strips of two (118.78 by 833.28 um) along the west and east edges, flush with
+the north edge and with their pins facing the centre. The lane receiver, the
+FIFO and the lane-clock tree sit at the south edge between the feet of the
+strips, in a field of about 287 um height. The sorter and the bitmaps fill
+the centre column (about 547 um wide), and the port registers line the north
+edge. Partitions route signals on Metal1 to Metal5. Their grid is TopMetal1
+straps over Metal1 rails, with Metal5 where it is needed to reach the SRAMs'
+Metal4 stripes.
+
+In the top's band the region counters and the ``slice_*`` landing registers
+sit above their partitions, and the sequencer and the condition units at the
+centre. The output buffer SRAMs are R0, in two pairs along the north edge on
+either side of a central pin field for AXI4-Stream, AXI4-Lite, clocks, resets
+and scan. The host link enters on the west edge at the height of the band. It
+takes its first register stage at the west end and its second at the east
+end, and runs between them on Metal3 and Metal5. The top routes signals up to
+TopMetal1 but not over the partitions, and its TopMetal1 straps continue the
+partitions' straps at the same pitch and offset. TopMetal2 is left to the
+chip.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clk_core tree starts at the top's clock mux and reaches the top's
+registers and the four partitions' ``clk_core`` ports, and each partition
+builds the tree below that port. Over both levels the insertion delay is
+at most 5.1 ns and the skew at most 0.8 ns. The port budgets count from the
+mean clock arrival at the port registers, so the host-link stages at the west
+and east ends and the stream registers at the north must arrive within 300 ps
+of their mean. The clk_cfg tree is balanced to clk_core's, because each path
+between the two is timed as a synchronous path.
+
+Each lane clock stays inside its partition. Its insertion delay is at most
+2.7 ns, and the tree stays short beside the SRAM strips. The capture flops,
+the lclk mux and the first clock buffers are placed by script next to the
+pins, and the top's lane port buffers at the same offsets below each
+partition, so the lane paths come out the same in all four placements.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period (0.20 ns on clk_core, 0.40 ns on
+clk_cfg, 0.60 ns on a lane clock) and hold uncertainty 50 ps, with 5% OCV on
+cells and nets. Setup is checked at the slow corner and hold at the slow and
+fast corners.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+===================================================  ==========
+Item (slow corner)                                   ns
+===================================================  ==========
+clk_core period                                      6.667
+setup uncertainty                                    -0.200
+SRAM clock to output (5.13 to 5.26 over load)        -5.190
+5% late derate on it                                 -0.260
+left for capture setup, wire and clock skew          1.017
+===================================================  ==========
+
+The read data is captured by a flop placed at the SRAM's pins, with no logic
+in between. After the flop's setup and a short wire about 0.7 ns of margin is
+estimated. The SRAM's address hold is 0.85 ns at the slow corner and 0.34 ns
+at the fast one, so the flops that drive its inputs need delay cells behind
+them.
+
+Lane and port budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+Lane data and frame are valid from 2.0 ns before to 2.0 ns after each
+lane-clock edge at the pins. At the capture flops the data must arrive
+within 0.8 ns of the lane clock, with a spread of at most 0.3 ns over the 17
+inputs of a lane, which lies inside the window that the 10 ns half period
+leaves after uncertainty, setup and hold. The port budgets of AXI4-Stream
+(3.0 ns), AXI4-Lite (6.7 ns) and the host link (3.7 ns in, 3.3 ns out) count
+from the mean clock arrival at the port registers. The host link's two stages
+are a full clk_core cycle apart for the 3.2 mm run from the west end to the
+east end. The derivation of each window is given in section Timing
+constraints, and the chip's side of the budgets in the integration notes,
+section Port budgets.
+
+IR drop
+~~~~~~~
+
+The static drop must stay within 3% of the supply on each rail at the slow
+corner. Because the drops of the two levels add, the budget is split 2.0% in
+the partitions and 1.0% at the top. The partitions take the larger share
+because they hold about three quarters of the cells and 16 of the 20 SRAMs,
+while the top's drop is mostly in the straps between the block's supply pins
+and the partitions. At 1.08 V the shares are 21.6 mV and 10.8 mV.
+
+Protocol model
+--------------
+
+The slice ordering, alignment and release rules are model-checked before
+their RTL is written. The models, what they leave out and the decisions they
+forced are given in section Protocol model.
+
+Own measurements
+----------------
+
+The sign-off command does not measure everything that the requirements ask.
+The project's own scripts measure the rest on the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Measurement
+     - Limit
+     - Level
+   * - utilization (cell area over core area less macros)
+     - 62 to 64% in a partition, 64 to 66% at the top
+     - each
+   * - plain channel width between partitions
+     - at most 40 um
+     - top
+   * - flat clk_core insertion and skew over both levels
+     - 5.1 ns, 0.8 ns
+     - flat
+   * - port-register arrival around its mean (west, east, north)
+     - within 300 ps
+     - flat
+   * - lane-clock insertion
+     - at most 2.7 ns
+     - partition
+   * - per-lane capture table (data against clock at the capture flops,
+       both corners, four placements)
+     - within 0.8 ns, spread at most 0.3 ns
+     - flat
+   * - scan shift simulation through every chain
+     - each chain shifts a pattern through unchanged
+     - each
+   * - four-state reset simulation
+     - no control output unknown after reset
+     - each
+   * - TopMetal2 in the block's GDS
+     - none, since the layer belongs to the chip. A shape found is also held
+       to the 5 um spacing of the kit's rule TM2.bR
+     - each
+
+No figure of this section has been measured yet. The results are kept with
+the runs and in the project's table of targets.

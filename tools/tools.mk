@@ -1,0 +1,20 @@
+# synthesis, layout, simulation and equivalence tools
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# every run uses eight threads, so results repeat exactly
+THREADS := 8
+
+# synthesis: a tcl script, configured through the environment
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# layout: openroad command line and tcl
+PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# layout pictures need openroad itself, which reads the def
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+SIM_MK := $(wildcard tools/sim.mk)

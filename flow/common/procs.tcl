@@ -1,0 +1,116 @@
+# design of the stage before, with the functional constraints
+proc load_stage {previous} {
+  global flow_build
+  read_db $flow_build/$previous.odb
+  read_functional_constraints
+}
+
+proc read_functional_constraints {} {
+  read_sdc $::env(FLOW_SDC_FUNC)
+  source $::flow_platform/setRC.tcl
+}
+
+# the database is written under a new name and moved, so a failed stage leaves nothing behind
+proc save_stage {stage {with_def 0}} {
+  global flow_build
+  write_db $flow_build/$stage.odb.new
+  if {$with_def} {
+    write_def $flow_build/$stage.def.new
+    file rename -force $flow_build/$stage.def.new $flow_build/$stage.def
+  }
+  file rename -force $flow_build/$stage.odb.new $flow_build/$stage.odb
+}
+
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc database_units {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc instances_of_master {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_instance_names $found]
+}
+
+proc compare_instance_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# ports of a bus, lowest bit first
+proc bus_ports {pattern} {
+  set ports {}
+  foreach bterm [[block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return [lsort -command compare_bits $ports]
+}
+
+proc compare_bits {a b} {
+  set base_a $a
+  set base_b $b
+  set bit_a -1
+  set bit_b -1
+  regexp {^(.*)\[(\d+)\]$} $a -> base_a bit_a
+  regexp {^(.*)\[(\d+)\]$} $b -> base_b bit_b
+  set order [string compare $base_a $base_b]
+  if {$order != 0} {
+    return $order
+  }
+  return [expr {$bit_a - $bit_b}]
+}
+
+# pins of one edge, in the given order, at a fixed pitch from a start point
+proc place_edge_pins {ports edge layer start pitch} {
+  set die [[block] getDieArea]
+  set position $start
+  foreach port $ports {
+    switch $edge {
+      bottom { set location [list $position [microns [$die yMin]]] }
+      top { set location [list $position [microns [$die yMax]]] }
+      left { set location [list [microns [$die xMin]] $position] }
+      right { set location [list [microns [$die xMax]] $position] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+proc report_stage_summary {stage} {
+  global flow_reports
+  set handle [open $flow_reports/${stage}_summary.txt w]
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set macro_area 0.0
+  set cell_area 0.0
+  set cells 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  puts $handle "cells $cells"
+  puts $handle "cell_area_um2 [format %.1f $cell_area]"
+  puts $handle "macro_area_um2 [format %.1f $macro_area]"
+  puts $handle "core_area_um2 [format %.1f $core_area]"
+  puts $handle "utilization_pct [format %.2f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]"
+  close $handle
+}

@@ -1,0 +1,60 @@
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+# outline, from the first synthesis at 62 % utilization
+set die_width 661.44
+set die_height 869.40
+
+# bank srams: two strips of two, flush with the north edge
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_halo 5.0
+
+# rows and tracks
+set site CoreSite
+set row_height 3.78
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# pins: lane port on the south edge, with one column of capture flops above each pin
+set lane_columns {
+  lane_data[0] lane_data[1] lane_data[2] lane_data[3] lane_data[4] lane_data[5] lane_data[6] lane_data[7]
+  lclk
+  lane_data[8] lane_data[9] lane_data[10] lane_data[11] lane_data[12] lane_data[13] lane_data[14] lane_data[15]
+  lane_frame
+}
+set lane_pin_layer Metal2
+set north_pin_layers {Metal2 Metal4}
+set north_pin_pitch 1.20
+set north_pin_order {
+  clk_core rst_core_n scan_clk scan_mode scan_enable scan_in* scan_out*
+  cfg_lane_enable seq_beats_* seq_copy_* seq_release_*
+  slice_close_* slice_valid slice_kind slice_last slice_data*
+  stat_idle_words* stat_frame_errors* stat_fifo_drops* stat_lost_eos* stat_region_drops* stat_slot_drops* stat_nohalf_drops*
+}
+
+# scan
+set scan_chains 4
+set scan_row_pitch 18.9
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+
+# placement
+set place_density 0.70
+
+# power grid
+set rail_width 0.44
+set strap_width 2.20
+set strap_pitch 45.60
+set strap_offset 12.00
+set sram_strap_width 1.00
+set sram_strap_pair_pitch 11.24
+set sram_strap_first 5.165
+
+# lane columns are centred on the die, one pitch wide each
+set lane_column_pitch 17.76
+proc lane_column_centre {index} {
+  global die_width lane_columns lane_column_pitch
+  set span [expr {[llength $lane_columns] * $lane_column_pitch}]
+  set first [expr {($die_width - $span) / 2.0 + $lane_column_pitch / 2.0}]
+  return [expr {round(($first + $index * $lane_column_pitch) / 0.48) * 0.48 + 0.24}]
+}

@@ -162,6 +162,12 @@ $(BUILD)/lane_partition/lane_partition_%.lib: $(BUILD)/lane_partition/views.stam
 .PHONY: lane_partition-views
 lane_partition-views: $(PARTITION_VIEWS)
 
+# the top's layout reads the partition as a macro through those views
+$(BUILD)/event_select/%: private LEFS += $(BUILD)/lane_partition/lane_partition.lef
+$(BUILD)/event_select/%: private SLOW_LIBS += $(BUILD)/lane_partition/lane_partition_slow.lib
+$(BUILD)/event_select/%: private FAST_LIBS += $(BUILD)/lane_partition/lane_partition_fast.lib
+$(BUILD)/event_select/floorplan.odb: $(PARTITION_VIEWS)
+
 # hand-off and sign-off, not yet filled in
 .PHONY: views signoff ci-flow bench model
 views:
@@ -179,6 +185,9 @@ else
 bench:
 	@echo "bench: no testbench rules (tools/sim.mk) yet" >&2; exit 1
 endif
+
+# own checks: reset, scan shift, flat timing, clocks, lane capture
+include tools/checks.mk
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -1,0 +1,35 @@
+module case_top (clk_core, lclk0, lclk1, lclk2, lclk3, lane0_d, lane1_d, lane2_d, lane3_d, din, dout);
+  input clk_core;
+  input lclk0;
+  input lclk1;
+  input lclk2;
+  input lclk3;
+  input lane0_d;
+  input lane1_d;
+  input lane2_d;
+  input lane3_d;
+  input din;
+  output dout;
+  wire ck;
+  wire t0;
+  wire t1;
+  wire t2;
+  wire t3;
+  wire t4;
+  wire l0;
+  wire l1;
+  wire l2;
+  wire l3;
+
+  sg13g2_buf_8 u_root (.A(clk_core), .X(ck));
+  sg13g2_dfrbpq_1 host_in (.CLK(ck), .D(din), .RESET_B(1'b1), .Q(t0));
+  sg13g2_buf_2 u_lane0_port (.A(lane0_d), .X(l0));
+  sg13g2_buf_2 u_lane1_port (.A(lane1_d), .X(l1));
+  sg13g2_buf_2 u_lane2_port (.A(lane2_d), .X(l2));
+  sg13g2_buf_2 u_lane3_port (.A(lane3_d), .X(l3));
+  case_part u_lane0 (.clk_core(ck), .lclk(lclk0), .lane_d(l0), .d_in(t0), .d_out(t1));
+  case_part u_lane1 (.clk_core(ck), .lclk(lclk1), .lane_d(l1), .d_in(t1), .d_out(t2));
+  case_part u_lane2 (.clk_core(ck), .lclk(lclk2), .lane_d(l2), .d_in(t2), .d_out(t3));
+  case_part u_lane3 (.clk_core(ck), .lclk(lclk3), .lane_d(l3), .d_in(t3), .d_out(t4));
+  sg13g2_dfrbpq_1 host_out (.CLK(ck), .D(t4), .RESET_B(1'b1), .Q(dout));
+endmodule

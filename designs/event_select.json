@@ -1,0 +1,100 @@
+{
+  "top": "event_select",
+  "files": [
+    "rtl/common/es_pkg.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/partition/lane_receiver.sv",
+    "rtl/partition/lane_fifo.sv",
+    "rtl/partition/hit_sorter.sv",
+    "rtl/partition/slice_bitmap.sv",
+    "rtl/partition/slice_bank.sv",
+    "rtl/partition/partition_port.sv",
+    "rtl/partition/lane_partition.sv",
+    "rtl/top/host_link_pipe.sv",
+    "rtl/top/config_regs.sv",
+    "rtl/top/coincidence_engine.sv",
+    "rtl/top/output_builder.sv",
+    "rtl/top/slice_sequencer.sv",
+    "rtl/top/event_select.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.667,
+      "target_ns": 6.667
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "lclk0",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "lclk1",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "lclk2",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "lclk3",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "event_select_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "lane_partition"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/event_select/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,74 @@
+{
+  "top": "lane_partition",
+  "files": [
+    "rtl/common/es_pkg.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/partition/lane_receiver.sv",
+    "rtl/partition/lane_fifo.sv",
+    "rtl/partition/hit_sorter.sv",
+    "rtl/partition/slice_bitmap.sv",
+    "rtl/partition/slice_bank.sv",
+    "rtl/partition/partition_port.sv",
+    "rtl/partition/lane_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.667,
+      "target_ns": 6.667
+    },
+    {
+      "port": "lclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "event_select_tb",
+    "files": [
+      "rtl/top/host_link_pipe.sv",
+      "rtl/top/config_regs.sv",
+      "rtl/top/coincidence_engine.sv",
+      "rtl/top/output_builder.sv",
+      "rtl/top/slice_sequencer.sv",
+      "rtl/top/event_select.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/lane_partition/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

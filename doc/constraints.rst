@@ -1,0 +1,297 @@
+Timing constraints
+==================
+
+Both levels are constrained in three modes, each with its own SDC file per level. The functional mode carries every
+port budget of the specification. The two scan modes run every clock domain on ``scan_clk`` through the clock muxes at
+the domain roots, so they need no crossing exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Files
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``constraints/*/func.sdc``
+     - ``scan_mode`` = 0, ``scan_enable`` = 0
+     - ``clk_core``, ``clk_cfg`` (top only), ``lclk0`` to ``lclk3`` (``lclk`` in the partition)
+   * - ``scan_shift``
+     - ``constraints/*/scan_shift.sdc``
+     - ``scan_mode`` = 1, ``scan_enable`` = 1, resets = 1
+     - ``scan_clk``
+   * - ``scan_capture``
+     - ``constraints/*/scan_capture.sdc``
+     - ``scan_mode`` = 1, ``scan_enable`` = 0
+     - ``scan_clk``
+
+The constraints name ports and leaf pins only, because sign-off reads the layout flat. Every mode applies a derate of
+0.95 early and 1.05 late to cell and net delays, and every input is driven by ``sg13g2_buf_4`` and every output
+loaded with 10 fF.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+   * - ``clk_core``
+     - port ``clk_core``
+     - 6.6665
+     - 0.2
+     - 0.05
+   * - ``clk_cfg``
+     - port ``clk_cfg`` (top)
+     - 13.333
+     - 0.4
+     - 0.05
+   * - ``lclk0`` to ``lclk3``, ``lclk``
+     - port of the same name
+     - 20.0
+     - 0.6
+     - 0.05
+   * - ``scan_clk``
+     - port ``scan_clk``, and in the partition also port ``clk_core``
+     - 40.0
+     - 1.2
+     - 0.05
+
+The setup uncertainty is 3% of each period. ``clk_core`` is given as 6.6665 ns rather than 6.667 ns so that
+``clk_cfg`` is exactly two of its periods. With 6.667 ns the timer would find edges of the two clocks 1 ps apart and
+time the paths between them against that.
+
+The partition's ``clk_core`` port carries ``scan_clk`` from the top's clock mux in both scan modes, and its own
+``scan_clk`` port feeds its lane clock mux. Its scan SDC therefore creates ``scan_clk`` on both ports as one clock.
+No generated clock is placed on a clock mux, because two of them on one pin stop the clock tree builder.
+
+clk_core and clk_cfg
+--------------------
+
+The two clocks come edge aligned from the chip clock unit and are timed as one synchronous pair, with no clock groups
+and no exceptions between them. A path between them has one ``clk_core`` period, less the uncertainty of the
+capturing clock, so the configuration registers that feed ``clk_core`` logic and the status registers read on
+``clk_cfg`` are designed to that period. The ``clk_cfg`` tree must be balanced to the ``clk_core`` tree, since their
+skew counts against these paths like any other skew.
+
+Lane window
+-----------
+
+Data and frame at a lane port are valid from 2.0 ns before to 2.0 ns after every lane clock edge. They may therefore
+change between 2.0 ns and 8.0 ns after an edge, which gives an input delay of 2.0 ns minimum and 8.0 ns maximum
+against both the rising and the falling edge. The delays count from the lane clock at its pin, with the clock tree
+propagated, so the capture flops see the window exactly as the pins do.
+
+With *D* the data path from the pin to a capture flop and *L* the lane clock path from the pin to that flop, a half
+is captured by the opposite edge 10 ns later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Condition
+     - Window
+   * - setup
+     - 8.0 + *D* <= 10.0 + *L* - setup - 0.6
+     - *D* - *L* <= 1.4 ns - setup
+   * - hold
+     - 2.0 + *D* >= *L* + hold + 0.05
+     - *L* - *D* <= 1.95 ns - hold
+
+At the slow corner, where the capture flop's setup is 0.1 to 0.4 ns and its hold -0.1 to 0.3 ns, the data may thus
+arrive from about 1.7 ns before its clock to about 1.0 ns after it. The derates spread a lane clock path of the
+specification's 2.7 ns by about 0.27 ns between its early and late arrival, and this comes out of the same window.
+The specification's capture budget (data within 0.8 ns of the clock, with a spread of 0.3 ns) lies inside this
+window, and is measured from the routed database by the project's own capture table. The top's four lane clocks
+reach only their own partitions, whose timing models hold the crossings into ``clk_core``, so the top has no path
+between a lane clock and any other clock.
+
+Partition ports toward the top
+------------------------------
+
+Every north port of the partition except clocks, resets and scan is registered on both sides, so a port path is one
+register-to-register path across the boundary. Its budgets count from the mean clock arrival at the partition's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside delay, min and max (ns)
+     - Left inside the partition (ns)
+   * - ``cfg_*``, ``seq_*``
+     - in
+     - 0.0, 4.0
+     - 2.47
+   * - ``slice_*``, ``stat_*``
+     - out
+     - 0.0, 4.0
+     - 2.47
+   * - ``rst_core_n``
+     - in
+     - 0.0, 2.0
+     - 4.47
+
+Of the 6.47 ns that the period leaves after setup uncertainty, the top's side takes 4.0 ns. That covers the clock to
+output of its landing register (about 0.45 ns at the slow corner), its wire across the gap and the band with
+buffers, its setup, and the skew between the levels of up to 0.8 ns. The partition keeps 2.47 ns for one port buffer
+and the short wire to its port registers on the north edge. The minimum delays are zero, so that each level repairs
+its own hold against no help from the other.
+
+``rst_core_n`` reaches the partition from the top's reset pipeline, which releases it on ``clk_core``. It is timed as
+a ``clk_core`` input, so its release is checked for recovery and removal at every partition register, and all four
+partitions leave reset in the same cycle. The partition keeps 4.47 ns for its reset tree of about 2,600 registers.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Left inside (ns)
+   * - AXI4-Stream
+     - ``axis_*``
+     - ``clk_core``
+     - 3.0
+     - 3.0
+     - 3.47
+   * - AXI4-Lite
+     - ``axil_*``
+     - ``clk_cfg``
+     - 6.7
+     - 6.7
+     - 6.23
+   * - host link
+     - ``host_link_in``, ``host_link_out``
+     - ``clk_core``
+     - 3.7
+     - 3.3
+     - 2.77 in, 3.17 out
+   * - lanes
+     - ``laneN_data``, ``laneN_frame``
+     - ``lclkN``, both edges
+     - 2.0 to 8.0
+     -
+     - see the lane window
+
+The minimum delays of the clocked ports are zero. The budgets count from the mean arrival of each clock at its
+registers, which the SDC takes from the sign-off helper ``at_mean_arrival``. Before the clock tree is built it gives
+the plain clock, and afterwards it adds a reference pin on the register nearest the mean. The flow must therefore
+source the SDC again between clock tree synthesis and timing repair, with ``::clock_tree_built`` set to 1, and the
+synthesis step must be allowed to source the helper from its installed directory. The port registers of the host
+link at the west and east ends and of the stream at the north must arrive within 300 ps of the mean.
+
+The host link crosses the block in two register stages on ``clk_core``. The first stage at the west end gets 2.77 ns
+from its port, and the second stage at the east end 3.17 ns to its port. Between them lies one full period less
+uncertainty, clock to output and setup, about 5.8 ns for the buffered wire of about 3.1 mm on Metal3 and Metal5.
+
+SRAM paths
+----------
+
+The bank and buffer SRAMs are clocked on ``clk_core``. Their clock to output is 5.13 to 5.26 ns at the slow corner
+over their load range, or about 5.45 ns with the late derate. The register that captures the read data at the SRAM's
+pins is left with 0.6 to 0.9 ns after uncertainty and its setup, out of which come its wire and any skew between the
+SRAM's clock pin and its own. The SRAM's clock pin and that register must therefore sit on one branch of the tree.
+
+The SRAM's address and data hold is 0.31 to 0.85 ns at the slow corner and 0.03 to 0.34 ns at the fast corner,
+depending on the slews. Against a register's clock to output of about 0.35 ns, the address and data inputs need
+delay cells, which hold repair inserts. Setup on these inputs is negative, so they have more than 6 ns to spare.
+
+Crossings
+---------
+
+The partition's crossings between ``lclk`` and ``clk_core`` keep a bound of one core period, set with
+``set_max_delay -ignore_clock_latency`` and with hold cut by ``set_false_path -hold``. No clock groups and no full
+false paths are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Bound (ns)
+   * - Gray write pointer
+     - ``lclk``
+     - ``clk_core``, two-flop synchronizer
+     - 6.6665
+   * - FIFO words
+     - ``lclk``
+     - ``clk_core``, head register
+     - 6.6665
+   * - idle, frame error, FIFO drop and lost end-of-slice counters (Gray)
+     - ``lclk``
+     - ``clk_core``, two-flop synchronizers
+     - 6.6665
+   * - Gray read pointer
+     - ``clk_core``
+     - ``lclk``, two-flop synchronizer
+     - 6.6665
+   * - lane reset
+     - ``clk_core``
+     - ``lclk``, reset synchronizer
+     - 6.6665
+   * - ``rst_core_n``, ``rst_cfg_n`` (top)
+     - port
+     - reset synchronizers
+     - 6.6665
+   * - ``scan_in``, ``scan_out`` (top, functional mode)
+     - port
+     - scan inputs of flops, or port
+     - 6.6665
+
+One core period keeps every Gray pointer and counter changing by one bit at a time at the far end. A FIFO word is
+written on the same lane clock edge as the pointer that exposes it, and the head register reads it only after that
+pointer has passed two ``clk_core`` stages, so a word bounded like its pointer has settled before it is read. The
+top's resets are asynchronous at their ports and reach only reset synchronizers. They have no input delay, only the
+bound and the cut hold.
+
+The top's scan ports are idle in functional mode, where every flop ignores its scan input. In the partitions the
+ends of the chains sit on the lane clock or on ``clk_core``, which the partition's timing model shows as arcs of
+either clock, so the top bounds its scan ports to one core period instead of timing them against one clock. The
+partition itself times its scan ports on ``clk_core``, and the crossing bounds above cover the chain ends on the
+lane clock.
+
+Scan modes
+----------
+
+In ``scan_shift`` the tester holds both resets inactive, and because scan mode takes every reset from its port, the
+resets are held at 1 by case analysis. In ``scan_capture`` every synchronizer is bypassed and every domain runs on
+``scan_clk``, so the paths that cross domains in functional mode are timed as single-cycle paths of the capture
+cycle. The resets are ordinary tester inputs on ``scan_clk`` there. The specification's limits give ``scan_clk`` an
+uncertainty for ``scan_shift`` only, so the sign-off configurations add the same entry for ``scan_capture``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input and output delay, max (ns)
+   * - top
+     - ``scan_in``, ``scan_out``, every other clocked port
+     - 8.0
+   * - partition
+     - ``scan_in``, ``scan_out``, every other clocked port
+     - 12.0
+
+The top's lane clocks are unused in both scan modes, since every lane clock mux selects ``scan_clk``, so they are
+constrained as tester inputs there. The partition's scan budgets are the top's 8.0 ns plus up to 4.0 ns for the
+top's wiring between its north pin field and the partition. The falling-edge capture flops at the head of the lane
+chains take their data on the falling edge of ``scan_clk``, 20 ns after launch, which leaves them about 6.8 ns after
+the partition's input budget.
+
+Timing views
+------------
+
+The partition's Liberty views are written one corner per session from its functional SDC without the
+``set_driving_cell`` line, because the writer counts the driving cell of the clock port into every arc.

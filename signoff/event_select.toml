@@ -1,0 +1,74 @@
+include = "signoff/event_select.limits.toml"
+design = "designs/event_select.json"
+patience = 3
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/event_select/synth.v"
+def = "build/event_select/final.def"
+gds = "build/event_select/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/event_select/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/event_select/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/event_select/scan_capture.sdc"]
+
+# the locked scan_clk entry covers shift only, and capture runs on the same tester clock
+[[timing.clock]]
+name = "scan_clk"
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+modes = ["scan_capture"]
+
+# resets and scan ports
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+modes = ["func"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+modes = ["scan_shift", "scan_capture"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "lane_partition"
+lef = "build/lane_partition/lane_partition.lef"
+gds = "build/lane_partition/final.gds"
+lib = { slow = "build/lane_partition/lane_partition_slow.lib", typical = "build/lane_partition/lane_partition_typ.lib", fast = "build/lane_partition/lane_partition_fast.lib" }
+model = ["rtl/partition/lane_receiver.sv", "rtl/partition/lane_fifo.sv", "rtl/partition/hit_sorter.sv", "rtl/partition/slice_bitmap.sv", "rtl/partition/slice_bank.sv", "rtl/partition/partition_port.sv", "rtl/partition/lane_partition.sv"]
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each asserted at once and released by its reset synchronizer on clk_core or clk_cfg"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only the scan inputs of flops, which ignore them while scan_enable is low"
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched during placement, so only functional mode matches the RTL"

@@ -1,0 +1,84 @@
+include = "signoff/lane_partition.limits.toml"
+design = "designs/lane_partition.json"
+
+[files]
+synth = "build/lane_partition/synth.v"
+def = "build/lane_partition/final.def"
+gds = "build/lane_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_partition/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/lane_partition/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/lane_partition/scan_capture.sdc"]
+
+# the locked scan_clk entry covers shift only, and capture runs on the same tester clock
+[[timing.clock]]
+name = "scan_clk"
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+modes = ["scan_capture"]
+
+# port budgets toward the top
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.0, 2.0]
+modes = ["func"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+modes = ["func"]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+modes = ["scan_shift", "scan_capture"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# crossings between lclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray"]
+reason = "Gray write pointer of the lane fifo, into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray"]
+reason = "Gray read pointer of the lane fifo, back into lclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receiver.idle_count_gray", "u_receiver.frame_error_count_gray", "u_fifo.drop_count_gray", "u_fifo.lost_end_count_gray"]
+reason = "lclk status counters, Gray coded so that one bit changes per count, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry*"]
+reason = "fifo words, held on lclk and taken into the head register only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_port.lane_active"]
+modes = ["func"]
+reason = "lane reset from the core side, asserted at once and released on lclk by the lane reset synchronizer"
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched during placement, so only functional mode matches the RTL"

@@ -86,7 +86,7 @@ layout_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_TOP=$($(1)_TOP) \
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(call sdc_file,$(1),func) $(3))
+	$$(call stamp,$(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(foreach mode,$(MODES),$$(call sdc_file,$(1),$(mode))) $(3))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -102,6 +102,7 @@ $(call layout_stage,$(1),pdn,$(BUILD)/$(1)/floorplan.odb)
 $(call layout_stage,$(1),place,$(BUILD)/$(1)/pdn.odb)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb)
 $(call layout_stage,$(1),route,$(BUILD)/$(1)/cts.odb)
+$(call layout_stage,$(1),eco,$(BUILD)/$(1)/route.odb)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
@@ -123,7 +124,7 @@ $(BUILD)/$(1)/reports/$(2)_timing.txt: $(BUILD)/$(1)/reports/$(2)_timing.stamp
 $(1)-$(2)-timing: $(BUILD)/$(1)/reports/$(2)_timing.txt
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,place cts route,$(eval $(call stage_timing,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,place cts route eco,$(eval $(call stage_timing,$(level),$(stage)))))
 
 # pictures and the floorplan check
 define level_checks
@@ -163,7 +164,7 @@ $(BUILD)/lane_partition/lane_partition_%.lib: $(BUILD)/lane_partition/views.stam
 lane_partition-views: $(PARTITION_VIEWS)
 
 # the top's layout reads the partition as a macro through those views
-$(BUILD)/event_select/%: private LEFS += $(BUILD)/lane_partition/lane_partition.lef
+$(BUILD)/event_select/% event_select-picture event_select-check-floorplan: private LEFS += $(BUILD)/lane_partition/lane_partition.lef
 $(BUILD)/event_select/%: private SLOW_LIBS += $(BUILD)/lane_partition/lane_partition_slow.lib
 $(BUILD)/event_select/%: private FAST_LIBS += $(BUILD)/lane_partition/lane_partition_fast.lib
 $(BUILD)/event_select/floorplan.odb: $(PARTITION_VIEWS)

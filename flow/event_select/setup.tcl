@@ -1,0 +1,89 @@
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+
+# partitions: one row along the south edge, R0, stepped by a whole number of supply strap pitches
+set partition_master lane_partition
+set partition_margin 7.68
+set partition_gap 22.56
+set strip_rows 6
+
+# outline: the width follows from the partition row, the height from the top's placed area at 65 %
+set row_height 3.78
+set die_width 2728.80
+set core_rows 387
+
+# the core starts one row up and ends 2.52 um short of the north edge, so the edge rails and their TopMetal1 via pads
+# stay inside the die
+set core_bottom 3.78
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
+set die_height [expr {$core_top + 2.52}]
+
+# output buffer srams: R0 in two pairs along the north edge, pins facing south
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_pair_gap 5.76
+set macro_halo_x 4.80
+set macro_halo_y 3.78
+
+# rows and tracks
+set site CoreSite
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-TopMetal1
+
+# pins
+set lane_pin_layer Metal2
+set north_pin_layers {Metal2 Metal4}
+set north_pin_pitch 2.40
+set north_pin_order {
+  axil_awaddr* axil_awvalid axil_awready axil_wdata* axil_wstrb* axil_wvalid axil_wready
+  axil_bresp* axil_bvalid axil_bready axil_araddr* axil_arvalid axil_arready axil_rdata* axil_rresp* axil_rvalid axil_rready
+  clk_cfg rst_cfg_n clk_core rst_core_n scan_clk scan_mode scan_enable scan_in* scan_out*
+  axis_tready axis_tvalid axis_tlast axis_tkeep* axis_tdata*
+}
+set host_link_width 130
+set host_link_pin_layers {Metal3 Metal5}
+set host_link_pin_pitch 1.26
+
+# host link stages: columns at the west and east ends of the band, one row for every three bits
+set host_link_columns 3
+set host_link_column_pitch 18.72
+set host_link_edge_space 19.20
+set host_link_first {^u_host_link\.west_stage\\?\[([0-9]+)\\?\]}
+set host_link_second {^u_host_link\.link_out\\?\[([0-9]+)\\?\]}
+
+# scan
+set scan_chains 4
+set scan_row_pitch 37.8
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+
+# placement
+set place_density 0.75
+
+# power grid: the TopMetal1 straps take the partition's width, pitch and offset from its abstract
+set rail_width 0.44
+set sram_strap_width 2.00
+set sram_strap_pitch 11.24
+set sram_strap_first 4.00
+
+# derived positions
+set strip_height [expr {$core_bottom + $strip_rows * $row_height}]
+
+proc partition_x {index} {
+  global partition_margin partition_gap partition_width
+  return [expr {$partition_margin + $index * ($partition_width + $partition_gap)}]
+}
+
+# the band of top logic between the partition row and the srams
+proc band_bounds {} {
+  global strip_height partition_height core_top sram_height
+  return [list [expr {$strip_height + $partition_height}] [expr {$core_top - $sram_height}]]
+}
+
+proc row_orient {y} {
+  foreach row [[block] getRows] {
+    if {[lindex [$row getOrigin] 1] == [database_units $y]} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at y = $y"
+}

@@ -1,0 +1,219 @@
+Slice protocol model
+====================
+
+The slice sequencer and the four lane partitions exchange closes, beat requests, copy
+requests and releases. The ordering and ownership rules of that exchange are checked by
+an explicit-state model in Murphi (``model/slice_protocol.m``), run by ``make model``.
+The rules that the model settled are part of the specification and are listed below.
+
+Contents of the model
+---------------------
+
+Each lane partition holds two bank halves. A half is free or closed. The sorter writes
+a free half, and an end-of-slice word closes it with the slice number, or closes the slice
+with no half when both halves are closed. After a lane reset the first end-of-slice is
+sent as the alignment close. End-of-slice words can be lost, so a lane's numbers can skip.
+The partition answers a beat request with the beats of the half, a copy request with the
+hit words and the last word (none for a half without hits), and a release by freeing the
+half.
+
+The sequencer holds per lane a queue of closes, the lane's alignment, whether it takes
+part, and the state of its beats for the open slice. It grants beats, decides, starts
+copies of selected slices and releases halves as the rules below state. The decision
+itself is a free choice between selected and rejected. Lane enables are set and cleared
+by the environment, and clearing one asserts that lane's reset.
+
+Every message that a state does not expect stops the search as an error, for example a
+beat request for a free half, a release of a free half, a copy before the beats, beats
+that were not granted or a non-alignment close from a lane that is not aligned.
+
+.. list-table:: Size of the model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - lanes
+     - 2
+     - 4
+   * - halves per lane
+     - 2
+     - 2
+   * - close queue per lane
+     - 2
+     - 4
+   * - slice number
+     - 3 bits, signed difference
+     - 16 bits, signed difference
+   * - messages in flight from a partition
+     - 1
+     - a few cycles of pipeline
+   * - lane disables per run
+     - 1
+     - any
+   * - newest number ahead of the oldest held number
+     - 2 (with lanes at most 1 apart)
+     - below 32,768
+
+Numbers are kept relative to lane 0's next end-of-slice number, so states that differ
+only by an offset are merged. Half 0 always closes with hits and half 1 without, so
+both endings of a copy are reached without a separate choice.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - ownership
+     - Every closed half has exactly one owner (a close in flight, a queue entry, a copy
+       or a release in flight), and a free half has none. This covers a half written
+       while the sequencer owns it, a double release and a stranded half.
+   * - data
+     - Beats and copied words carry the number that the half was closed with, and it
+       equals the slice that asked for them.
+   * - order
+     - Slices are decided one at a time in increasing order. When a slice is decided,
+       a taking-part lane whose close of that number was delivered and not dropped
+       must supply it as its part, and is counted missing only otherwise.
+   * - deadlock
+     - No reachable state is stuck, and from every state all halves can become free
+       (Rumur liveness).
+
+Rules of the specification
+--------------------------
+
+These rules complete the contract's slice sequencer rules. The sequencer must follow them.
+
+#. Every close that will not be evaluated is released at once. This covers closes from
+   a disabled lane, alignment closes, closes behind the next expected number and closes
+   that find the queue full. A close that holds a half can find the queue full, so it is
+   dropped like a no-half close and its half is released. Dropped closes are counted in
+   CLOSES_DROPPED.
+#. Before the sequencer starts, a close from a lane that is already aligned is released
+   at once and moves the lane's alignment to its number. The start number is one past
+   the highest of these numbers, so no held number ages while a slow lane aligns.
+#. A lane's join number (its alignment number plus one) is kept only until the next
+   expected number reaches it. From then on a per-lane flag marks the lane as taking
+   part. A join number compared for ever would put the lane out of the slices again
+   after 32,768 slices.
+#. A lane takes part only once its alignment close has reached the sequencer. A slice
+   decided while that close is still on its way does not include the lane, and the
+   lane's own close of that number is then released as behind.
+#. Clearing a lane enable releases every queued half of that lane at once, except a
+   part whose beats are already granted. That part stays in the open slice, its beats
+   are accepted and it is decided normally.
+#. When no lane is enabled the sequencer forgets the next expected number and every
+   alignment. A part with accumulated beats is released at once, and a part whose beats
+   are still arriving is released after its last beat. A copy in progress ends and
+   releases normally. A lane reset never clears a closed half, and the partition
+   serves beats, copies and releases while its lane is in reset.
+#. A lane enable must stay cleared until every close sent before it was cleared has
+   reached the sequencer, so the minimum disable length must exceed the latency of the
+   close path.
+#. A selected decision waits while the previous selected slice is still being copied.
+   A rejected decision does not wait.
+#. A selected half without hits gets its copy request and is released at once, because
+   the partition sends no last word for it.
+#. A slice in which no enabled lane takes part is passed over without a decision.
+#. Every number that the sequencer holds must stay within 32,767 slices of the newest
+   number sent by a lane. An enabled lane that sends no end-of-slice for that long must
+   be disabled before then, because 16-bit numbers cannot tell it apart.
+
+Left out
+--------
+
+The model does not contain the condition evaluation, the commit of conditions, the
+stream, the status counters, core reset (other than as the start state) or the timing of
+the sequencer pipeline. A beat burst and a copy are each one message. Two lanes, a
+queue of two and 3-bit numbers are enough for requests to collide but do not show a
+queue of four filling in a different order. Only one lane disable happens in a run, and
+lanes lag each other by one slice at most. Progress is checked as the reachability of
+all halves being free, not as a decision count. No cycle-by-cycle model of the
+sequencer pipeline was written, so its stalls and bypasses are unchecked.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - States
+     - Time on 2 threads
+   * - ``slice_protocol``
+     - no error
+     - RESULT_STATES
+     - RESULT_TIME
+   * - behind test by unsigned compare
+     - deadlock
+     - 83,952
+     - 2 s
+   * - full queue drops a close without releasing its half
+     - ownership invariant failed
+     - 13,392
+     - under 1 s
+
+The two faulty variants were made by editing a copy of the model in the build folder.
+Comparing numbers without wrap left a close that was behind across the wrap at the
+head of its queue, neither behind nor due, so the sequencer stopped. Dropping a half
+close at a full queue left that half closed with no owner.
+
+During development the model also failed on the join number held for ever (the
+environment's lag bound was hit with the sequencer waiting, which at 16 bits is the
+aliasing after 32,768 slices), and on the contract's start rule with queued closes
+(held numbers aged while a lane waited to align). Rules 2 and 3 remove both.
+
+Tests from the counterexamples
+------------------------------
+
+The testbench must run these cases. Numbers are 16-bit slice numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input sequence
+     - Expected outcome
+   * - late alignment
+     - Lanes 0 to 2 run. Lane 3 is enabled so that its first end-of-slice (number n)
+       arrives 0 to 3 core cycles before and after the others' end-of-slice of n + 1.
+     - Slice n + 1 is decided once. Where its header leaves out lane 3, lane 3's close
+       of n + 1 is released and HALVES_RELEASED rises by one. Every slice from n + 2 on
+       includes lane 3.
+   * - half close at a full queue
+     - Every slice selected, ``axis_tready`` held low until no-half closes are dropped,
+       then high.
+     - Every slice after the hold is decided in order, CLOSES_DROPPED equals the
+       closes lost, the dropped parts are counted missing and no half stays closed
+       after traffic stops.
+   * - behind across the wrap
+     - Lane 0's first end-of-slice is 0xFFFC and the other lanes' is 0xFFFE. All lanes
+       then send every number.
+     - The sequencer starts at 0xFFFF. Lane 0's closes 0xFFFD and 0xFFFE are released
+       (HALVES_RELEASED rises by two). Slices 0xFFFF, 0x0000 and 0x0001 are decided in
+       that order.
+   * - slow alignment
+     - Lanes 0 to 2 are enabled. Lane 3 is enabled six slices later.
+     - The closes of lanes 0 to 2 before lane 3 aligns are released. The sequencer
+       starts one past the highest number it has seen, and every later slice is
+       decided with four parts.
+   * - long participation
+     - Sequencer unit bench with short slices. A lane joins, then 40,000 slices pass.
+     - The lane takes part in every slice, across both wraps of the difference.
+   * - selected half without hits
+     - A selected slice in which one lane has no hits.
+     - That lane's half is released without a last word, its header count is 0 and the
+       next slice is decided.
+   * - disable after grant
+     - A lane enable is cleared in the cycle after that lane's beats are granted, with
+       one more close queued.
+     - The slice is decided with the lane's part, both of its halves are released, and
+       the next slice is decided without the lane.
+   * - all lanes disabled
+     - Every lane enable is cleared while one lane's beats are arriving.
+     - STATUS shows the sequencer stopped, every half is released, and after the lanes
+       are enabled again the sequencer starts from their alignment.

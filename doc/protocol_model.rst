@@ -85,7 +85,8 @@ Properties
 Rules of the specification
 --------------------------
 
-These rules complete the contract's slice sequencer rules. The sequencer must follow them.
+These rules complete the section Slice sequencer rules of the specification. The
+sequencer must follow them.
 
 #. Every close that will not be evaluated is released at once. This covers closes from
    a disabled lane, alignment closes, closes behind the next expected number and closes
@@ -146,15 +147,15 @@ Results
      - Time on 2 threads
    * - ``slice_protocol``
      - no error
-     - RESULT_STATES
-     - RESULT_TIME
+     - 2,084,874
+     - 140 s
    * - behind test by unsigned compare
      - deadlock
-     - 83,952
-     - 2 s
+     - 327,958
+     - 8 s
    * - full queue drops a close without releasing its half
      - ownership invariant failed
-     - 13,392
+     - 7,160
      - under 1 s
 
 The two faulty variants were made by editing a copy of the model in the build folder.
@@ -164,7 +165,7 @@ close at a full queue left that half closed with no owner.
 
 During development the model also failed on the join number held for ever (the
 environment's lag bound was hit with the sequencer waiting, which at 16 bits is the
-aliasing after 32,768 slices), and on the contract's start rule with queued closes
+aliasing after 32,768 slices), and on a start rule that queued the closes of aligned lanes
 (held numbers aged while a lane waited to align). Rules 2 and 3 remove both.
 
 Tests from the counterexamples
@@ -191,10 +192,10 @@ The testbench must run these cases. Numbers are 16-bit slice numbers.
        closes lost, the dropped parts are counted missing and no half stays closed
        after traffic stops.
    * - behind across the wrap
-     - Lane 0's first end-of-slice is 0xFFFC and the other lanes' is 0xFFFE. All lanes
+     - Lane 0's first end-of-slice is 0xFFFD and the other lanes' is 0xFFFF. All lanes
        then send every number.
-     - The sequencer starts at 0xFFFF. Lane 0's closes 0xFFFD and 0xFFFE are released
-       (HALVES_RELEASED rises by two). Slices 0xFFFF, 0x0000 and 0x0001 are decided in
+     - The sequencer starts at 0x0000. Lane 0's closes 0xFFFE and 0xFFFF are released
+       (HALVES_RELEASED rises by two). Slices 0x0000, 0x0001 and 0x0002 are decided in
        that order.
    * - slow alignment
      - Lanes 0 to 2 are enabled. Lane 3 is enabled six slices later.

@@ -335,7 +335,6 @@ module event_select
     logic                          slice_kind_held;
     logic [BEAT_WIDTH-1:0]         slice_data_held;
     logic                          slice_last_held;
-    logic [6:0][STAT_WIDTH-1:0]    stat_held;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -392,8 +391,19 @@ module event_select
     end
 
     // status counters are read by the configuration clock, so they carry no core reset
-    always_ff @(posedge core_clk) begin
-      stat_held <= port_stat[k];
+    for (genvar i = 0; i < 7; i++) begin : g_stat
+      if (i == 4 && REGIONS >= REGION_SPAN) begin : g_no_region_drops
+        // with every region of the channel field built the partition ties this counter to zero
+        assign lane_counters[k][i] = '0;
+      end else begin : g_held
+        logic [STAT_WIDTH-1:0] stat_held;
+
+        always_ff @(posedge core_clk) begin
+          stat_held <= port_stat[k][i];
+        end
+
+        assign lane_counters[k][i] = stat_held;
+      end
     end
 
     assign close_valid[k] = close_valid_held;
@@ -407,7 +417,6 @@ module event_select
     assign slice_kind[k] = slice_kind_held;
     assign slice_data[k] = slice_data_held;
     assign slice_last[k] = slice_last_held;
-    assign lane_counters[k] = stat_held;
   end
 
   // command registers toward the partitions

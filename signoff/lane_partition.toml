@@ -2,7 +2,7 @@ include = "signoff/lane_partition.limits.toml"
 design = "designs/lane_partition.json"
 
 [files]
-synth = "build/lane_partition/synth.v"
+synth = "build/synth/lane_partition/synth.v"
 def = "build/lane_partition/final.def"
 gds = "build/lane_partition/final.gds"
 
@@ -49,6 +49,16 @@ modes = ["scan_shift", "scan_capture"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the lane clock to clk_core, so that shift keeps its hold margin"
+
+[[allow]]
+what = "constant_output"
+names = ["stat_region_drops"]
+reason = "with REGIONS at 16 every region of the channel field is built, so no hit is dropped by region and the counter stays at zero"
 
 # crossings between lclk and clk_core
 [[crossing]]

@@ -16,6 +16,7 @@ SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
 SIGNOFF_SDC_DIR := /opt/signoff
 
 export FLOW_HOME PDK_ROOT
@@ -46,8 +47,8 @@ FORCE:
 all: lane_partition-place
 
 help:
-	@echo "stages:     <level>-synth <level>-floorplan <level>-pdn <level>-place <level>-cts <level>-route"
-	@echo "reports:    <level>-place-timing <level>-picture <level>-check-floorplan"
+	@echo "stages:     <level>-synth <level>-floorplan <level>-pdn <level>-place <level>-cts <level>-route <level>-eco <level>-final"
+	@echo "reports:    <level>-<place|cts|route|eco>-timing <level>-picture <level>-check-floorplan"
 	@echo "levels:     $(LEVELS)"
 	@echo "hand-off:   views signoff ci-flow bench model"
 
@@ -80,13 +81,13 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 # layout stages, each restarting from the saved database of the one before
 layout_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_TOP=$($(1)_TOP) \
 	FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(1)/synth.v \
-	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_LEFS="$(LEFS)" \
+	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_LEFS="$(LEFS)" FLOW_GDS="$(GDS)" \
 	FLOW_SDC_FUNC=$(call sdc_file,$(1),func) FLOW_SDC_SCAN_SHIFT=$(call sdc_file,$(1),scan_shift) \
 	FLOW_THREADS=$(THREADS)
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(foreach mode,$(MODES),$$(call sdc_file,$(1),$(mode))) $(3))
+	$$(call stamp,$(FLOW_COMMON) flow/$(1)/setup.tcl $(wildcard flow/$(1)/procs.tcl) flow/$(1)/$(2).tcl $(foreach mode,$(MODES),$$(call sdc_file,$(1),$(mode))) $(3))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -103,6 +104,7 @@ $(call layout_stage,$(1),place,$(BUILD)/$(1)/pdn.odb)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb)
 $(call layout_stage,$(1),route,$(BUILD)/$(1)/cts.odb)
 $(call layout_stage,$(1),eco,$(BUILD)/$(1)/route.odb)
+$(call layout_stage,$(1),final,$(BUILD)/$(1)/eco.odb scripts/merge_gds.py)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))

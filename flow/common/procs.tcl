@@ -10,6 +10,23 @@ proc read_functional_constraints {} {
   source $::flow_platform/setRC.tcl
 }
 
+# both modes at both corners, so that repairs hold in scan shift too. the functional mode keeps the session's
+# slow and fast scenes.
+proc read_all_modes {} {
+  set_mode func
+  read_sdc -mode func $::env(FLOW_SDC_FUNC)
+  set_mode scan_shift
+  define_scene scan_shift_slow -mode scan_shift -liberty $::env(FLOW_SLOW_LIBS)
+  define_scene scan_shift_fast -mode scan_shift -liberty $::env(FLOW_FAST_LIBS)
+  read_sdc -mode scan_shift $::env(FLOW_SDC_SCAN_SHIFT)
+  source $::flow_platform/setRC.tcl
+  foreach mode {func scan_shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
 # the database is written under a new name and moved, so a failed stage leaves nothing behind
 proc save_stage {stage {with_def 0}} {
   global flow_build

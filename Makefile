@@ -27,10 +27,12 @@ LEVELS := lane_partition event_select
 lane_partition_TOP := lane_partition
 lane_partition_FILE_LISTS := rtl/lane_partition.f
 lane_partition_BLACKBOXES :=
+lane_partition_GDS_INPUTS := scripts/merge_gds.py
 
 event_select_TOP := event_select
 event_select_FILE_LISTS := rtl/event_select.f rtl/lane_partition.f
 event_select_BLACKBOXES := lane_partition
+event_select_GDS_INPUTS := scripts/merge_top_gds.py $(BUILD)/lane_partition/final.gds
 
 # sources named in file lists, comments and options left out
 list_sources = $(foreach list,$(1),$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(list) 2>/dev/null | grep -v '^[[:space:]]*[-+]'))
@@ -104,7 +106,7 @@ $(call layout_stage,$(1),place,$(BUILD)/$(1)/pdn.odb)
 $(call layout_stage,$(1),cts,$(BUILD)/$(1)/place.odb)
 $(call layout_stage,$(1),route,$(BUILD)/$(1)/cts.odb)
 $(call layout_stage,$(1),eco,$(BUILD)/$(1)/route.odb)
-$(call layout_stage,$(1),final,$(BUILD)/$(1)/eco.odb scripts/merge_gds.py)
+$(call layout_stage,$(1),final,$(BUILD)/$(1)/eco.odb $($(1)_GDS_INPUTS))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
@@ -176,11 +178,153 @@ $(BUILD)/event_select/floorplan.odb: $(PARTITION_VIEWS)
 views:
 	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC are not built yet" >&2; exit 1
 
-signoff:
-	@echo "signoff: the levels are not routed yet" >&2; exit 1
+# the last stage of each level's flow, and the last that routes
+last_stage = $(lastword $(foreach stage,floorplan pdn place cts route eco final,$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage))))
+last_routing_stage = $(lastword $(foreach stage,route eco,$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage))))
+
+# checks of a routed level, and their self-test on broken copies of the partition
+ROUTE_CASE := tests/cases/route_check
+ROUTE_SELFTEST := $(BUILD)/ci/selftest
+
+define route_check
+.PHONY: ci-check-route-$(1)
+ci-check-route-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
+	@mkdir -p $(BUILD)/ci/check_route/$(1)
+	@$$(call layout_env,$(1),check) CHECK_DB=$$< CHECK_DRC_REPORT=$(BUILD)/$(1)/reports/$(or $(call last_routing_stage,$(1)),route)_drc.rpt \
+	  CHECK_OUT=$(BUILD)/ci/check_route/$(1) $$(PNR_RUN) -log $(BUILD)/ci/check_route/$(1)/check.log scripts/check_route.tcl > /dev/null \
+	  || { grep -E '^(FAIL|PENDING)' $(BUILD)/ci/check_route/$(1)/check.log || tail -20 $(BUILD)/ci/check_route/$(1)/check.log; exit 1; }
+	@grep -E '^(PENDING|PASS route check)' $(BUILD)/ci/check_route/$(1)/check.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_check,$(level))))
+
+ci-check-route-event_select: private LEFS += $(BUILD)/lane_partition/lane_partition.lef
+ci-check-route-event_select: private SLOW_LIBS += $(BUILD)/lane_partition/lane_partition_slow.lib
+ci-check-route-event_select: private FAST_LIBS += $(BUILD)/lane_partition/lane_partition_fast.lib
+
+# each case must fail, and its log must hold every line that its list expects
+expect_route_faults = $(call layout_env,lane_partition,check) $(1) $(PNR_RUN) -log $(ROUTE_SELFTEST)/$(2).log scripts/check_route.tcl > /dev/null \
+	&& { echo "FAIL route check self-test: $(2) passed"; exit 1; }; \
+	while read -r pattern; do grep -qE "$$pattern" $(ROUTE_SELFTEST)/$(2).log \
+	  || { echo "FAIL route check self-test: $(2) lacks '$$pattern'"; exit 1; }; done < $(ROUTE_CASE)/$(2).expected; \
+	echo "PASS route check self-test: $(2) refused as expected"
+
+.PHONY: ci-check-route-selftest
+ci-check-route-selftest: $(BUILD)/lane_partition/$(call last_stage,lane_partition).odb
+	@rm -rf $(ROUTE_SELFTEST) && mkdir -p $(ROUTE_SELFTEST)/constraints
+	@cp constraints/lane_partition/*.sdc $(ROUTE_SELFTEST)/constraints/
+	@cat $(ROUTE_CASE)/func_faults.sdc >> $(ROUTE_SELFTEST)/constraints/func.sdc
+	@: > $(ROUTE_SELFTEST)/no_pending
+	@BREAK_SOURCE=$< BREAK_DB=$(ROUTE_SELFTEST)/broken.odb $(PNR_RUN) -log $(ROUTE_SELFTEST)/break_layout.log $(ROUTE_CASE)/break_layout.tcl > /dev/null
+	@$(call expect_route_faults,CHECK_DB=$< CHECK_DRC_REPORT=$(BUILD)/lane_partition/reports/$(call last_routing_stage,lane_partition)_drc.rpt \
+	  CHECK_OUT=$(ROUTE_SELFTEST)/constraint_out CHECK_CONSTRAINTS=$(ROUTE_SELFTEST)/constraints CHECK_PENDING=$(ROUTE_CASE)/pending,constraint_faults)
+	@$(call expect_route_faults,CHECK_DB=$(ROUTE_SELFTEST)/broken.odb CHECK_DRC_REPORT=$(ROUTE_CASE)/drc.rpt \
+	  CHECK_OUT=$(ROUTE_SELFTEST)/layout_out CHECK_PENDING=$(ROUTE_SELFTEST)/no_pending,layout_faults)
+
+include tools/equiv.mk
+
+# continuous integration. every step leaves its log and result under build/ci, and a step whose inputs failed
+# counts as failed without running. steps that do not feed each other run side by side.
+CI := $(BUILD)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_JOBS ?= 6
+
+ci_needs_flow-lane_partition := flow-lane_partition-place
+ci_needs_views-lane_partition := flow-lane_partition-place
+ci_needs_flow-event_select-place := views-lane_partition flow-event_select-synth
+ci_needs_flow-event_select := flow-event_select-place flow-lane_partition
+ci_needs_check-route-selftest := flow-lane_partition
+ci_needs_equiv-selftest := equiv-lane_partition
+$(foreach level,$(LEVELS),$(eval ci_needs_check-route-$(level) := flow-$(level)))
+$(foreach level,$(LEVELS),$(eval ci_needs_early-$(level) := flow-$(level)-place))
+$(foreach level,$(LEVELS),$(eval ci_needs_floorplan-$(level) := flow-$(level)-place))
+$(foreach level,$(LEVELS),$(eval ci_needs_equiv-$(level) := flow-$(level)))
+
+# sub-makes are told which finished files to take as they are, so that no two steps rebuild the same stamp
+PARTITION_PLACED := -o $(BUILD)/lane_partition/place.odb
+$(foreach level,$(LEVELS),$(eval ci_command_function-$(level) = signoff run signoff/$(level).toml --only $$(CI_FUNCTION_CHECKS) --out $(CI)/$(level).function))
+ci_command_flow-lane_partition-place = $(MAKE) --no-print-directory lane_partition-place
+ci_command_flow-lane_partition = $(MAKE) --no-print-directory $(PARTITION_PLACED) lane_partition-$(call last_stage,lane_partition)
+ci_command_views-lane_partition = $(MAKE) --no-print-directory $(PARTITION_PLACED) lane_partition-views
+ci_command_flow-event_select-synth = $(MAKE) --no-print-directory event_select-synth
+ci_command_flow-event_select-place = $(MAKE) --no-print-directory $(foreach view,$(PARTITION_VIEWS),-o $(view)) \
+	-o $(BUILD)/synth/event_select/synth.v event_select-place
+ci_command_flow-event_select = $(MAKE) --no-print-directory $(foreach view,$(PARTITION_VIEWS),-o $(view)) \
+	-o $(BUILD)/event_select/place.odb event_select-$(call last_stage,event_select)
+$(foreach level,$(LEVELS),$(eval ci_command_check-route-$(level) = $$(MAKE) --no-print-directory \
+	-o $(BUILD)/$(level)/$(call last_stage,$(level)).odb ci-check-route-$(level)))
+ci_command_check-route-selftest = $(MAKE) --no-print-directory -o $(BUILD)/lane_partition/$(call last_stage,lane_partition).odb \
+	ci-check-route-selftest
+$(foreach level,$(LEVELS),$(eval ci_command_early-$(level) = signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
+	--out $(CI)/$(level).early))
+$(foreach level,$(LEVELS),$(eval ci_command_floorplan-$(level) = $$(MAKE) --no-print-directory -o $(BUILD)/$(level)/place.odb \
+	$(level)-check-floorplan))
+$(foreach level,$(LEVELS),$(eval ci_command_equiv-$(level) = $$(MAKE) --no-print-directory \
+	-o $(BUILD)/$(level)/$(call last_stage,$(level)).odb equiv-$(level)))
+ci_command_equiv-selftest = $(MAKE) --no-print-directory equiv-selftest
+
+# sign-off from a clean build, one level at a time
+$(foreach level,$(LEVELS),$(eval ci_command_build-$(level) = $$(MAKE) --no-print-directory $(level)-final))
+ci_command_build-views = $(MAKE) --no-print-directory lane_partition-views
+$(foreach level,$(LEVELS),$(eval ci_command_signoff-$(level) = signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level)))
+ci_command_checks = $(MAKE) --no-print-directory -k checks
+ci_needs_build-views := build-lane_partition
+ci_needs_build-event_select := build-views
+$(foreach level,$(LEVELS),$(eval ci_needs_signoff-$(level) := build-$(level)))
+
+define ci_step
+.PHONY: ci-step-$(1)
+ci-step-$(1): $(foreach need,$(ci_needs_$(1)),ci-step-$(need))
+	@mkdir -p $(CI)/logs $(CI)/results
+	@start=$$$$(date +%s); missing=""; \
+	for need in $(ci_needs_$(1)); do grep -q '^pass' $(CI)/results/$$$$need 2>/dev/null || missing="$$$$missing $$$$need"; done; \
+	if [ -n "$$$$missing" ]; then result=fail; note="not run, it needs$$$$missing"; echo "$$$$note" > $(CI)/logs/$(1).log; \
+	elif ( $$(ci_command_$(1)) ) > $(CI)/logs/$(1).log 2>&1; then result=pass; note=""; \
+	else result=fail; note="see $(CI)/logs/$(1).log"; fi; \
+	echo "$$$$result $$$$(( $$$$(date +%s) - start )) $$$$note" > $(CI)/results/$(1); \
+	echo "$$$$result $(1) $$$$note"
+endef
+
+CI_STEPS := function-lane_partition function-event_select \
+	flow-lane_partition-place flow-lane_partition views-lane_partition \
+	flow-event_select-synth flow-event_select-place flow-event_select \
+	check-route-lane_partition check-route-event_select check-route-selftest \
+	early-lane_partition early-event_select floorplan-lane_partition floorplan-event_select \
+	equiv-lane_partition equiv-event_select equiv-selftest
+CI_FLOW_STEPS := flow-lane_partition-place flow-lane_partition views-lane_partition \
+	flow-event_select-synth flow-event_select-place flow-event_select \
+	check-route-lane_partition check-route-event_select
+SIGNOFF_STEPS := build-lane_partition build-views build-event_select signoff-lane_partition signoff-event_select checks
+
+$(foreach step,$(sort $(CI_STEPS) $(SIGNOFF_STEPS)),$(eval $(call ci_step,$(step))))
+
+# results in the order of the list, the log's end for each failure, and the count
+define ci_run
+@mkdir -p $(CI)/results
+@rm -f $(foreach step,$(1),$(CI)/results/$(step))
+@$(MAKE) --no-print-directory -j $(2) $(foreach step,$(1),ci-step-$(step)) || echo "steps stopped early"
+@passed=0; failed=0; \
+for step in $(1); do \
+  read -r result seconds note < $(CI)/results/$$step 2>/dev/null || { result=fail; seconds=0; note="no result"; }; \
+  verdict=$$(grep -E '^(SIGNOFF|Verdict|PASS|FAIL) ' $(CI)/logs/$$step.log 2>/dev/null | tail -1 | cut -c1-120); \
+  if [ "$$result" = pass ]; then passed=$$((passed + 1)); printf 'PASS %-28s %5ss  %s\n' $$step $$seconds "$$verdict"; \
+  else failed=$$((failed + 1)); printf 'FAIL %-28s %5ss  %s\n' $$step $$seconds "$$note"; \
+    tail -15 $(CI)/logs/$$step.log 2>/dev/null | sed 's/^/    /'; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+.PHONY: ci
+ci:
+	$(call ci_run,$(CI_STEPS),$(CI_JOBS))
 
 ci-flow:
-	@echo "ci-flow: the flow does not reach detailed routing yet" >&2; exit 1
+	$(call ci_run,$(CI_FLOW_STEPS),$(CI_JOBS))
+
+signoff:
+	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/signoff/$(level)) $(BUILD)/checks
+	$(call ci_run,$(SIGNOFF_STEPS),1)
 
 ifneq ($(SIM_MK),)
 include $(SIM_MK)

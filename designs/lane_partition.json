@@ -46,16 +46,31 @@
       "rtl/top/coincidence_engine.sv",
       "rtl/top/output_builder.sv",
       "rtl/top/slice_sequencer.sv",
-      "rtl/top/event_select.sv"
+      "rtl/top/event_select.sv",
+      "tb/es_tb_pkg.sv",
+      "tb/es_port_checker.sv",
+      "tb/event_select_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.u_lane0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_min +seed=3",
+      "+test=align +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=config +seed=6",
+      "+test=numbers +seed=7",
+      "+test=dead_lane +seed=8",
+      "+test=cfg_reset +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/es_model.svh",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],

@@ -704,8 +704,8 @@ Latency
 Quantity                                               Value
 =====================================================  ==================================
 decision after the last lane's end-of-slice            at most 25 core cycles (19 planned)
-DECISION_TO_HEADER, decision register to header        not yet stated by the output
-on ``axis_tvalid``, output idle and ready high         builder's RTL
+DECISION_TO_HEADER, decision register to header        5 core cycles
+on ``axis_tvalid``, output idle and ready high
 host link                                              2 core cycles
 bitmap beat 0 after ``seq_beats_valid`` at the         2 core cycles
 partition port

@@ -1,0 +1,67 @@
+class es_condition_set;
+  string name;
+  logic [63:0] mask [CONDITIONS];
+  logic [11:0] threshold [CONDITIONS];
+  bit enable [CONDITIONS];
+
+  function new(string name = "zero");
+    this.name = name;
+    for (int c = 0; c < CONDITIONS; c++) begin
+      mask[c] = '0;
+      threshold[c] = '0;
+      enable[c] = 0;
+    end
+  endfunction
+
+  function es_condition_set copy(string name);
+    es_condition_set other = new(name);
+    for (int c = 0; c < CONDITIONS; c++) begin
+      other.mask[c] = mask[c];
+      other.threshold[c] = threshold[c];
+      other.enable[c] = enable[c];
+    end
+    return other;
+  endfunction
+
+  // register view, offsets 0x0, 0x4 and 0x8 of a condition
+  function logic [31:0] read(logic [11:0] address);
+    int c = int'((address - 12'h100) >> 4);
+    case (address[3:2])
+      2'd0: return mask[c][31:0];
+      2'd1: return mask[c][63:32];
+      2'd2: return {enable[c], 19'b0, threshold[c]};
+      default: return '0;
+    endcase
+  endfunction
+
+  function void write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    int c = int'((address - 12'h100) >> 4);
+    logic [31:0] value = read(address);
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        value[8 * b +: 8] = data[8 * b +: 8];
+    case (address[3:2])
+      2'd0: mask[c][31:0] = value;
+      2'd1: mask[c][63:32] = value;
+      2'd2: begin
+        threshold[c] = value[11:0];
+        enable[c] = value[31];
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // counts are distinct hit channels, index 16 * partition + region
+  function logic [23:0] evaluate(int counts [64]);
+    logic [23:0] results = '0;
+    for (int c = 0; c < CONDITIONS; c++) begin
+      int sum = 0;
+      for (int p = 0; p < LANES; p++)
+        for (int r = 0; r < REGIONS; r++)
+          if (mask[c][16 * p + r])
+            sum += counts[16 * p + r];
+      results[c] = enable[c] && (sum >= int'(threshold[c]));
+    end
+    return results;
+  endfunction
+endclass

@@ -1,0 +1,322 @@
+class es_model;
+  realtime guard_ns;
+
+  // lanes
+  bit enabled [LANES];
+  bit aligned [LANES];
+  bit discarding [LANES];
+  logic [15:0] align_number [LANES];
+  logic [15:0] join_number [LANES];
+  es_lane_part open_part [LANES];
+  es_lane_part queue [LANES][$];
+  int open_slots [LANES][REGIONS];
+  bit slot_flag [LANES];
+  realtime guard_until [LANES];
+  realtime last_close [LANES];
+
+  // sequencer
+  bit core_reset;
+  bit running;
+  logic [15:0] expected_number;
+  es_slice decided [$];
+
+  // counters since the last core reset
+  int slices_decided;
+  int halves_released;
+  int parts_missing;
+  bit counters_exact;
+  int idle_words [LANES];
+  int frame_errors [LANES];
+  int region_drops [LANES];
+  int slot_drops [LANES];
+  int hits_seen [LANES];
+  bit lane_counters_exact [LANES];
+
+  // committed condition sets, each active from some time in [set_from, set_latest]
+  es_condition_set sets [$];
+  realtime set_from [$];
+  realtime set_latest [$];
+
+  realtime lossy_from;
+  realtime lossy_to;
+  int errors;
+
+  function new();
+    es_condition_set reset_set = new("reset");
+    guard_ns = 200.0;
+    for (int k = 0; k < LANES; k++) begin
+      enabled[k] = 0;
+      aligned[k] = 0;
+      discarding[k] = 0;
+      align_number[k] = '0;
+      join_number[k] = '0;
+      open_part[k] = null;
+      guard_until[k] = 0;
+      last_close[k] = -1.0e9;
+      slot_flag[k] = 0;
+    end
+    core_reset = 1;
+    running = 0;
+    expected_number = '0;
+    clear_counters();
+    sets.push_back(reset_set);
+    set_from.push_back(0);
+    set_latest.push_back(0);
+    lossy_from = -1;
+    lossy_to = -1;
+    errors = 0;
+  endfunction
+
+  function void note(string text);
+    $display("BENCH ERROR %0t model: %s", $realtime, text);
+    errors++;
+  endfunction
+
+  function void clear_counters();
+    slices_decided = 0;
+    halves_released = 0;
+    parts_missing = 0;
+    counters_exact = 1;
+    for (int k = 0; k < LANES; k++) begin
+      idle_words[k] = 0;
+      frame_errors[k] = 0;
+      region_drops[k] = 0;
+      slot_drops[k] = 0;
+      hits_seen[k] = 0;
+      lane_counters_exact[k] = 1;
+    end
+  endfunction
+
+  static function int signed_difference(logic [15:0] a, logic [15:0] b);
+    logic signed [15:0] d;
+    d = a - b;
+    return int'(d);
+  endfunction
+
+  function bit in_lossy_window();
+    return lossy_from >= 0 && $realtime >= lossy_from && (lossy_to < 0 || $realtime <= lossy_to);
+  endfunction
+
+  function void new_open_part(int k);
+    open_part[k] = new(k, '0);
+    for (int r = 0; r < REGIONS; r++)
+      open_slots[k][r] = 0;
+  endfunction
+
+  // lane port, one complete word at its falling-edge sample
+  function void lane_word(int k, logic [31:0] word);
+    if (core_reset || !enabled[k])
+      return;
+    case (word[31:30])
+      WORD_HIT: begin
+        int region = int'(word[29:26]);
+        if (discarding[k])
+          return;
+        hits_seen[k]++;
+        if (in_lossy_window())
+          open_part[k].lossy = 1;
+        if (region >= REGIONS) begin
+          region_drops[k]++;
+          return;
+        end
+        if (open_slots[k][region] >= SLOTS) begin
+          slot_drops[k]++;
+          slot_flag[k] = 1;
+          return;
+        end
+        open_slots[k][region]++;
+        open_part[k].hits.push_back(word[29:0]);
+      end
+      WORD_END: begin
+        if ($realtime < guard_until[k])
+          note($sformatf("lane %0d end of slice %0d inside the guard after an enable change or reset", k, word[15:0]));
+        last_close[k] = $realtime;
+        if (discarding[k]) begin
+          discarding[k] = 0;
+          aligned[k] = 1;
+          align_number[k] = word[15:0];
+          join_number[k] = word[15:0] + 16'd1;
+          new_open_part(k);
+          slot_flag[k] = 0;
+          try_start();
+        end
+        else begin
+          es_lane_part part = open_part[k];
+          part.number = word[15:0];
+          part.close_time = $realtime;
+          part.slot_overflow = slot_flag[k];
+          if (in_lossy_window())
+            part.lossy = 1;
+          queue[k].push_back(part);
+          new_open_part(k);
+          slot_flag[k] = 0;
+        end
+        try_decide();
+      end
+      default: idle_words[k]++;
+    endcase
+  endfunction
+
+  function void frame_error(int k);
+    if (!core_reset && enabled[k])
+      frame_errors[k]++;
+  endfunction
+
+  function bit takes_part(int k);
+    return enabled[k] && aligned[k] && signed_difference(expected_number, join_number[k]) >= 0;
+  endfunction
+
+  function void try_start();
+    bit any = 0;
+    bit first = 1;
+    logic [15:0] highest = '0;
+    if (running || core_reset)
+      return;
+    for (int k = 0; k < LANES; k++) begin
+      if (enabled[k]) begin
+        any = 1;
+        if (!aligned[k])
+          return;
+        if (first || signed_difference(align_number[k], highest) > 0)
+          highest = align_number[k];
+        first = 0;
+      end
+    end
+    if (!any)
+      return;
+    running = 1;
+    expected_number = highest + 16'd1;
+  endfunction
+
+  function void try_decide();
+    while (running) begin
+      bit [3:0] taking = '0;
+      es_slice slice;
+      for (int k = 0; k < LANES; k++)
+        taking[k] = takes_part(k);
+      if (taking == '0)
+        return;
+
+      // behind closes leave at once
+      for (int k = 0; k < LANES; k++) begin
+        if (!taking[k])
+          continue;
+        while (queue[k].size() > 0 && signed_difference(queue[k][0].number, expected_number) < 0) begin
+          void'(queue[k].pop_front());
+          halves_released++;
+        end
+        if (queue[k].size() == 0)
+          return;
+      end
+
+      // every part present or missing
+      slice = new(expected_number);
+      slice.taking_part = taking;
+      slice.decide_time = $realtime;
+      for (int k = 0; k < LANES; k++) begin
+        es_lane_part part;
+        if (!taking[k])
+          continue;
+        if (queue[k][0].number == expected_number) begin
+          part = queue[k].pop_front();
+          if (part.close_time > slice.last_close_time)
+            slice.last_close_time = part.close_time;
+        end
+        else begin
+          part = new(k, expected_number);
+          part.missing = 1;
+          parts_missing++;
+        end
+        if (part.lossy)
+          slice.lossy = 1;
+        slice.part[k] = part;
+      end
+      decided.push_back(slice);
+      slices_decided++;
+      expected_number = expected_number + 16'd1;
+    end
+  endfunction
+
+  // lane enable as applied by the register write
+  function void lane_enable(int k, bit value, bit checked = 1);
+    if (value == enabled[k])
+      return;
+    if (checked && $realtime - last_close[k] < 300.0)
+      note($sformatf("lane %0d enable change within 300 ns of its end of slice", k));
+    guard_until[k] = $realtime + guard_ns;
+    if (value) begin
+      enabled[k] = 1;
+      start_discard(k);
+    end
+    else begin
+      enabled[k] = 0;
+      aligned[k] = 0;
+      discarding[k] = 0;
+      if (queue[k].size() > 0)
+        counters_exact = 0;
+      queue[k].delete();
+      open_part[k] = null;
+      lane_counters_exact[k] = 0;
+      if (!(enabled[0] || enabled[1] || enabled[2] || enabled[3]))
+        running = 0;
+      else begin
+        try_start();
+        try_decide();
+      end
+    end
+  endfunction
+
+  function void start_discard(int k);
+    discarding[k] = 1;
+    aligned[k] = 0;
+    queue[k].delete();
+    new_open_part(k);
+    slot_flag[k] = 0;
+    guard_until[k] = $realtime + guard_ns;
+  endfunction
+
+  function void core_reset_assert();
+    core_reset = 1;
+    running = 0;
+    for (int k = 0; k < LANES; k++) begin
+      aligned[k] = 0;
+      discarding[k] = 0;
+      queue[k].delete();
+      open_part[k] = null;
+    end
+    clear_counters();
+  endfunction
+
+  function void core_reset_release();
+    core_reset = 0;
+    for (int k = 0; k < LANES; k++)
+      if (enabled[k])
+        start_discard(k);
+  endfunction
+
+  function void cfg_reset_assert();
+    es_condition_set zero = new("configuration reset");
+    for (int k = 0; k < LANES; k++)
+      lane_enable(k, 0, 0);
+    sets.push_back(zero);
+    set_from.push_back($realtime);
+    set_latest.push_back($realtime + 40.0);
+  endfunction
+
+  function void commit_begin(es_condition_set set);
+    sets.push_back(set);
+    set_from.push_back($realtime);
+    set_latest.push_back(1.0e15);
+  endfunction
+
+  function void commit_end();
+    set_latest[set_latest.size() - 1] = $realtime;
+  endfunction
+
+  function bit [3:0] aligned_lanes();
+    bit [3:0] value = '0;
+    for (int k = 0; k < LANES; k++)
+      value[k] = enabled[k] && aligned[k];
+    return value;
+  endfunction
+endclass

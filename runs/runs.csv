@@ -14,3 +14,25 @@ route-2,lane_partition,detailed route,,,,0,0,,"0.4 ns hold uncertainty on the SR
 final-1,lane_partition,GDS,0.718,0.000,0.088,0,0,253156,"sign-off slack and electrical: slack passes, electrical fails on port buffers of scan_out[0] and scan_out[2]"
 final-2,lane_partition,GDS,0.646,0.000,0.093,0,0,253047,"scan output port buffers restored; sign-off slack and electrical pass; utilization 67.10 %; clk_core insertion 1.167 ns, skew 0.154 ns; lclk 1.103 ns, skew 0.050 ns"
 signoff-1,lane_partition,sign-off,0.646,0.000,0.093,0,0,253047,"full sign-off of final-2: SIGNOFF FAIL; layout, timing, drc and lvs pass; bench and its dependants error (bench top not in its files); structure fails on the lockup latch and 16 constant outputs; no record row"
+place-top-5,event_select,placement,-1.27,-3.75,,,,968423,"synth-3 netlist; partition views from its routed database (views-3); utilization 64.83 %; clk_cfg misses are the RTL's AXI4-Lite ready paths"
+cts-top-1,event_select,clock tree,-1.561,-4.607,0.084,,,1040675,"SRAMs on the partitions' early branch, 1.25 ns before the registers: axis_tready to u_out.u_buf3 A_MEN -0.048 ns; clk_core insertion 3.141 ns, skew 0.121 ns; utilization 69.67 %"
+cts-top-2,event_select,clock tree,-1.371,,0.028,,,,"each SRAM on its own buffer 0.3 ns ahead of its read-data register; clk_core +0.377 ns; clk_cfg 0.210 ns later than clk_core"
+cts-top-3,event_select,clock tree,-1.625,-4.783,0.100,,,1041079,"earlier root delayed (2 cells on clk_core); clk_core +0.492 ns; insertion 3.194 ns, skew 0.110 ns, port registers within 0.044 ns of their mean; clk_cfg 0.042 ns ahead"
+route-top-1,event_select,global route,,,,2895,,,"adjustments 0.5/0.15/0.2/0.1/0.15 on Metal2..TopMetal1; stopped before detailed routing"
+route-top-2,event_select,global route,,,,1642,,,"adjustments 0.25/0.15/0.15/0.1/0.1; stopped"
+route-top-3,event_select,global route,,,,247,,,"adjustments 0.2/0.1/0.1/0.05/0.05, 100 rounds; stopped"
+route-top-4,event_select,global route,,,,151,,,"adjustments 0.15 on Metal2, 0.05 above; stopped"
+route-top-5,event_select,global route,,,,161,,,"as route-top-4 with one site of padding on every cell (cells moved up to 207 um); dropped"
+route-top-6,event_select,global route,,,,5,,,"adjustments 0.1 on Metal2, 0 above; stopped"
+route-top-7,event_select,detailed route,-1.45,-4.28,0.03,4,0,1065332,"adjustments 0.05 on Metal2, 0 above; 4 edges one track over, all with free tracks; setup at the global route, RTL misses only; 0 antennas; utilization 71.32 %"
+synth-4,event_select,synthesis,,,,,,965193,"43,158 cells (41,270 without buffers and ties), 8,914 flops; RTL with the AXI4-Lite ready outputs from clk_cfg registers; standard cells 767,239 um2"
+place-top-6,event_select,placement,0.00,0.00,,,,944664,"utilization 63.24 %, under the 64 % target: the floorplan check fails on it"
+cts-top-4,event_select,clock tree,0.000,0.000,0.100,,,1013495,"clk_core insertion 3.076 ns, skew 0.135 ns, port offset 0.045 ns; clk_cfg root delayed by 3 cells"
+route-top-8,event_select,detailed route,0.322,0.000,0.095,4,0,1033515,"first global route without overflow, 4 edges after repair; 0 antennas"
+final-top-1,event_select,GDS,0.322,0.000,0.109,,0,1039109,"platform via resistance (2 ohm); sign-off slack: -0.393 ns setup at u_out.u_buf2 A_DIN[17], -0.002 ns removal in scan_capture; electrical passes"
+final-top-2,event_select,GDS,0.13,0.000,0.11,1,0,1045191,"kit via resistance (20 ohm) in every stage, scan capture repaired too; clk_core insertion 3.339 ns, top skew 0.145 ns, port offset 0.067 ns; utilization 69.97 %"
+cts-top-6,event_select,clock tree,0.000,0.000,0.100,,,,"SRAMs on the ungated clk_core net nearest their pins, 0.25 to 0.42 ns ahead of their read-data registers (cts-top-5 had them behind the registers' clock gate); insertion 3.203 ns, skew 0.131 ns, port offset 0.057 ns"
+route-top-10,event_select,detailed route,,,,1,0,1039394,"1 gcell edge one track over after repair; 0 antennas; utilization 69.59 %"
+final-top-3,event_select,GDS,0.003,0.000,0.110,,0,1052131,"ECO in two rounds on corner capacitance (x1.12 slow, x0.88 fast) with nets held to 40 % of their slew limit; clk_core insertion 3.424 ns, top skew 0.170 ns, port offset 0.086 ns; clk_cfg 0.083 ns ahead; utilization 70.44 %"
+signoff-top-1,event_select,sign-off,-0.728,-2.213,0.094,,0,1045191,"full sign-off of final-top-2 (61 min): SIGNOFF FAIL; equiv and rtl fail on the SRAM clocks; slack open (7 endpoints); drc M5.b and M5.e at 2 places on the partitions' north edge; lvs passes; bench checks error (no bench top or files); levels fails with the partition's FAIL"
+signoff-top-2,event_select,sign-off,0.022,0.000,0.111,,0,1052131,"slack, electrical, equiv and clocks on final-top-3: all pass on the layout; slack fails only on its pending row, which nothing matches; port skew 0.242 ns, clock slew 57 ps"

@@ -2,10 +2,12 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 read_db $::env(FLOW_CHECK_DB)
 
 # the specification's targets
-set target_utilization 62.0
+set level $::env(FLOW_LEVEL)
+set top_level_design [expr {$level eq "event_select"}]
+set target_utilization [expr {$top_level_design ? 64.0 : 62.0}]
 set utilization_band 2.0
 set widest_channel 40.0
-set top_signal_layer Metal5
+set top_signal_layer [expr {$top_level_design ? "TopMetal1" : "Metal5"}]
 set supply_pin_layer TopMetal1
 set chains_required 4
 
@@ -49,7 +51,8 @@ if {$utilization < $target_utilization || $utilization > $target_utilization + $
   fail [format "utilization %.2f %% outside %.1f to %.1f %%" $utilization $target_utilization [expr {$target_utilization + $utilization_band}]]
 }
 
-# macros: orientation by side, flush north, stacked, pins facing the centre
+# macros of the partition: orientation by side, flush north, stacked, pins facing the centre
+if {!$top_level_design} {
 set centre [expr {([lindex $die_box 0] + [lindex $die_box 2]) / 2.0}]
 foreach inst $macros {
   set box [$inst getBBox]
@@ -79,23 +82,79 @@ foreach inst $macros {
   }
 }
 
+}
+
+# macros of the top: the partitions in one R0 row along the south edge with narrow gaps and margins, the srams R0
+# and flush with the core's north edge, so that their pins on the south edge face the band
+if {$top_level_design} {
+  set partitions [instances_of_master $partition_master]
+  if {[llength $partitions] != 4} {
+    fail "[llength $partitions] partitions, expected 4"
+  }
+  set row {}
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    if {[$partition getOrient] ne "R0"} {
+      fail "[$partition getName] is [$partition getOrient], expected R0"
+    }
+    if {[$box yMin] != [[[lindex $partitions 0] getBBox] yMin]} {
+      fail "[$partition getName] is not in the row of [[lindex $partitions 0] getName]"
+    }
+    if {[microns [$box yMin]] - [lindex $die_box 1] > $widest_channel} {
+      fail [format "%s stands %.2f um above the south edge" [$partition getName] [expr {[microns [$box yMin]] - [lindex $die_box 1]}]]
+    }
+    lappend row [list [microns [$box xMin]] [microns [$box xMax]] [$partition getName]]
+  }
+  set row [lsort -real -index 0 $row]
+  set west [lindex $die_box 0]
+  foreach entry $row {
+    lassign $entry x0 x1 name
+    set gap [expr {$x0 - $west}]
+    if {$gap > $widest_channel || $gap < 0} {
+      fail [format "%s leaves a gap of %.2f um to its west" $name $gap]
+    }
+    set west $x1
+  }
+  if {[lindex $die_box 2] - $west > $widest_channel} {
+    fail [format "the partition row leaves a margin of %.2f um at the east edge" [expr {[lindex $die_box 2] - $west}]]
+  }
+  puts "partition row: [lmap entry $row {format %.2f [lindex $entry 0]}]"
+  foreach inst $macros {
+    if {[$inst getOrient] ne "R0"} {
+      fail "[$inst getName] is [$inst getOrient], expected R0"
+    }
+    if {[[$inst getBBox] yMax] != [$core yMax]} {
+      fail "[$inst getName] is not flush with the core's north edge"
+    }
+    set pin [[$inst findITerm A_CLK] getBBox]
+    if {abs([$pin yMin] - [[$inst getBBox] yMin]) > [database_units 1.0]} {
+      fail "[$inst getName] pins do not face south"
+    }
+  }
+  lappend macros {*}$partitions
+}
+
 # keep-outs: no cell within the halo of a macro
+set halo_x [expr {$top_level_design ? $macro_halo_x : $sram_halo}]
+set halo_y [expr {$top_level_design ? $macro_halo_y : $sram_halo}]
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
     continue
   }
   set box [$inst getBBox]
   foreach macro $macros {
-    set margin [database_units [expr {$sram_halo - 0.01}]]
+    set margin_x [database_units [expr {$halo_x - 0.01}]]
+    set margin_y [database_units [expr {$halo_y - 0.01}]]
     set macro_box [$macro getBBox]
-    if {[$box xMax] > [$macro_box xMin] - $margin && [$box xMin] < [$macro_box xMax] + $margin &&
-        [$box yMax] > [$macro_box yMin] - $margin && [$box yMin] < [$macro_box yMax] + $margin} {
+    if {[$box xMax] > [$macro_box xMin] - $margin_x && [$box xMin] < [$macro_box xMax] + $margin_x &&
+        [$box yMax] > [$macro_box yMin] - $margin_y && [$box yMin] < [$macro_box yMax] + $margin_y} {
       fail "[$inst getName] lies in the keep-out of [$macro getName]"
     }
   }
 }
 
 # channels between facing macro and die edges
+if {!$top_level_design} {
 set edges {}
 foreach macro $macros {
   set box [$macro getBBox]
@@ -130,14 +189,31 @@ foreach edge $edges {
   }
 }
 
+}
+
 # pin sides and bus order; a clock pin may stand among the bits it clocks
-set south_ports $lane_columns
-set clock_ports {lclk clk_core scan_clk}
+proc expected_side {name} {
+  if {!$::top_level_design} {
+    return [expr {$name in $::lane_columns ? "south" : "north"}]
+  }
+  if {[regexp {^(lclk|lane)[0-3]} $name]} {
+    return south
+  }
+  if {[string match "host_link_in*" $name]} {
+    return west
+  }
+  if {[string match "host_link_out*" $name]} {
+    return east
+  }
+  return north
+}
+set clock_ports {lclk lclk0 lclk1 lclk2 lclk3 clk_core clk_cfg scan_clk}
 set edge_positions [dict create]
 foreach bterm [[block] getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
-    foreach pin [$bterm getBPins] {
+    # only the partition's supply pins are held to one layer, the one that the top joins from
+    foreach pin [expr {$top_level_design ? {} : [$bterm getBPins]}] {
       foreach shape [$pin getBoxes] {
         if {[[$shape getTechLayer] getName] ne $supply_pin_layer} {
           fail "supply pin $name has a shape on [[$shape getTechLayer] getName]"
@@ -151,14 +227,27 @@ foreach bterm [[block] getBTerms] {
     set side south
   } elseif {[$box yMax] == [$die yMax]} {
     set side north
+  } elseif {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
   } else {
     set side other
   }
-  set expected [expr {$name in $south_ports ? "south" : "north"}]
+  set expected [expected_side $name]
   if {$side ne $expected} {
     fail "port $name is on the $side edge, expected $expected"
   }
-  dict set edge_positions $name [list $side [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  set along [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+  dict set edge_positions $name [list $side [microns $along]]
+
+  # each lane's ports on its own partition's stretch of the south edge
+  if {$top_level_design && [regexp {^(?:lclk|lane)([0-3])} $name -> lane]} {
+    set stretch [[[block] findInst u_lane$lane] getBBox]
+    if {[$box xMin] < [$stretch xMin] || [$box xMax] > [$stretch xMax]} {
+      fail "port $name lies outside the stretch of u_lane$lane"
+    }
+  }
 }
 set buses [dict create]
 dict for {name place} $edge_positions {
@@ -210,6 +299,52 @@ foreach net [[block] getNets] {
       break
     }
   }
+}
+# no signal wire over a partition, whose own routing fills its outline; wires into its edge pins reach 2 um in
+set partition_boxes {}
+if {$top_level_design} {
+  set pin_reach [database_units 2.0]
+  foreach partition [instances_of_master $partition_master] {
+    set box [$partition getBBox]
+    lappend partition_boxes [odb::Rect [expr {[$box xMin] + $pin_reach}] [expr {[$box yMin] + $pin_reach}] \
+      [expr {[$box xMax] - $pin_reach}] [expr {[$box yMax] - $pin_reach}]]
+  }
+}
+proc over_partition {x0 y0 x1 y1} {
+  foreach box $::partition_boxes {
+    if {max($x0, $x1) > [$box xMin] && min($x0, $x1) < [$box xMax] && max($y0, $y1) > [$box yMin] && min($y0, $y1) < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set over 0
+foreach net [[block] getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || ![llength $partition_boxes]} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && [over_partition {*}$previous {*}$point] && [incr over] <= 10} {
+        fail "net [$net getName] has a wire over a partition near ([microns [lindex $point 0]], [microns [lindex $point 1]])"
+      }
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      if {[over_partition {*}[$decoder getRect]] && [incr over] <= 10} {
+        fail "net [$net getName] has a patch over a partition"
+      }
+    }
+  }
+}
+if {$over > 10} {
+  fail "[expr {$over - 10}] more wires over the partitions"
 }
 foreach net [[block] getNets] {
   if {![$net isSpecial]} {

@@ -1,0 +1,186 @@
+source flow/event_select/setup.tcl
+source flow/event_select/procs.tcl
+
+load_stage place
+kit_via_resistance
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the srams leave the tree while it is built. on it they would share the partitions' early branch and be clocked
+# about 1.2 ns ahead of the registers, which costs the input paths into them (axis_tready to A_MEN) their setup.
+set srams [instances_of_master $sram_master]
+foreach sram $srams {
+  [$sram findITerm A_CLK] disconnect
+}
+
+# trees of clk_core and clk_cfg from their clock muxes, which scan_clk also passes through. the partitions' clk_core
+# pins are sinks whose own insertion comes from their timing model.
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_distance 160
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
+  -distance_between_buffers $cts_root_distance
+detailed_placement
+
+# first register behind the sram's read data, through buffers and logic
+proc read_data_register {sram} {
+  set front [list [[$sram findITerm {A_DOUT[0]}] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst eq $sram} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          return $inst
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  error "no read-data register found for [$sram getName]"
+}
+
+# each sram hangs on a buffer of its own, on the ungated clk_core tree net nearest to its clock pin whose arrival is
+# sram_lead to sram_lead + sram_window ahead of its read-data register. the lead adds margin to the 5.19 ns read
+# path and to the srams' long input hold, and is taken from the input setup, which has about 4 ns to spare. the
+# srams had the ungated clock in the netlist, so a net behind a clock gate cannot take them. the buffer stands
+# beside the net's driver, because a long stub there would delay the registers on the same net; its own wire to
+# the sram takes about 0.1 ns of the lead.
+set sram_lead 0.4
+set sram_window 0.2
+set core_mux u_clk_core_mux.u_cell
+estimate_parasitics -placement
+set ungated {}
+set front [list [[[[block] findInst $core_mux] findITerm X] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    lappend ungated $net
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" $master]} {
+        lappend next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  set front $next
+}
+set tree_nets {}
+foreach net $ungated {
+  set driver [$net getFirstOutput]
+  set arrival [pin_arrival [timing_pin [$driver getInst] [[$driver getMTerm] getName]] clk_core slow]
+  if {$arrival ne ""} {
+    lappend tree_nets [list $net $arrival {*}[[$driver getInst] getLocation]]
+  }
+}
+puts "sram clock: [llength $tree_nets] ungated clk_core nets"
+set db [ord::get_db]
+set index 0
+foreach sram $srams {
+  set capture [read_data_register $sram]
+  set target [expr {[pin_arrival [timing_pin $capture CLK] clk_core slow] - $sram_lead}]
+  set pin [[$sram findITerm A_CLK] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set chosen ""
+  set nearest ""
+  foreach entry $tree_nets {
+    lassign $entry net arrival x y
+    if {$arrival > $target || $arrival < $target - $sram_window || [llength [$net getITerms]] > $cts_cluster_size} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set chosen $net
+      set chosen_arrival $arrival
+    }
+  }
+  if {$chosen eq ""} {
+    error "no ungated clk_core net is $sram_lead to [expr {$sram_lead + $sram_window}] ns ahead of [$capture getName]"
+  }
+  set arrival $chosen_arrival
+  set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_8] sram_clock_buffer_$index]
+  set sram_net [odb::dbNet_create [block] sram_clock_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $chosen
+  [$buffer findITerm X] connect $sram_net
+  [$sram findITerm A_CLK] connect $sram_net
+  $buffer setLocation {*}[[[$chosen getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clock: %s on %s, %.3f ns against %.3f ns at %s" [$sram getName] [$chosen getName] $arrival \
+    [expr {$target + $sram_lead}] [$capture getName]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach sram $srams {
+  set capture [read_data_register $sram]
+  puts [format "sram clock: %s at %.3f ns, its read-data register at %.3f ns" [$sram getName] \
+    [pin_arrival [timing_pin $sram A_CLK] clk_core slow] [pin_arrival [timing_pin $capture CLK] clk_core slow]]
+}
+
+# the constraints again, now with the tree's latency
+set ::clock_tree_built 1
+read_functional_constraints
+kit_via_resistance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clk_cfg and clk_core are one synchronous pair, so the root of the earlier tree is delayed until the means of
+# their registers' arrivals lie within the tolerance, or within one buffer once the order turns
+set balance_cell sg13g2_buf_4
+set balance_tolerance 0.05
+set roots [dict create]
+foreach clock {clk_core clk_cfg} mux {u_clk_core_mux.u_cell u_clk_cfg_mux.u_cell} {
+  dict set roots $clock [[[[block] findInst $mux] findITerm X] getNet]
+}
+set balance_count 0
+while {$balance_count < 40} {
+  set core_mean [mean [dict values [register_arrivals clk_core slow]]]
+  set cfg_mean [mean [dict values [register_arrivals clk_cfg slow]]]
+  puts [format "balance: clk_core mean %.3f ns, clk_cfg mean %.3f ns, %d cells" $core_mean $cfg_mean $balance_count]
+  set early [expr {$core_mean < $cfg_mean ? "clk_core" : "clk_cfg"}]
+  if {abs($core_mean - $cfg_mean) < $balance_tolerance || ($balance_count > 0 && $early ne $last_early)} {
+    break
+  }
+  set last_early $early
+  set root [dict get $roots $early]
+  set location [[[$root getFirstOutput] getInst] getLocation]
+  set buffer [insert_buffer -buffer_cell $balance_cell -net [get_nets [$root getName]] \
+    -buffer_name ${early}_balance -net_name ${early}_balance]
+  set inst [[block] findInst [get_name $buffer]]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  dict set roots $early [[$inst findITerm X] getNet]
+  [dict get $roots $early] setSigType CLOCK
+  incr balance_count
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# every mode at both corners; hold with a margin for routing, which the srams' long input hold needs
+read_top_modes
+estimate_parasitics -placement
+set hold_margin 0.1
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+report_clock_figures cts
+report_stage_summary cts
+save_stage cts

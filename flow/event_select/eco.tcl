@@ -1,0 +1,48 @@
+source flow/event_select/setup.tcl
+source flow/event_select/procs.tcl
+
+read_db $flow_build/route.odb
+set ::clock_tree_built 1
+read_top_modes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# setup and hold on the extracted wires at their corners, where the estimates before routing missed them. single-size
+# cells left on long wires (the status read into the AXI4-Lite read data, with slews up to 1.5 ns) are not buffered
+# by the timing repair, so the first round's design repair holds every net to 40 % of its slew limit. a second
+# round takes up what the rerouted wires of the first one moved.
+set hold_margin 0.05
+set slew_margin 60
+set eco_rounds 2
+set route_threads 6
+for {set round 1} {1} {incr round} {
+  extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+  read_corner_parasitics $flow_build/eco_round$round.spef
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  puts [format "eco round %d: worst setup %.3f ns, worst hold %.3f ns" $round $setup $hold]
+  if {$round > $eco_rounds || ($round > 1 && $setup >= 0 && $hold >= 0)} {
+    break
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$round == 1} {
+    repair_design -slew_margin $slew_margin
+  }
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  check_placement
+
+  set_thread_count $route_threads
+  detailed_route -output_drc $flow_reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $flow_reports/eco_antennas.rpt
+}
+
+report_clock_figures eco
+report_stage_summary eco
+save_stage eco 1

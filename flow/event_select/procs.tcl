@@ -1,0 +1,198 @@
+# late arrival of the active rising edge at every register clock pin of a clock, macros left out
+proc register_arrivals {clock corner} {
+  set found [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    set inst [[block] findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [pin_arrival $pin $clock $corner]
+    if {$arrival ne ""} {
+      dict set found $name $arrival
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the partition's clock-tree path from its timing model, at the slew seen at its clock pin
+proc model_tree_path {corner kind slew} {
+  global model_tables
+  if {![info exists model_tables($corner,$kind)]} {
+    set library [lsearch -inline [set ::env(FLOW_[string toupper $corner]_LIBS)] "*lane_partition_*.lib"]
+    set handle [open $library r]
+    set text [read $handle]
+    close $handle
+    regexp {lu_table_template\(template_3\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> index
+    set start [string first {pin("clk_core")} $text]
+    set block [string range $text $start [string first {pin(} $text [expr {$start + 10}]]]
+    regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(template_3\\) \\x7b\\s*values\\(\"(\[^\"\]+)\"\\)" $block -> values
+    set model_tables($corner,$kind) [list [split $index ,] [split $values ,]]
+  }
+  lassign $model_tables($corner,$kind) slews delays
+  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+  set s0 [lindex $slews [expr {$i - 1}]]
+  set s1 [lindex $slews $i]
+  set d0 [lindex $delays [expr {$i - 1}]]
+  set d1 [lindex $delays $i]
+  return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+# clock pins of the registers on the host-link and stream ports
+proc port_register_pins {} {
+  set pins [dict create]
+  foreach port [get_ports {host_link_* axis_*}] {
+    if {[get_property $port direction] eq "input"} {
+      set ends {}
+      foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_full_name [[get_property $path endpoint] instance]]
+      }
+    } else {
+      set ends {}
+      foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+        lappend ends [get_full_name [[get_property $path startpoint] instance]]
+      }
+    }
+    foreach name $ends {
+      set inst [[block] findInst $name]
+      if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        dict set pins "$name/CLK" 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+# insertion, skew and spread of both clocks at both corners, the partitions by their models
+proc report_clock_figures {stage} {
+  global flow_reports
+  set handle [open $flow_reports/${stage}_clocks.txt w]
+  set port_pins [port_register_pins]
+  foreach corner {slow fast} {
+    set means {}
+    foreach clock {clk_core clk_cfg} {
+      set arrivals [register_arrivals $clock $corner]
+      set values [dict values $arrivals]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      lappend means [mean $values]
+      puts $handle [format "clocks %s %s %s top insertion %.3f min %.3f mean %.3f skew %.3f registers %d" \
+        $stage $corner $clock $high $low [mean $values] [expr {$high - $low}] [llength $values]]
+      if {$clock ne "clk_core"} {
+        continue
+      }
+      set latest {}
+      foreach partition [instances_of_master $::partition_master] {
+        set pin [get_pins [$partition getName]/clk_core]
+        set arrival [pin_arrival $pin clk_core $corner]
+        set slew [get_property $pin slew_max]
+        lappend latest [expr {$arrival + [model_tree_path $corner max $slew]}]
+        puts $handle [format "clocks %s %s clk_core %s pin %.3f slew %.3f latest register %.3f" \
+          $stage $corner [$partition getName] $arrival $slew [lindex $latest end]]
+      }
+      set flat_high [tcl::mathfunc::max $high {*}$latest]
+      puts $handle [format "clocks %s %s clk_core flat insertion %.3f, partitions' latest %.3f to %.3f against the top's %.3f to %.3f" \
+        $stage $corner $flat_high [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest] $low $high]
+      set ports {}
+      foreach name $port_pins {
+        if {[dict exists $arrivals $name]} {
+          lappend ports [dict get $arrivals $name]
+        }
+      }
+      set port_mean [mean $ports]
+      set offset 0.0
+      foreach value $ports {
+        set offset [expr {max($offset, abs($value - $port_mean))}]
+      }
+      puts $handle [format "clocks %s %s clk_core port registers %d mean %.3f spread %.3f to %.3f offset %.3f" \
+        $stage $corner [llength $ports] $port_mean [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] $offset]
+    }
+    puts $handle [format "clocks %s %s clk_cfg minus clk_core mean %.3f" $stage $corner [expr {[lindex $means 1] - [lindex $means 0]}]]
+  }
+  close $handle
+  puts [exec cat $flow_reports/${stage}_clocks.txt]
+}
+
+# timing pin of an instance pin, with the brackets of bus names taken literally
+proc timing_pin {inst pin} {
+  return [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin]
+}
+
+# overflowed gcell edges in a congestion report of the global router; a missing report counts as a failure
+proc overflow_count {report} {
+  if {![file exists $report]} {
+    error "no congestion report $report"
+  }
+  set handle [open $report r]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# the platform's wire values set every via to a tenth of the kit's resistance, which makes long paths look up to
+# 0.8 ns faster than extraction with the kit's vias shows, so the cut layers get the technology LEF's values back
+proc kit_via_resistance {} {
+  set tech_lef [lsearch -inline $::env(FLOW_LEFS) "*_tech.lef"]
+  set handle [open $tech_lef r]
+  set text [read $handle]
+  close $handle
+  set layer ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+}
+
+# every mode of the top at both corners, scan capture included, with the kit's via resistance
+proc read_top_modes {} {
+  set constraints [file dirname $::env(FLOW_SDC_FUNC)]
+  set_mode func
+  read_sdc -mode func $::env(FLOW_SDC_FUNC)
+  foreach mode {scan_shift scan_capture} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $::env(FLOW_SLOW_LIBS)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FLOW_FAST_LIBS)
+    read_sdc -mode $mode $constraints/$mode.sdc
+  }
+  source $::flow_platform/setRC.tcl
+  kit_via_resistance
+  foreach mode {func scan_shift scan_capture} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# the kit's extraction rules are nominal, so the slow corner is timed with 12 % more capacitance and the fast corner
+# with 12 % less; the scan modes keep the nominal file
+set corner_capacitance {slow 1.12 fast 0.88}
+proc read_corner_parasitics {spef} {
+  write_spef $spef
+  read_spef $spef
+  dict for {corner factor} $::corner_capacitance {
+    set scaled [file rootname $spef]_$corner.spef
+    puts [exec python3 scripts/scale_spef.py $spef $scaled $factor]
+    read_spef -corner $corner $scaled
+  }
+}

@@ -1,0 +1,102 @@
+source flow/event_select/setup.tcl
+source flow/event_select/procs.tcl
+
+read_db $flow_build/cts.odb
+set ::clock_tree_built 1
+read_top_modes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# antenna diodes beside every north-edge input of the partitions and beside every gate that a partition drives, so
+# that the nets across a partition's edge keep to the antenna rule whatever its abstract shows of the gates behind
+# its pins. the south-edge lane inputs are left out: their 23 um of wire from the port buffers lies in the strip,
+# whose rows are closed.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global diode_master diodes
+  set diode [odb::dbInst_create [block] $diode_master partition_diode_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+foreach partition [instances_of_master $partition_master] {
+  set north [[$partition getBBox] yMax]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$iterm isInputSignal] && [$pin yMax] == $north} {
+      add_diode $net [$pin xMin] [expr {$north + [database_units $macro_halo_y]}]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          add_diode $net {*}[[$load getInst] getLocation]
+        }
+      }
+    }
+  }
+}
+puts "antennas: $diodes diodes at the partitions' pins and loads"
+global_connect
+detailed_placement
+check_placement
+
+# global route. the band's data runs west to east, and Metal3 and Metal5, its only horizontal signal layers, also
+# lose tracks to the via stacks under every TopMetal1 strap. by the north pin field the configuration registers,
+# the output builder and the clk_cfg tree pack the band to over 80 %, and there even adjustments of 0.05 left
+# edges over capacity in both directions. the upper layers therefore keep every track, and only Metal2 holds some
+# back for pin access.
+set_global_routing_layer_adjustment Metal2 0.05
+set_global_routing_layer_adjustment Metal3-TopMetal1 0.0
+set congestion_iterations 100
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $flow_reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_wns
+report_worst_slack -min
+
+# repair on the global routes
+set hold_margin 0.1
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+report_clock_figures route_global
+
+# antennas on the global routes
+set antenna_margin 30
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_antennas
+
+# detailed routing starts only from a global route with hold met and at most a few gcell edges one track over. such
+# edges remain by the north pin field at any adjustment, and the detailed router takes them through their neighbours.
+set overflow_limit 10
+set overflow [overflow_count $flow_reports/route_congestion_repair.rpt]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "route gate: %d overflowed gcell edges, worst hold %.3f ns" $overflow $hold]
+if {$overflow > $overflow_limit || $hold < 0} {
+  save_stage route_global
+  error "global route not ready for detailed routing: $overflow overflowed edges, hold $hold ns"
+}
+
+# fill before detailed routing; decap cells break rule M1.b, so fill cells alone
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+
+# the router's thread count is fixed here, so the routed layout does not follow the machine's share
+set route_threads 6
+set_thread_count $route_threads
+detailed_route -output_drc $flow_reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $flow_reports/route_antennas.rpt
+
+report_stage_summary route
+save_stage route 1

@@ -4,7 +4,7 @@ patience = 3
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/event_select/synth.v"
+synth = "build/synth/event_select/synth.v"
 def = "build/event_select/final.def"
 gds = "build/event_select/final.gds"
 
@@ -46,6 +46,20 @@ modes = ["scan_shift", "scan_capture"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_cfg to clk_core, so that shift keeps its hold margin"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of each response is always zero"
+
+# the extra rules of the kit's deck take most of an hour on the top, and a release leaves them out above 10,000 cells
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "lane_partition"

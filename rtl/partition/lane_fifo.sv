@@ -115,10 +115,10 @@ module lane_fifo
     assign entries[i] = stored;
   end
 
-  // drop counters
+  // drop counters, clocked in reset as well so that a reset without an edge still clears them
   clock_gate u_drop_gate (
     .clk         (clk_write),
-    .enable      (drop_hit),
+    .enable      (~rst_write_n | drop_hit),
     .scan_enable (scan_enable),
     .gated_clk   (drop_clk)
   );
@@ -133,7 +133,7 @@ module lane_fifo
 
   clock_gate u_lost_end_gate (
     .clk         (clk_write),
-    .enable      (lost_end),
+    .enable      (~rst_write_n | lost_end),
     .scan_enable (scan_enable),
     .gated_clk   (lost_end_clk)
   );

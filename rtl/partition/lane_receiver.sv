@@ -59,10 +59,10 @@ module lane_receiver
   assign word_body = word[HIT_WIDTH-1:0];
   assign idle_word = framed & (word[31] == word[30]);
 
-  // idle words
+  // idle words, the count gates open in reset because a reset low from power-up has no edge to clear them
   clock_gate u_idle_gate (
     .clk         (clk),
-    .enable      (idle_word),
+    .enable      (~rst_n | idle_word),
     .scan_enable (scan_enable),
     .gated_clk   (idle_clk)
   );
@@ -78,7 +78,7 @@ module lane_receiver
   // frame errors
   clock_gate u_frame_error_gate (
     .clk         (clk),
-    .enable      (frame_error),
+    .enable      (~rst_n | frame_error),
     .scan_enable (scan_enable),
     .gated_clk   (frame_error_clk)
   );

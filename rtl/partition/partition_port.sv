@@ -249,13 +249,13 @@ module partition_port
     end
   end
 
-  // core clock counters
+  // core clock counters, clocked during the lane reset because it can be low from power-up with no edge
   logic slot_drop_clk;
   logic nohalf_drop_clk;
 
   clock_gate u_slot_drop_gate (
     .clk         (clk),
-    .enable      (slot_drop),
+    .enable      (~lane_rst_n | slot_drop),
     .scan_enable (scan_enable),
     .gated_clk   (slot_drop_clk)
   );
@@ -270,7 +270,7 @@ module partition_port
 
   clock_gate u_nohalf_drop_gate (
     .clk         (clk),
-    .enable      (nohalf_drop),
+    .enable      (~lane_rst_n | nohalf_drop),
     .scan_enable (scan_enable),
     .gated_clk   (nohalf_drop_clk)
   );
@@ -289,7 +289,7 @@ module partition_port
 
     clock_gate u_region_drop_gate (
       .clk         (clk),
-      .enable      (region_drop),
+      .enable      (~lane_rst_n | region_drop),
       .scan_enable (scan_enable),
       .gated_clk   (region_drop_clk)
     );

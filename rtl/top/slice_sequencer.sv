@@ -50,6 +50,7 @@ module slice_sequencer
 
   localparam int QUEUE_DEPTH = 4;
   localparam int COUNT_WIDTH = 3;
+  localparam int NOHALF_DEPTH = QUEUE_DEPTH - 2;
 
   typedef enum logic [1:0] {
     NO_BEATS    = 2'd0,
@@ -221,6 +222,8 @@ module slice_sequencer
   logic [LANES-1:0][1:0]             release_set;
   logic [LANES-1:0]                  release_choice;
   logic [LANES-1:0][COUNT_WIDTH-1:0] count_after_pop;
+  logic [LANES-1:0][COUNT_WIDTH-1:0] nohalf_after_pop;
+  logic [LANES-1:0]                  queue_room;
   logic [LANES-1:0][COUNT_WIDTH-1:0] count_next;
   entry_t [LANES-1:0][QUEUE_DEPTH-1:0] shifted;
   entry_t [LANES-1:0]                incoming;
@@ -270,11 +273,21 @@ module slice_sequencer
         shifted[k][i] = (pop[k] && i < QUEUE_DEPTH - 1) ? queue[k][i+1] : queue[k][i];
       end
 
+      // two entries stay free for the lane's two halves, so only a no-half close can find the queue full
+      nohalf_after_pop[k] = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (COUNT_WIDTH'(i) < count_after_pop[k] && shifted[k][i].nohalf) begin
+          nohalf_after_pop[k] = nohalf_after_pop[k] + 1'b1;
+        end
+      end
+      queue_room[k] = count_after_pop[k] != COUNT_WIDTH'(QUEUE_DEPTH)
+                      & (~close_nohalf[k] | (nohalf_after_pop[k] < COUNT_WIDTH'(NOHALF_DEPTH)));
+
       // an arriving close, which before the start only moves the lane's alignment
       push[k] = 1'b0;
       drop_full[k] = 1'b0;
       if (close_valid[k]) begin
-        if (!realign[k] && lane_enable[k] && aligned[k] && count_after_pop[k] != COUNT_WIDTH'(QUEUE_DEPTH)) begin
+        if (!realign[k] && lane_enable[k] && aligned[k] && queue_room[k]) begin
           push[k] = 1'b1;
         end else begin
           release_set[k][close_half[k]] = release_set[k][close_half[k]] | ~close_nohalf[k];

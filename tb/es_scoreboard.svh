@@ -8,6 +8,7 @@ class es_scoreboard;
   int packets;
   int packets_since_reset;
   int lossy_missing;
+  int optional_absent;
   int delivered [LANES];
   int first_set;
   realtime last_packet_end;
@@ -29,6 +30,7 @@ class es_scoreboard;
     packets = 0;
     packets_since_reset = 0;
     lossy_missing = 0;
+    optional_absent = 0;
     for (int k = 0; k < LANES; k++)
       delivered[k] = 0;
     first_set = 0;
@@ -144,6 +146,8 @@ class es_scoreboard;
         break;
       if (!slice.optional && !rejectable(slice))
         error($sformatf("slice %0d is selected under sets%s but missing before packet %0d", slice.number, set_names(slice), number));
+      if (slice.optional)
+        optional_absent++;
       void'(model.decided.pop_front());
     end
     void'(model.decided.pop_front());
@@ -249,9 +253,19 @@ class es_scoreboard;
       end
       packets_since_reset = 0;
       lossy_missing = 0;
+      optional_absent = 0;
       for (int k = 0; k < LANES; k++)
         delivered[k] = 0;
     end
+  endfunction
+
+  // slices that a reset may have taken before their decision
+  function int optional_pending();
+    int count = optional_absent;
+    foreach (model.decided[i])
+      if (model.decided[i].optional)
+        count++;
+    return count;
   endfunction
 
   function void final_check();

@@ -801,8 +801,9 @@ module event_select_tb;
     logic [31:0] value;
     bit ok;
     reg_read(REG_SLICES_DECIDED, value, ok);
-    if (ok && model.counters_exact && value != 32'(model.slices_decided))
-      bench_error($sformatf("SLICES_DECIDED %0d, model %0d", value, model.slices_decided));
+    // a slice that a reset may have taken before its decision is neither a packet nor a decision
+    if (ok && model.counters_exact && (value > 32'(model.slices_decided) || value < 32'(model.slices_decided - scoreboard.optional_pending())))
+      bench_error($sformatf("SLICES_DECIDED %0d, model %0d with %0d slices that a reset may have taken", value, model.slices_decided, scoreboard.optional_pending()));
     if (ok && !model.counters_exact && value > 32'(model.slices_decided))
       bench_error($sformatf("SLICES_DECIDED %0d above the model's %0d", value, model.slices_decided));
     reg_check(REG_SLICES_SELECTED, 32'(scoreboard.packets_since_reset));

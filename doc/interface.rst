@@ -244,8 +244,8 @@ high on one half only    frame error, word dropped and counted
 An end-of-slice word closes the lane's current slice. The hits between two
 end-of-slice words belongs to the slice that the second one names.
 
-Each lane has seven 16-bit counters that wrap. They are cleared by the lane
-reset and can be read over AXI4-Lite.
+Each lane has seven 16-bit counters that wrap. They are cleared by the core
+reset and by the lane reset, and can be read over AXI4-Lite.
 
 ==  =====================  =====================================================
 i   Counter                Counts
@@ -292,7 +292,9 @@ always has ``axis_tkeep`` 0xFFFF.
    * - [127:100]
      - zero
 
-A lane that does not take part has count 0 and flags 0.
+A lane that does not take part has count 0 and flags 0. A lane taking part
+has its bit set even when its part is missing, and its missing flag then
+marks that.
 
 =========  ==========================
 Bits       Hit word field
@@ -373,7 +375,8 @@ Register map
      - RO
      - 0
      - [3:0] lanes aligned, [4] sequencer running, [5] core in reset,
-       [31:16] next expected slice number (0 while not running)
+       [31:16] next expected slice number (0 while not running). Bit 5
+       always reads 0, because the slave is not ready during a core reset.
    * - 0x020
      - SLICES_DECIDED
      - RO
@@ -398,7 +401,7 @@ Register map
      - CLOSES_DROPPED
      - RO
      - 0
-     - closes dropped at a full queue
+     - closes without a half dropped at the queue
    * - 0x040 + 0x20 k + 4 i
      - LANE<k>_COUNT<i>
      - RO
@@ -424,7 +427,7 @@ Register map
      - reserved
      - RO
      - 0
-     - zero
+     - Reads 0 with OKAY. A write is answered SLVERR.
 
 The other addresses are unmapped: 0x014 to 0x01C, 0x034 to 0x03C, 0x05C +
 0x20 k, 0x0BC to 0x0FC, and 0x280 to 0xFFC. The counters at 0x020 to 0x030
@@ -457,11 +460,11 @@ accumulators to its decision. A slice with no beats is evaluated in its
 decision cycle. The active set never changes during an evaluation, so each
 slice is decided with one whole set. A slice decided before the COMMIT write
 is answered uses the old set, and a slice whose first beat arrives after
-COMMIT reads 0 uses the new one. Between those points a slice may use either,
-and after the first slice decided with the new set all later slices use
-it. When no slice is being evaluated, including while the sequencer waits
-for alignment or the core is in reset, a commit is applied within
-|commit idle|.
+COMMIT reads 0 uses the new one. A slice decided between those points may use
+either. The sets switch once and in slice order, so after the first slice
+decided with the new set all later slices use it. When no slice is being
+evaluated, including while the sequencer waits for alignment or the core is
+in reset, a commit is applied within |commit idle|.
 
 Lane enables are not shadowed. A write to LANE_ENABLE applies at once.
 
@@ -516,9 +519,11 @@ d      Handling
 =====  =================================================================
 
 The sequencer queues up to four closes per lane, and a missing part takes no
-entry. A close that finds its lane's queue full is dropped and counted in
-CLOSES_DROPPED, and its half, if it has one, is released at once. That
-slice is later counted as missing.
+entry. Closes without a half take at most two entries, and the other two are
+kept for the lane's two halves, so a close that holds a half always finds
+room. A close without a half that finds two such closes queued is dropped and
+counted in CLOSES_DROPPED. That slice is later counted as missing, and its
+lost hits are already counted in FIFO drops or no-half drops.
 
 A close without a half (the lane had no free half) is the lane's part as
 well. It has no beats and no hits, and it carries the flags that the lane
@@ -539,7 +544,6 @@ Case                                    Half released
 ======================================  ==================================================
 alignment close                         at once, unevaluated, not counted
 close behind N                          at once, counted in HALVES_RELEASED
-close at a full queue                   at once, counted in CLOSES_DROPPED
 slice rejected                          all halves of the slice, after the decision
 slice selected                          each half once its partition's copy has ended
 selected, half holds no hits            after the decision (the copy sends nothing)
@@ -566,7 +570,7 @@ hit while no half is free and the FIFO is full           read and dropped, no-ha
                                                          drops
 end-of-slice while no half is free and the FIFO is full  closes with no half             no-half drop if hits
                                                                                          were dropped
-close at a full sequencer queue                          dropped, CLOSES_DROPPED         the slice is later
+close without a half, two such closes queued             dropped, CLOSES_DROPPED         the slice is later
                                                                                          missing
 =======================================================  ==============================  ======================
 
@@ -574,6 +578,10 @@ A flag marks the slice whose hits were lost. While no half is free the
 sorter stalls, and it starts to drop only once the FIFO is full. An
 end-of-slice word is never dropped while the FIFO or its register has room,
 and it always closes its slice.
+
+A lost end-of-slice keeps slice N open until the lane's next close shows its
+part missing. The other lanes can run out of free halves meanwhile, so their
+next slice can lose hits, which are counted and flagged by the rules above.
 
 Disabling a lane and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,9 +644,9 @@ The configuration keeps its registers, so the enabled lanes rejoin by
 themselves. Each lane goes through its lane reset and aligns again, and the
 sequencer starts by the rule in section Alignment and start. A packet in
 progress on the stream is cut without ``axis_tlast``, and the stream's
-receiver must treat the core reset as the end of any packet. A write
-response or read data already owed is still given. A commit that is pending
-is applied during the reset or at the latest |commit idle| after it.
+receiver must treat the core reset as the end of any packet. A read or write
+accepted before the core reset still gets its response. A commit that is
+pending is applied during the reset or at the latest |commit idle| after it.
 
 Configuration reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,10 +40,10 @@ that were not granted or a non-alignment close from a lane that is not aligned.
      - 2
      - 2
    * - close queue per lane
-     - 2
-     - 4
+     - 3, at most 1 close without a half
+     - 4, at most 2 closes without a half
    * - slice number
-     - 3 bits, signed difference
+     - 4 bits, signed difference
      - 16 bits, signed difference
    * - messages in flight from a partition
      - 1
@@ -52,7 +52,7 @@ that were not granted or a non-alignment close from a lane that is not aligned.
      - 1
      - any
    * - newest number ahead of the oldest held number
-     - 2 (with lanes at most 1 apart)
+     - 3 (no lane sends a number ahead of the other lane's next number)
      - below 32,768
 
 Numbers are kept relative to lane 0's next end-of-slice number, so states that differ
@@ -78,6 +78,9 @@ Properties
      - Slices are decided one at a time in increasing order. When a slice is decided,
        a taking-part lane whose close of that number was delivered and not dropped
        must supply it as its part, and is counted missing only otherwise.
+   * - queue
+     - A close that holds a half is never dropped. When it reaches the sequencer
+       of an aligned, enabled lane, that lane's queue has a free entry.
    * - deadlock
      - No reachable state is stuck, and from every state all halves can become free
        (Rumur liveness).
@@ -89,10 +92,11 @@ These rules complete the section Slice sequencer rules of the specification. The
 sequencer must follow them.
 
 #. Every close that will not be evaluated is released at once. This covers closes from
-   a disabled lane, alignment closes, closes behind the next expected number and closes
-   that find the queue full. A close that holds a half can find the queue full, so it is
-   dropped like a no-half close and its half is released. Dropped closes are counted in
-   CLOSES_DROPPED.
+   a disabled lane, alignment closes and closes behind the next expected number. Closes
+   without a half take at most two of the four entries of a lane's queue, and the other
+   two are kept for the lane's two halves. A close that holds a half therefore always
+   finds room. A close without a half that finds two such closes queued is dropped and
+   counted in CLOSES_DROPPED.
 #. Before the sequencer starts, a close from a lane that is already aligned is released
    at once and moves the lane's alignment to its number. The start number is one past
    the highest of these numbers, so no held number ages while a slow lane aligns.
@@ -128,10 +132,15 @@ Left out
 
 The model does not contain the condition evaluation, the commit of conditions, the
 stream, the status counters, core reset (other than as the start state) or the timing of
-the sequencer pipeline. A beat burst and a copy are each one message. Two lanes, a
-queue of two and 3-bit numbers are enough for requests to collide but do not show a
-queue of four filling in a different order. Only one lane disable happens in a run, and
-lanes lag each other by one slice at most. Progress is checked as the reachability of
+the sequencer pipeline. A beat burst and a copy are each one message. Hits are one flag
+per half, so the model cannot check that every lost hit is counted, and the testbench
+checks that instead. Two lanes, a queue of three and 4-bit numbers are enough for
+requests to collide and for a close without a half to be dropped. Such a drop needs four
+numbers held in one lane (two halves, a queued close without a half and the arriving
+one), which sets the lag of 3. The model never holds two closes without a half in one
+queue, as the design's queue of four can. Only one lane disable happens in a run, and to
+keep the run under five minutes no lane sends a number ahead of the other lane's next
+number. Progress is checked as the reachability of
 all halves being free, not as a decision count. No cycle-by-cycle model of the
 sequencer pipeline was written, so its stalls and bypasses are unchecked.
 
@@ -144,24 +153,45 @@ Results
    * - Run
      - Result
      - States
+     - Rules fired
      - Time on 2 threads
    * - ``slice_protocol``
      - no error
-     - 2,084,874
-     - 140 s
+     - 4,328,312
+     - 17,070,348
+     - 288 s
    * - behind test by unsigned compare
      - deadlock
-     - 327,958
-     - 8 s
-   * - full queue drops a close without releasing its half
-     - ownership invariant failed
-     - 7,160
+     - 1,339,820
+     - 4,750,409
+     - 44 s
+   * - earlier queue rule, no entries kept for halves
+     - queue invariant failed
+     - 51,410
+     - 153,141
+     - 1 s
+   * - reach check, invariant that no close without a half is dropped
+     - invariant failed
+     - 6,983
+     - 18,896
      - under 1 s
 
-The two faulty variants were made by editing a copy of the model in the build folder.
-Comparing numbers without wrap left a close that was behind across the wrap at the
-head of its queue, neither behind nor due, so the sequencer stopped. Dropping a half
-close at a full queue left that half closed with no owner.
+The other runs were made by editing a copy of the model in the build folder. Comparing
+numbers without wrap left a close that was behind across the wrap at the head of its
+queue, neither behind nor due, so the sequencer stopped. The reach check shows that the
+size reaches a drop of a close without a half.
+
+Under the earlier queue rule, which dropped any close at a full queue, the model found
+this sequence in one lane. The alignment close of half 0 (number a) was released, but
+the release was still on its way when half 1 closed a + 1, which was queued as the first
+slice. Half 0 was still closed, so the lane closed a + 2 and a + 3 without a half, and
+both were queued. The release then reached the partition, half 0 took hits and closed
+a + 4, and that close found the queue of three full. The testbench's back-pressure run
+found the fault of that rule in the RTL, where a close with hits was dropped and its
+hits were lost with only CLOSES_DROPPED counted. The model had allowed the rule because
+it does not count hits. An earlier fault run, which dropped a close at a full queue
+without releasing its half, no longer applies because no close that holds a half
+reaches the drop.
 
 During development the model also failed on the join number held for ever (the
 environment's lag bound was hit with the sequencer waiting, which at 16 bits is the
@@ -185,12 +215,13 @@ The testbench must run these cases. Numbers are 16-bit slice numbers.
      - Slice n + 1 is decided once. Where its header leaves out lane 3, lane 3's close
        of n + 1 is released and HALVES_RELEASED rises by one. Every slice from n + 2 on
        includes lane 3.
-   * - half close at a full queue
+   * - long back-pressure
      - Every slice selected, ``axis_tready`` held low until no-half closes are dropped,
        then high.
-     - Every slice after the hold is decided in order, CLOSES_DROPPED equals the
-       closes lost, the dropped parts are counted missing and no half stays closed
-       after traffic stops.
+     - No close that holds a half is dropped. CLOSES_DROPPED counts only no-half
+       closes, and every lost hit is counted in FIFO drops or no-half drops. Every
+       slice after the hold is decided in order, the dropped parts are counted missing
+       and no half stays closed after traffic stops.
    * - behind across the wrap
      - Lane 0's first end-of-slice is 0xFFFD and the other lanes' is 0xFFFF. All lanes
        then send every number.

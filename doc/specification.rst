@@ -94,7 +94,7 @@ Units
    * - ``slice_sequencer``
      - top
      - clk_core
-     - Keeps a queue of up to four closes per lane, aligns lanes, grants
+     - Keeps a queue of up to four closes per lane, of which no-half closes take at most two, aligns lanes, grants
        beats, closes slices in number order, and starts copies and releases.
    * - ``coincidence_engine``
      - top

@@ -1,13 +1,14 @@
 const
   LANES: 2;
   HALVES: 2;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 3;
+  NOHALF_DEPTH: QUEUE_DEPTH - 2;
   UP_DEPTH: 1;
   DOWN_DEPTH: 4;
-  MODULUS: 8;
-  HALF_RANGE: 4;
-  LAG_LIMIT: 2;
-  DRIFT_LIMIT: 1;
+  MODULUS: 16;
+  HALF_RANGE: 8;
+  LAG_LIMIT: 3;
+  DRIFT_LIMIT: 0;
   DISABLE_LIMIT: 1;
 
 type
@@ -170,6 +171,20 @@ begin
   endfor;
   undefine close_queue[lane][QUEUE_DEPTH-1];
   close_count[lane] := close_count[lane] - 1;
+end;
+
+function nohalf_entries(lane: lane_t): 0..QUEUE_DEPTH;
+var count: 0..QUEUE_DEPTH;
+begin
+  count := 0;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < close_count[lane] then
+      if close_queue[lane][i].nohalf then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
 end;
 
 procedure release_head(lane: lane_t);
@@ -590,7 +605,8 @@ ruleset lane: lane_t do
         send_down(lane, RELEASE, message.half);
       endif;
       delivered[lane][message.number] := false;
-    elsif close_count[lane] = QUEUE_DEPTH then
+    -- no-half closes leave two entries free for the lane's two halves
+    elsif close_count[lane] = QUEUE_DEPTH | (message.nohalf & nohalf_entries(lane) >= NOHALF_DEPTH) then
       if !message.nohalf then
         send_down(lane, RELEASE, message.half);
       endif;
@@ -747,6 +763,13 @@ invariant "numbers stay inside the comparison window"
       i >= up_count[lane] | up_queue[lane][i].kind != CLOSE
       | difference(up_queue[lane][i].number, expected) > -HALF_RANGE
     endforall)
+  endforall;
+
+invariant "a close that holds a half is never dropped"
+  !running | forall lane: lane_t do
+    up_count[lane] = 0 | up_queue[lane][0].kind != CLOSE | up_queue[lane][0].nohalf
+    | up_queue[lane][0].first | !lane_enable[lane] | !aligned[lane]
+    | close_count[lane] < QUEUE_DEPTH
   endforall;
 
 liveness "every half can be freed"

@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed twice before design work. Each time concrete cases
-were worked through it by reading and arithmetic, and no run was made. The
-first review reported the nine faults R1 to R9, and the second the six cases
-S1 to S6. The plan was changed for each of them, and the specification
-holds the changed rules. The runs named in the last column are the testbench
-runs and checks that cover each case.
+The plan was reviewed before design work, and a second review of the plan
+followed while the first RTL was written. Each review worked concrete cases
+through the plan by reading and arithmetic, and made no run. The first
+review reported the nine faults R1 to R9, and the second the six cases S1
+to S6. Every case held for the plan as written. The plan was changed for
+each of them, and the specification holds the changed rules. The last
+column names the testbench run (``+test=NAME`` of the top-level testbench)
+or the check that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,8 @@ runs and checks that cover each case.
      - The four partitions are copied at the same time, each reading only
        its own lane's hits, and the hits of a packet are interleaved by
        lane.
-     - bench run test=workload, with slices in one SRAM of each partition
-       (throughput figure)
+     - test=workload, with slices whose hits fall in one SRAM of each
+       partition (throughput figure)
    * - R2
      - After a reset, or when a lane rejoins, the first end-of-slice words
        of the lanes arrive a few cycles apart. The slices they close are
@@ -38,7 +40,8 @@ runs and checks that cover each case.
        unevaluated, and the sequencer starts one past the highest aligned
        number. A closed half that will not be evaluated is released at once
        and counted.
-     - bench run test=alignment, first end-of-slice words in every order
+     - test=align, the four lanes' first end-of-slice words in every order,
+       after power-up and after lane enable
    * - R3
      - A lane disabled with 12 hits in its open half keeps them. After it is
        enabled again new hits start at slot 12, and the old channels appear
@@ -47,8 +50,8 @@ runs and checks that cover each case.
      - high
      - The lane reset clears the open half, and the sorter discards words
        up to the lane's first end-of-slice.
-     - bench run test=resets, lane disable in mid-slice and configuration
-       reset in mid-traffic
+     - test=resets, each lane disabled in mid-slice, and test=cfg_reset,
+       the configuration reset alone in mid-traffic
    * - R4
      - With ``axis_tready`` held low until the FIFOs fill, end-of-slice
        words are dropped with the hits. Slices merge under later numbers,
@@ -57,22 +60,23 @@ runs and checks that cover each case.
      - An end-of-slice word is never dropped at a FIFO with room. A full
        FIFO drops hits, and the end-of-slice waits in a register with a
        flag. A slice with no free half still closes, empty and flagged.
-     - bench run test=stall
+     - test=backpressure, ``axis_tready`` held low past the FIFO fill
    * - R5
      - In scan shift the lane resets and the partitions' core reset come
        from scan flops, so shifted zeros reset logic in the chains.
      - high
      - In scan mode every reset is taken straight from its reset port,
        which the tester holds inactive during shift.
-     - scan shift simulation through every chain, with zeros through the
-       enable and reset-pipeline flops
+     - the scan shift simulation through every chain (``make
+       check-scan-shift``), with zeros through the enable and reset-pipeline
+       flops
    * - R6
      - Moving a condition takes three register writes, and slices decided
        between them, or during one of them, use a half-written condition.
      - medium
      - Condition writes go to a shadow set, and a commit copies it to the
        active set between slice evaluations.
-     - bench run test=conditions
+     - test=config, conditions rewritten and committed in mid-traffic
    * - R7
      - Counted from the clock port, the clk_core insertion of 5.1 ns makes
        ``host_link_out`` miss its output delay by 2.8 ns and ``axis_*`` by
@@ -82,8 +86,8 @@ runs and checks that cover each case.
      - The port registers at the west, east and north edges arrive within
        300 ps of their mean. The partitions take clk_core from the top's
        clock mux.
-     - flat clock report of the port registers, and the clocks check of
-       sign-off at the top
+     - the flat clock report (``make check-clock-report``) and the clocks
+       check of sign-off at the top
    * - R8
      - Four partitions of 785 um with 40 um gaps need 3,260 um in a
        3,200 um outline, and the height leaves no rows for the lane port
@@ -91,7 +95,8 @@ runs and checks that cover each case.
      - medium
      - Gaps of 15 um, margins of 7.5 um, a 20 um strip of rows below the
        partitions, and an outline of 3,200 by 1,425 um.
-     - floorplan check on the placed design
+     - the floorplan check on the placed design (``make
+       event_select-check-floorplan``)
    * - R9
      - Counting the channels and the strip below the partitions as top
        area, the top's 0.545 mm2 of cells fill 0.925 mm2 to 59%, 5 points
@@ -100,7 +105,7 @@ runs and checks that cover each case.
      - The outline is sized from the top's whole area outside the
        partitions and its SRAMs (64.5%), and is redone from the first
        synthesis.
-     - utilization figure of each level after placement
+     - the utilization figure of the floorplan check at each level
    * - S1
      - A long stall of the stream loses an end-of-slice word, and the
        sequencer then waits for that lane's part for ever.
@@ -109,21 +114,23 @@ runs and checks that cover each case.
        closed empty and flagged. Its later half waits for its turn, and only
        halves that are behind are released. An end-of-slice with no free
        half closes with no half.
-     - bench run test=stall, and test=review_cases
+     - test=numbers, one lane losing an end-of-slice word, and
+       test=backpressure
    * - S2
      - Slice numbers wrap at 65,536, but the release rule compared them with
        the start number, so the slices after the wrap count as behind.
      - high
      - Numbers are compared by their signed 16-bit difference from the next
        expected number, and so is the highest aligned number.
-     - bench run test=wrap, with numbers across 65,535 to 0
+     - test=numbers, a start near 60,000 and numbers across 65,535 to 0
    * - S3
      - A dead lane cannot be disabled, because lane enables wait for a
        commit that waits for the dead lane's slice.
      - high
      - Lane enables apply at once. Only condition masks, thresholds and
        enables wait for the commit.
-     - bench run test=resets, with a dead lane disabled
+     - test=dead_lane, a lane clock stopped in mid-slice and the lane
+       disabled
    * - S4
      - All lanes are disabled and enabled again without a core reset, and
        no rule says when the sequencer starts again.
@@ -131,23 +138,24 @@ runs and checks that cover each case.
      - With no lane taking part the sequencer returns to its reset state.
        It starts when at least one lane is enabled and every enabled lane is
        aligned.
-     - bench run test=alignment, with every lane disabled and enabled
+     - test=numbers, every lane disabled and enabled again at a far
+       number
    * - S5
      - ``rst_cfg_n`` alone changes inputs of running clk_core logic at an
        untimed moment.
      - medium
      - Both top resets are synchronized on assertion as well as release,
        and registers that feed the other domain are reset synchronously.
-     - clock-domain crossing check of sign-off, and bench run test=resets
-       with the configuration reset alone
+     - test=cfg_reset, the configuration reset alone at random times in
+       traffic, and the crossings check of sign-off
    * - S6
      - The scan capture cycle is never timed, although every domain is
        clocked together in it.
      - medium
      - A mode ``scan_capture`` (``scan_mode`` = 1, ``scan_enable`` = 0) is
        timed at both corners, and the cross-domain hold paths are repaired.
-     - setup and hold in ``scan_capture`` at both corners, open until the
-       constraints and the layout show it
+     - setup and hold of sign-off in ``scan_capture`` at the slow and fast
+       corners, at both levels
 
 The first review also recomputed these and found them consistent: the
 decision latency (about 20 cycles against 25), the pin counts on all edges,
@@ -161,9 +169,140 @@ Open items
 
 The fixes of the second review change the architecture. They add rules to
 the sequencer, move the synchronization of both resets and add a timing
-mode, so they must get the same kind of review as the plan. That review has
-not been made yet.
+mode, so they get the same kind of review as the plan. Its results are in
+section Review of the changed rules.
 
-Case S6 stays open until the constraints and the layout show the
-``scan_capture`` mode timed at both corners. None of the covering runs above
-has been made yet, and their results are kept with the run records.
+Review of the changed rules
+---------------------------
+
+The changed rules were reviewed in the same way, from the requirements and
+the specification alone, by working cases through them without runs. The
+fourteen cases below were reported. The last column gives the run or check
+that covers each case and its state at the time of writing. A case marked
+open is a known weakness of the specification or the design that no run has
+yet settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Lanes 0 to 2 close slice n+1, and lane 3's first end-of-slice (n)
+       reaches the sequencer 8 to 12 cycles later, while n+1 is still in the
+       count and decision pipeline. Lane 3 joins n+1 after its beats were
+       counted, its own close of n+1 never matches, and the sequencer hangs.
+     - high
+     - Fix the lane set of a slice at the cycle of its last beat, and count a
+       lane that joins later from the next slice on. A cycle-level model of
+       the sequencer pipeline would show it.
+     - test=rules, case 1 (alignment swept over the decision window); open
+   * - C2
+     - One write changes LANE_ENABLE from 0001 to 0010. No lane is left
+       taking part, and the rule that passes over such slices lets the next
+       expected number run ahead until lane 1 aligns, so lane 1's closes can
+       count as behind.
+     - high
+     - Return to the reset state whenever no enabled lane takes part or waits
+       to join, in every document.
+     - test=rules, case 2; open
+   * - C3
+     - A lane alone is disabled one cycle after its beats are granted. One
+       rule decides the slice as usual, another drops it.
+     - medium
+     - State which rule wins, in the specification and in both tests.
+     - test=rules, case 3; open
+   * - C4
+     - Every lane is disabled while a copy waits on ``axis_tready``, and
+       one lane is enabled again before the copy ends. No rule covers its
+       closes in between.
+     - medium
+     - Enter the wait for alignment at once, keep only the copy's tracking,
+       and hold the next selected decision behind that copy.
+     - none yet; open
+   * - C5
+     - The queue rule that let a close holding a half be dropped at a full
+       queue was still written in the interface and the protocol model.
+     - medium
+     - No-half closes take at most two of the four entries, in the RTL, the
+       interface, the model (run with room for both halves) and its tests.
+     - test=backpressure (every lost hit counted) and ``make model``
+   * - C6
+     - ``rst_core_n`` held for its 16-cycle minimum holds each lane reset
+       for about 5.3 lane-clock cycles, under the lane minimum of 8.
+     - medium
+     - Derive the lane minimum from what the lane reset clears, or raise the
+       core minimum, so that the three minimums agree.
+     - test=reset_min (the core reset at its minimum passes) and
+       test=rules, case 4; the figures in the specification are open
+   * - C7
+     - With synchronized assertion a reset acts two clock edges after its
+       port falls, so a beat or an AXI4-Lite transfer can still complete in
+       those two edges.
+     - medium
+     - State the ports' behaviour from the second edge after the reset port
+       falls, and count those edges in each minimum.
+     - test=resets; the wording of the specification is open
+   * - C8
+     - A lane's last close of a run is dropped at a full queue and the front
+       ends go idle, so the slice waits for that lane's next close, which
+       never comes.
+     - low
+     - Advance the lane's expected number at the drop and count its part
+       missing when the slice is evaluated.
+     - none yet; open
+   * - C9
+     - The latency budget leaves out the close's trip to the sequencer, the
+       queue and the grant: 21 to 22 cycles, not 19. The limit of 25 holds.
+     - low
+     - Add those steps to the budget.
+     - test=workload (``FIGURE decision_latency_cycles`` 20)
+   * - C10
+     - A lane with two queued halves is disabled, and both must be released
+       in one cycle over a port that carries one release a cycle.
+     - low
+     - State a release queue of two per lane, one release a cycle.
+     - test=dead_lane; open for two queued halves
+   * - C11
+     - Lanes align at numbers a third of the range apart, so no highest
+       number exists to start from.
+     - low
+     - Take the running maximum in arrival order, and bound the spread of
+       held numbers below 32,767.
+     - none yet; open
+   * - C12
+     - In the model's test of the behind rule across the wrap, the early
+       lane's closes arrive before the start and count as alignment closes,
+       so the expected release count is wrong.
+     - low
+     - Run the early lane two slices behind in time.
+     - test=numbers; the test description in the protocol model is open
+   * - C13
+     - A selected decision waits on ``axis_tready``, a commit waits on the
+       evaluation, and a held condition write blocks a later LANE_ENABLE
+       write for as long as ``axis_tready`` stays low.
+     - low
+     - End the evaluation when the result is registered, before the copy
+       wait.
+     - none yet; open
+   * - C14
+     - In scan_capture the latency of ``scan_clk`` to each partition's
+       ``scan_clk`` pin has no budget and differs between the four
+       placements, while the lane-clock to clk_core paths inside the macro
+       need hold margin from it.
+     - low
+     - Budget the pin's minimum and maximum latency, equal in all four
+       placements, and constrain the partition's hold with the minimum.
+     - scan_capture slack at both levels; flat scan_capture hold open
+
+The review also recomputed these and found them consistent: the behind test
+across the wrap, alignment closes that arrive just before or after a
+decision, missing parts taking no queue entry, the cap arithmetic of the
+queue, the decision service time of 12 cycles, the lane FIFO clearing at the
+core reset minimum, the lane start and stop bounds, the disable length
+against the close path, AXI4-Lite readiness after either reset, commits with
+slices decided every cycle, and the header field widths.

@@ -146,7 +146,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # partition views for the top: abstract, and a timing model per corner, each corner in a session of its own
 TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-PARTITION_VIEW_SOURCE ?= place
+PARTITION_VIEW_SOURCE ?= final
 PARTITION_VIEWS := $(BUILD)/lane_partition/lane_partition.lef \
 	$(foreach corner,slow typ fast,$(BUILD)/lane_partition/lane_partition_$(corner).lib)
 view_libs_slow = $(SLOW_LIBS)
@@ -154,7 +154,7 @@ view_libs_typ = $(TYP_LIBS)
 view_libs_fast = $(FAST_LIBS)
 
 $(BUILD)/lane_partition/views.stamp: $(BUILD)/lane_partition/$(PARTITION_VIEW_SOURCE).odb FORCE
-	$(call stamp,flow/lane_partition/abstract.tcl $(call sdc_file,lane_partition,func) $(BUILD)/lane_partition/$(PARTITION_VIEW_SOURCE).odb)
+	$(call stamp,flow/lane_partition/abstract.tcl flow/common/procs.tcl $(call sdc_file,lane_partition,func) $(BUILD)/lane_partition/$(PARTITION_VIEW_SOURCE).odb)
 
 $(BUILD)/lane_partition/lane_partition.lef: $(BUILD)/lane_partition/views.stamp
 	$(call layout_env,lane_partition,abstract) FLOW_VIEW=lef FLOW_VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) \
@@ -230,7 +230,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_JOBS ?= 6
 
 ci_needs_flow-lane_partition := flow-lane_partition-place
-ci_needs_views-lane_partition := flow-lane_partition-place
+ci_needs_views-lane_partition := flow-lane_partition
 ci_needs_flow-event_select-place := views-lane_partition flow-event_select-synth
 ci_needs_flow-event_select := flow-event_select-place flow-lane_partition
 ci_needs_check-route-selftest := flow-lane_partition

@@ -36,3 +36,11 @@ route-top-10,event_select,detailed route,,,,1,0,1039394,"1 gcell edge one track 
 final-top-3,event_select,GDS,0.003,0.000,0.110,,0,1052131,"ECO in two rounds on corner capacitance (x1.12 slow, x0.88 fast) with nets held to 40 % of their slew limit; clk_core insertion 3.424 ns, top skew 0.170 ns, port offset 0.086 ns; clk_cfg 0.083 ns ahead; utilization 70.44 %"
 signoff-top-1,event_select,sign-off,-0.728,-2.213,0.094,,0,1045191,"full sign-off of final-top-2 (61 min): SIGNOFF FAIL; equiv and rtl fail on the SRAM clocks; slack open (7 endpoints); drc M5.b and M5.e at 2 places on the partitions' north edge; lvs passes; bench checks error (no bench top or files); levels fails with the partition's FAIL"
 signoff-top-2,event_select,sign-off,0.022,0.000,0.111,,0,1052131,"slack, electrical, equiv and clocks on final-top-3: all pass on the layout; slack fails only on its pending row, which nothing matches; port skew 0.242 ns, clock slew 57 ps"
+synth-5,lane_partition,synthesis,,,,,,383339,"frozen RTL: 8,889 cells (8,200 without buffers and ties), 2,630 flops; standard cells 185,385 um2"
+synth-6,event_select,synthesis,,,,,,967050,"frozen RTL: 43,259 cells (41,123 without buffers and ties), 8,914 flops; standard cells 769,096 um2"
+final-3,lane_partition,GDS,0.844,0.000,0.083,0,0,254426,"core half a row inside the die at north and south (die 661.44 x 873.18 um), kit via resistance in every stage; SRAMs flush with the die edge, which the route check refuses as outside the core; placed 63.21 %"
+final-4,lane_partition,GDS,0.757,0.000,0.112,0,0,251853,"SRAMs flush with the core's north edge; nothing outside the die; placed 62.94 %, final 66.79 %; clk_core insertion 1.355 ns, skew 0.140 ns; lclk 1.053 ns; floorplan and route checks pass"
+signoff-2,lane_partition,sign-off,0.731,0.000,0.087,0,0,251853,"full sign-off of final-4 with --record (11.7 min): SIGNOFF PASS, 28 checks; power 9.56 mW, IR drop 0.031 %, port skew 0.275 ns, clock slew 62 ps"
+place-top-7,event_select,placement,0.00,0.00,,,,947961,"385 core rows from the synthesized area (64.72 % predicted): utilization 64.79 %; floorplan check passes"
+final-top-4,event_select,GDS,-1.912,,0.059,1,0,,"partition views from its final database: the clock tree copied both clock muxes into the trees, so the balancing reached part of clk_cfg (skew 4.173 ns); dropped"
+final-top-5,event_select,GDS,0.172,0.000,0.113,1,0,1056594,"tree built without gate copies: 7 balancing cells; clk_core insertion 3.946 ns, skew 0.185 ns, port offset 0.079 ns; SRAM clocks 0.20 to 0.37 ns ahead; utilization 72.22 %; route check fails on 164 unconstrained endpoints"

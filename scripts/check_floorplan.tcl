@@ -51,7 +51,7 @@ if {$utilization < $target_utilization || $utilization > $target_utilization + $
   fail [format "utilization %.2f %% outside %.1f to %.1f %%" $utilization $target_utilization [expr {$target_utilization + $utilization_band}]]
 }
 
-# macros of the partition: orientation by side, flush north, stacked, pins facing the centre
+# macros of the partition: orientation by side, flush with the core's north edge, stacked, pins facing the centre
 if {!$top_level_design} {
 set centre [expr {([lindex $die_box 0] + [lindex $die_box 2]) / 2.0}]
 foreach inst $macros {
@@ -72,8 +72,9 @@ foreach inst $macros {
       set above [microns [$other_box yMax]]
     }
   }
-  if {$above != [lindex $die_box 3] && $y1 != [lindex $die_box 3]} {
-    fail "[$inst getName] is neither flush with the north edge nor under another sram"
+  set core_top [microns [[[block] getCoreArea] yMax]]
+  if {$above != $core_top && $y1 != $core_top} {
+    fail "[$inst getName] is neither flush with the core's north edge nor under another sram"
   }
   set pin [[$inst findITerm A_CLK] getBBox]
   set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]

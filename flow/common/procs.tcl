@@ -8,6 +8,30 @@ proc load_stage {previous} {
 proc read_functional_constraints {} {
   read_sdc $::env(FLOW_SDC_FUNC)
   source $::flow_platform/setRC.tcl
+  kit_via_resistance
+}
+
+# the platform's wire values set every via to a tenth of the kit's resistance, which makes long paths look up to
+# 0.8 ns faster than extraction with the kit's vias shows, so the cut layers get the technology LEF's values back
+proc kit_via_resistance {} {
+  set tech_lef [lsearch -inline $::env(FLOW_LEFS) "*_tech.lef"]
+  set handle [open $tech_lef r]
+  set text [read $handle]
+  close $handle
+  set layer ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
 }
 
 # both modes at both corners, so that repairs hold in scan shift too. the functional mode keeps the session's
@@ -20,6 +44,7 @@ proc read_all_modes {} {
   define_scene scan_shift_fast -mode scan_shift -liberty $::env(FLOW_FAST_LIBS)
   read_sdc -mode scan_shift $::env(FLOW_SDC_SCAN_SHIFT)
   source $::flow_platform/setRC.tcl
+  kit_via_resistance
   foreach mode {func scan_shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]

@@ -6,6 +6,7 @@ read_db $flow_build/$flow_stage.odb
 set ::clock_tree_built [expr {$flow_stage ni {floorplan pdn place}}]
 read_sdc $::env(FLOW_SDC_[string toupper $mode])
 source $flow_platform/setRC.tcl
+kit_via_resistance
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

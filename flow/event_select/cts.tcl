@@ -2,7 +2,6 @@ source flow/event_select/setup.tcl
 source flow/event_select/procs.tcl
 
 load_stage place
-kit_via_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the srams leave the tree while it is built. on it they would share the partitions' early branch and be clocked
@@ -13,12 +12,13 @@ foreach sram $srams {
 }
 
 # trees of clk_core and clk_cfg from their clock muxes, which scan_clk also passes through. the partitions' clk_core
-# pins are sinks whose own insertion comes from their timing model.
+# pins are sinks whose own insertion comes from their timing model. the muxes are not copied into the trees, because
+# a copy fed from the port side would escape the balancing of the roots below.
 set cts_cluster_size 8
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_distance 160
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
-  -distance_between_buffers $cts_root_distance
+  -distance_between_buffers $cts_root_distance -no_gate_clones
 detailed_placement
 
 # first register behind the sram's read data, through buffers and logic
@@ -131,7 +131,6 @@ foreach sram $srams {
 # the constraints again, now with the tree's latency
 set ::clock_tree_built 1
 read_functional_constraints
-kit_via_resistance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -141,29 +141,6 @@ proc overflow_count {report} {
   return $count
 }
 
-# the platform's wire values set every via to a tenth of the kit's resistance, which makes long paths look up to
-# 0.8 ns faster than extraction with the kit's vias shows, so the cut layers get the technology LEF's values back
-proc kit_via_resistance {} {
-  set tech_lef [lsearch -inline $::env(FLOW_LEFS) "*_tech.lef"]
-  set handle [open $tech_lef r]
-  set text [read $handle]
-  close $handle
-  set layer ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-    } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    }
-  }
-}
-
 # every mode of the top at both corners, scan capture included, with the kit's via resistance
 proc read_top_modes {} {
   set constraints [file dirname $::env(FLOW_SDC_FUNC)]

@@ -7,10 +7,12 @@ set partition_margin 7.68
 set partition_gap 22.56
 set strip_rows 6
 
-# outline: the width follows from the partition row, the height from the top's placed area at 65 %
+# outline: the width follows from the partition row, the height from the top's placed area at 65 %. placement has
+# come out at 1.23 times the synthesized cell area (scan flops, port and repair buffers), so 769,096 um2 from
+# synthesis takes 1,457,000 um2 of core outside the macros, which is 385 rows
 set row_height 3.78
 set die_width 2728.80
-set core_rows 387
+set core_rows 385
 
 # the core starts one row up and ends 2.52 um short of the north edge, so the edge rails and their TopMetal1 via pads
 # stay inside the die

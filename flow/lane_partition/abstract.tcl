@@ -9,52 +9,6 @@ set_thread_count $::env(FLOW_THREADS)
 if {$view eq "lef"} {
   read_db $flow_build/$source_stage.odb
   write_abstract_lef -bloat_occupied_layers $flow_build/$flow_top.lef.new
-
-  # the via pads of the edge rails reach past the die, which the bloated obstruction copies. they belong to the supply
-  # pins, which keep them, so the obstruction is cut back to the die once nothing else lies outside it.
-  set block [[[ord::get_db] getChip] getBlock]
-  set die [$block getDieArea]
-  set outside {}
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach shape [$swire getWires] {
-        if {[$shape xMin] < [$die xMin] || [$shape yMin] < [$die yMin] || [$shape xMax] > [$die xMax] || [$shape yMax] > [$die yMax]} {
-          if {[$net getSigType] ni {POWER GROUND}} {
-            error "[$net getName] has a shape outside the die"
-          }
-          lappend outside [$net getName]
-        }
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-      error "[$inst getName] lies outside the die"
-    }
-  }
-  puts "abstract: [llength $outside] supply shapes of [lsort -unique $outside] reach past the die"
-  set units [$block getDbUnitsPerMicron]
-  set width [expr {double([$die xMax]) / $units}]
-  set height [expr {double([$die yMax]) / $units}]
-  set handle [open $flow_build/$flow_top.lef.new r]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set handle [open $flow_build/$flow_top.lef.new w]
-  set in_obstruction 0
-  foreach line $lines {
-    if {[string trim $line] eq "OBS"} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && [string trim $line] eq "END"} {
-      set in_obstruction 0
-    }
-    if {$in_obstruction && [regexp {^(\s*RECT)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x0 y0 x1 y1]} {
-      set line [format "%s %g %g %g %g ;" $head [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] \
-        [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
-    }
-    puts $handle $line
-  }
-  close $handle
   file rename -force $flow_build/$flow_top.lef.new $flow_build/$flow_top.lef
   exit
 }
@@ -87,11 +41,25 @@ set built [expr {$source_stage ni {floorplan pdn place}}]
 set ::clock_tree_built $built
 read_sdc $constraints
 source $flow_platform/setRC.tcl
+source flow/common/procs.tcl
+kit_via_resistance
 if {$built} {
   set_propagated_clock [all_clocks]
 }
-if {$source_stage eq "route"} {
-  estimate_parasitics -global_routing
+
+# routed stages are extracted, with the capacitance of the corner: 12 % more at slow and 12 % less at fast
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+if {$source_stage in {route eco final}} {
+  extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+  set spef $flow_build/views/${source_stage}_$view.spef
+  write_spef $spef
+  set factor [dict get $corner_capacitance $view]
+  if {$factor != 1.0} {
+    set scaled [file rootname $spef]_scaled.spef
+    puts [exec python3 scripts/scale_spef.py $spef $scaled $factor]
+    set spef $scaled
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -132,7 +132,7 @@ foreach port $lane_columns {
       -net_name lane_delayed]
     set inst [[block] findInst [get_name $delay]]
     set width [microns [[$inst getMaster] getWidth]]
-    set y [expr {$row * $row_height}]
+    set y [expr {$core_inset + $row * $row_height}]
     set x [expr {round(($column - $width / 2.0) / 0.48) * 0.48}]
     place_inst -name [$inst getName] -location [list $x $y] -orientation [row_orient $y] -status FIRM
     incr row

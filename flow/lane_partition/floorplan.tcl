@@ -4,16 +4,30 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $flow_top
 read_functional_constraints
 
-# outline, with the core on the die edge
+# outline. the rows start half a row above the south edge, which the floorplan would snap to the site grid, so
+# they are made again by hand at that offset
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+set first_row [lindex [[block] getRows] 0]
+set site_db [$first_row getSite]
+set row_sites [$first_row getSiteCount]
+foreach row [[block] getRows] {
+  odb::dbRow_destroy $row
+}
+for {set index 0} {$index < $core_rows} {incr index} {
+  set orient [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create [block] ROW_$index $site_db 0 [database_units [expr {$core_inset + $index * $row_height}]] \
+    $orient HORIZONTAL $row_sites [$site_db getWidth]
+}
+[block] setCoreArea [odb::new_Rect 0 [database_units $core_inset] [database_units $die_width] \
+  [database_units [expr {$die_height - $core_inset}]]]
 
-# tracks on the standard cells' grid
+# tracks on the standard cells' grid, counted from the first row
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
+  make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset [expr {$core_inset + 0.21}] -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
-# bank srams, pins facing the centre: R90 on the west strip, MXR90 on the east
+# bank srams, pins facing the centre: R90 on the west strip, MXR90 on the east, flush with the core's north edge
 set srams [instances_of_master $sram_master]
 if {[llength $srams] != 4} {
   error "expected four $sram_master, found [llength $srams]"
@@ -27,7 +41,7 @@ set strips [list \
   [list [expr {$die_width - $sram_width}] MXR90]]
 foreach sram $srams strip $strips slot {1 2 1 2} {
   lassign $strip x orient
-  set y [expr {$die_height - $slot * $sram_height}]
+  set y [expr {$die_height - $core_inset - $slot * $sram_height}]
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
   $sram setPlacementStatus FIRM
 }

@@ -17,8 +17,8 @@ proc row_orient {y} {
 }
 
 proc fix_cell {inst x_centre row} {
-  global row_height
-  set y [expr {$row * $row_height}]
+  global row_height core_inset
+  set y [expr {$core_inset + $row * $row_height}]
   set width [microns [[$inst getMaster] getWidth]]
   set x [expr {round(($x_centre - $width / 2.0) / 0.48) * 0.48}]
   place_inst -name [$inst getName] -location [list $x $y] -orientation [row_orient $y] -status FIRM

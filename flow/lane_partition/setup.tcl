@@ -1,9 +1,13 @@
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 
-# outline, from the first synthesis at 62 % utilization
+# outline, from the first synthesis at 62 % utilization: 230 rows, with half a row between core and die at the
+# north and south edges, so the via pads of the edge rails stay inside the die
+set row_height 3.78
+set core_rows 230
+set core_inset [expr {$row_height / 2.0}]
 set die_width 661.44
-set die_height 869.40
+set die_height [expr {$core_rows * $row_height + 2 * $core_inset}]
 
 # bank srams: two strips of two, flush with the north edge
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -11,7 +15,6 @@ set sram_halo 5.0
 
 # rows and tracks
 set site CoreSite
-set row_height 3.78
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 

@@ -92,7 +92,8 @@
       "+test=config +seed=6",
       "+test=numbers +seed=7",
       "+test=dead_lane +seed=8",
-      "+test=cfg_reset +seed=9"
+      "+test=cfg_reset +seed=9",
+      "+test=rules +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,5 +1,6 @@
 class es_model;
   realtime guard_ns;
+  realtime late_join_ns;
 
   // lanes
   bit enabled [LANES];
@@ -44,6 +45,7 @@ class es_model;
   function new();
     es_condition_set reset_set = new("reset");
     guard_ns = 200.0;
+    late_join_ns = 200.0;
     for (int k = 0; k < LANES; k++) begin
       enabled[k] = 0;
       aligned[k] = 0;
@@ -138,6 +140,8 @@ class es_model;
           join_number[k] = word[15:0] + 16'd1;
           new_open_part(k);
           slot_flag[k] = 0;
+          if (running)
+            mark_late_join(k);
           try_start();
         end
         else begin
@@ -160,6 +164,13 @@ class es_model;
   function void frame_error(int k);
     if (!core_reset && enabled[k])
       frame_errors[k]++;
+  endfunction
+
+  // the sequencer may still include a lane in a slice decided shortly before the lane aligned
+  function void mark_late_join(int k);
+    foreach (decided[i])
+      if (decided[i].number == join_number[k] && $realtime - decided[i].decide_time <= late_join_ns)
+        decided[i].may_join[k] = 1;
   endfunction
 
   function bit takes_part(int k);
@@ -202,8 +213,11 @@ class es_model;
         if (!taking[k])
           continue;
         while (queue[k].size() > 0 && signed_difference(queue[k][0].number, expected_number) < 0) begin
-          void'(queue[k].pop_front());
+          es_lane_part behind = queue[k].pop_front();
           halves_released++;
+          foreach (decided[i])
+            if (decided[i].number == behind.number && decided[i].may_join[k])
+              decided[i].late_part[k] = behind;
         end
         if (queue[k].size() == 0)
           return;

@@ -152,6 +152,15 @@ class es_scoreboard;
     end
     void'(model.decided.pop_front());
 
+    // a late join takes the part that the model released as behind
+    for (int k = 0; k < LANES; k++) begin
+      if (header[96 + k] && !slice.taking_part[k] && slice.may_join[k] && slice.late_part[k] != null) begin
+        slice.taking_part[k] = 1;
+        slice.part[k] = slice.late_part[k];
+        model.halves_released--;
+      end
+    end
+
     if (header[99:96] != slice.taking_part)
       error($sformatf("slice %0d lanes taking part %b, expected %b", number, header[99:96], slice.taking_part));
 

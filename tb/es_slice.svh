@@ -6,6 +6,8 @@ class es_slice;
   realtime last_close_time;
   bit optional;
   bit lossy;
+  bit [3:0] may_join;
+  es_lane_part late_part [LANES];
 
   function new(logic [15:0] number);
     this.number = number;
@@ -14,8 +16,11 @@ class es_slice;
     last_close_time = 0;
     optional = 0;
     lossy = 0;
-    for (int k = 0; k < LANES; k++)
+    may_join = '0;
+    for (int k = 0; k < LANES; k++) begin
       part[k] = null;
+      late_part[k] = null;
+    end
   endfunction
 
   function void counts(output int counts [64]);

@@ -1351,6 +1351,256 @@ module event_select_tb;
     check_status();
   endtask
 
+  // a stretched low phase of the lane clock puts the sample of one end of slice at an exact time
+  task automatic end_word_at(int k, logic [15:0] number, realtime sample_time);
+    realtime start = sample_time - 0.75 * lane_period[k];
+    if (start - 1.1 * lane_period[k] < $realtime || stimulus.lane_queue[k].size() != 0) begin
+      bench_error($sformatf("lane %0d end of slice %0d cannot be placed at %0t", k, number, sample_time));
+      return;
+    end
+    #(start - 1.1 * lane_period[k] - $realtime);
+    lane_run[k] = 0;
+    #(start - $realtime);
+    stimulus.push_word(k, stimulus.end_word(number), 2'b11, 0);
+    lane_run[k] = 1;
+  endtask
+
+  task automatic wait_lane_idle(int k);
+    while (stimulus.lane_queue[k].size() != 0)
+      @(negedge lclk[k]);
+    @(negedge lclk[k]);
+  endtask
+
+  function automatic realtime slice_time(logic [15:0] number);
+    return grid_origin + es_model::signed_difference(number, grid_first) * grid_period;
+  endfunction
+
+  task automatic rules_result(string name, int start_errors);
+    int now = errors + model.errors + scoreboard.errors + u_checker.failures;
+    $display("rules %s: %0d errors", name, now - start_errors);
+  endtask
+
+  task automatic status_running(logic [3:0] aligned);
+    logic [31:0] value;
+    bit ok;
+    reg_read(REG_STATUS, value, ok);
+    if (ok && (!value[4] || value[3:0] != aligned))
+      bench_error($sformatf("STATUS %h, expected running with lanes %b aligned", value, aligned));
+  endtask
+
+  // lane 3 aligns on n while lanes 0 to 2 close n + 1, 6 to 14 cycles late
+  task automatic rules_late_align(inout logic [15:0] number);
+    tready_mode = 0;
+    #400;
+    set_lanes(4'h7);
+    #400;
+    traffic(number, 9 * 6 + 1, 20, 0, 4'h7);
+    for (int offset = 6; offset <= 14; offset++) begin
+      logic [15:0] first = number + 16'(6 * (offset - 6));
+      logic [15:0] late = first + 16'd1;
+      realtime last_close;
+      logic [3:0] no_regions [$];
+
+      at_slice(first, 0.1);
+      set_lanes(4'hF);
+      for (int i = 0; i < 3; i++)
+        stimulus.push_word(3, stimulus.hit_word(3, late, i, 0, no_regions), 2'b11, (i == 0) ? $realtime + 250.0 : 0);
+
+      while (model.signed_difference(model.expected_number, late + 16'd2) < 0)
+        @(negedge lclk[0] or negedge lclk[1] or negedge lclk[2]);
+      last_close = model.last_close[0];
+      for (int k = 1; k < 3; k++)
+        if (model.last_close[k] > last_close)
+          last_close = model.last_close[k];
+      step($sformatf("lane 3 aligns on %0d, %0d cycles after the close of %0d", late, offset, late + 16'd1));
+      end_word_at(3, late, last_close + offset * period_ns);
+      stimulus.queue_slice(3, late + 16'd1, 4, 0, 0);
+      for (int i = 2; i < 4; i++)
+        stimulus.queue_slice(3, late + 16'(i), 20, 0, slice_time(late + 16'(i)) + lane_skew[3]);
+      #300;
+      status_running(4'hF);
+
+      at_slice(first + 16'd5, 0.6);
+      set_lanes(4'h7);
+    end
+    drain(1000.0);
+    check_counters();
+    check_status();
+    core_reset_pulse(16);
+    number += 16'(9 * 6 + 1);
+  endtask
+
+  // one write moves the only enabled lane from 0 to 1, whose numbers are far behind
+  task automatic rules_hand_over(inout logic [15:0] number);
+    logic [31:0] released_before;
+    logic [31:0] released_after;
+    int model_before;
+    bit ok;
+    tready_mode = 0;
+    set_lanes(4'h1);
+    #400;
+    reg_read(REG_HALVES_RELEASED, released_before, ok);
+    model_before = model.halves_released;
+    traffic(number, 8, 40, 0, 4'h1);
+    for (int i = 0; i < 8; i++)
+      stimulus.queue_slice(1, number - 16'd700 + 16'(i), 40, 0, slice_time(number + 16'(i)) + lane_skew[1]);
+    at_slice(number + 16'd3, 0.35);
+    set_lanes(4'h2);
+    drain(1000.0);
+    reg_read(REG_HALVES_RELEASED, released_after, ok);
+    if (ok && released_after - released_before > 2)
+      bench_error($sformatf("hand-over released %0d halves", released_after - released_before));
+    if (ok && released_after - released_before != 32'(model.halves_released - model_before))
+      bench_error($sformatf("hand-over released %0d halves, model %0d", released_after - released_before, model.halves_released - model_before));
+    check_counters();
+    check_status();
+    core_reset_pulse(16);
+    number += 16'd8;
+  endtask
+
+  // lane 2 alone is disabled in each core cycle around the grant of its slice, with a second close queued
+  task automatic rules_disable_after_grant(inout logic [15:0] number);
+    localparam int LANE = 2;
+    localparam int OTHER = 0;
+    logic [3:0] no_regions [$];
+    realtime cfg_period = 2.0 * period_ns;
+    int drop_counters [2] = '{STAT_FIFO, STAT_NOHALF};
+    logic [31:0] drops;
+    bit ok;
+    tready_mode = 0;
+    #400;
+    set_lanes(4'h0);
+    #400;
+    for (int cycle = 0; cycle < 24; cycle++) begin
+      realtime accept_planned;
+      realtime accept_seen;
+      realtime sample_time;
+      int lead;
+      logic [1:0] resp;
+
+      set_lanes(4'(1 << LANE));
+      for (int i = 0; i < 2; i++)
+        stimulus.push_word(LANE, stimulus.hit_word(LANE, number, i, 0, no_regions), 2'b11, (i == 0) ? $realtime + 230.0 : 0);
+      stimulus.push_word(LANE, stimulus.end_word(number), 2'b11, 0);
+      for (int i = 0; i < 8; i++)
+        stimulus.push_word(LANE, stimulus.hit_word(LANE, number + 16'd1, i, 0, no_regions), 2'b11, 0);
+      wait_lane_idle(LANE);
+
+      // the write is accepted on the clk_cfg edge three cycles after it is queued
+      @(posedge clk_cfg);
+      lead = int'($ceil(((cycle + 0.4) * period_ns + 2.0 * lane_period[LANE]) / cfg_period));
+      accept_planned = $realtime + (lead + 3) * cfg_period;
+      sample_time = accept_planned - (cycle + 0.4) * period_ns;
+      step($sformatf("lane %0d disabled %0d cycles after its end of slice %0d", LANE, cycle, number + 16'd1));
+      fork
+        begin
+          end_word_at(LANE, number + 16'd1, sample_time);
+          for (int i = 0; i < 2; i++)
+            stimulus.push_word(LANE, stimulus.hit_word(LANE, number + 16'd2, i, 0, no_regions), 2'b11, 0);
+          stimulus.push_word(LANE, stimulus.end_word(number + 16'd2), 2'b11, 0);
+        end
+        begin
+          #(lead * cfg_period + 1.0);
+          fork
+            begin
+              @(write_accepted);
+              accept_seen = $realtime;
+            end
+            axil_write(REG_LANE_ENABLE, 32'h0, 4'hF, resp, ok);
+          join
+        end
+      join
+      if (accept_seen - accept_planned > 1.0 || accept_planned - accept_seen > 1.0)
+        bench_error($sformatf("disable accepted at %0t, planned %0t", accept_seen, accept_planned));
+      if (ok && resp != RESP_OKAY)
+        bench_error($sformatf("lane enable write: response %b", resp));
+      scoreboard.reset_window(0);
+      model.lane_enable(LANE, 0, 0);
+      lane_enable_value = 4'h0;
+      #400;
+      number += 16'd3;
+    end
+
+    // one held half makes the lane drop hits while the other lane closes late
+    begin
+      logic [15:0] numbers [LANES];
+      int order [LANES] = '{0, 1, 2, 3};
+      set_lanes(4'((1 << LANE) | (1 << OTHER)));
+      for (int k = 0; k < LANES; k++)
+        numbers[k] = number;
+      align_lanes(numbers, order, 40.0);
+      grid_period = 43 * slowest_lane() + 60.0;
+      grid_origin = $realtime + 100.0;
+      grid_first = number + 16'd1;
+      for (int i = 1; i <= 5; i++) begin
+        stimulus.queue_slice(LANE, number + 16'(i), 40, 0, slice_time(number + 16'(i)));
+        stimulus.queue_slice(OTHER, number + 16'(i), 4, 0, slice_time(number + 16'(i)) + 1100.0);
+      end
+      drain(1000.0);
+      foreach (drop_counters[i]) begin
+        reg_read(12'h040 + 12'(32 * LANE + 4 * drop_counters[i]), drops, ok);
+        if (ok && drops != 0)
+          bench_error($sformatf("lane %0d counter %0d reads %0d after the disables", LANE, drop_counters[i], drops));
+      end
+      check_counters();
+      check_status();
+      core_reset_pulse(16);
+      number += 16'd6;
+    end
+  endtask
+
+  // core reset at its minimum with the lanes sending throughout
+  task automatic rules_reset_start(inout logic [15:0] number);
+    real fractions [4] = '{0.2, 0.45, 0.7, 0.9};
+    logic [3:0] no_regions [$];
+    tready_mode = 0;
+    #400;
+    set_lanes(4'hF);
+    align_all(number);
+    foreach (fractions[r]) begin
+      traffic(number + 16'd1, 2, 24, 0, 4'hF);
+      at_slice(number + 16'd2, fractions[r]);
+      for (int k = 0; k < LANES; k++) begin
+        stimulus.lane_queue[k].delete();
+        for (int i = 0; i < 14; i++)
+          stimulus.push_word(k, stimulus.hit_word(k, number + 16'd2, i, 0, no_regions), 2'b11, 0);
+      end
+      core_reset_pulse(16);
+      for (int k = 0; k < LANES; k++)
+        stimulus.push_word(k, stimulus.end_word(number + 16'd5), 2'b11, $realtime + 250.0);
+      traffic(number + 16'd6, 3, 24, 0, 4'hF);
+      drain(1000.0);
+      check_counters();
+      check_status();
+      number += 16'd8;
+    end
+  endtask
+
+  task automatic run_rules();
+    logic [15:0] number = 16'd3000;
+    int start_errors;
+    load_conditions(0);
+    commit();
+    set_lanes(4'hF);
+    align_all(number - 16'd1);
+
+    start_errors = errors + model.errors + scoreboard.errors + u_checker.failures;
+    rules_late_align(number);
+    rules_result("late_align", start_errors);
+
+    start_errors = errors + model.errors + scoreboard.errors + u_checker.failures;
+    rules_hand_over(number);
+    rules_result("hand_over", start_errors);
+
+    start_errors = errors + model.errors + scoreboard.errors + u_checker.failures;
+    rules_disable_after_grant(number);
+    rules_result("disable_after_grant", start_errors);
+
+    start_errors = errors + model.errors + scoreboard.errors + u_checker.failures;
+    rules_reset_start(number);
+    rules_result("reset_start", start_errors);
+  endtask
+
   // watchdog
   initial begin
     wait (bench_ready);
@@ -1386,6 +1636,7 @@ module event_select_tb;
       "numbers": run_numbers();
       "dead_lane": run_dead_lane();
       "cfg_reset": run_cfg_reset();
+      "rules": run_rules();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 

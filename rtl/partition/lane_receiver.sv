@@ -17,6 +17,7 @@ module lane_receiver
   logic                  rise_frame;
   logic [LANE_WIDTH-1:0] fall_data;
   logic                  fall_frame;
+  logic                  halves_valid;
   logic [WORD_WIDTH-1:0] word;
   logic                  framed;
   logic                  frame_error;
@@ -50,10 +51,20 @@ module lane_receiver
     end
   end
 
+  // the reset ends just after a rising edge, so the first word pairs a rising half still in reset with a
+  // sampled falling half, and frame errors wait for the first rising half taken after the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halves_valid <= 1'b0;
+    end else begin
+      halves_valid <= 1'b1;
+    end
+  end
+
   // word decode, taken by the next rising edge
   assign word = {rise_data, fall_data};
   assign framed = rise_frame & fall_frame;
-  assign frame_error = rise_frame ^ fall_frame;
+  assign frame_error = halves_valid & (rise_frame ^ fall_frame);
   assign word_valid = framed & (word[31:30] == WORD_HIT || word[31:30] == WORD_END);
   assign word_is_end = word[31];
   assign word_body = word[HIT_WIDTH-1:0];

@@ -100,9 +100,13 @@ module slice_sequencer
   logic [LANES-1:0]   enabled_aligned;
   logic [LANES-1:0]   join_reached;
   logic               any_enabled;
+  logic               any_taking;
+  logic               stopping;
   logic               collect;
 
   assign any_enabled = |lane_enable;
+  assign any_taking = |(enabled_aligned & (taking_part | join_reached));
+  assign stopping = ~any_enabled | (running & ~any_taking);
   assign collect = running & ~evaluating & ~decided_waiting;
 
   always_comb begin
@@ -186,11 +190,9 @@ module slice_sequencer
 
   // evaluation and decision
   logic decide;
-  logic pass_over;
 
-  assign evaluate = collect & any_enabled & (|member) & (&part_ready);
-  assign pass_over = collect & any_enabled & ~(|member) & (|enabled_aligned);
-  assign decide = running & any_enabled
+  assign evaluate = collect & ~stopping & (|member) & (&part_ready);
+  assign decide = running & ~stopping
                   & ((decision_valid & evaluating & (~decision_selected | copy_ready))
                      | (decided_waiting & copy_ready));
   assign engine_idle = ~running;
@@ -259,11 +261,11 @@ module slice_sequencer
         end
       end
 
-      if ((beats_state[k] == ABANDONED || (beats_state[k] == GRANTED && !any_enabled)) && lane_accumulated[k]) begin
+      if ((beats_state[k] == ABANDONED || (beats_state[k] == GRANTED && stopping)) && lane_accumulated[k]) begin
         pop[k] = 1'b1;
         release_set[k][head[k].half] = 1'b1;
       end
-      if (!any_enabled && beats_state[k] == ACCUMULATED) begin
+      if (stopping && beats_state[k] == ACCUMULATED) begin
         pop[k] = 1'b1;
         release_set[k][head[k].half] = 1'b1;
       end
@@ -381,12 +383,12 @@ module slice_sequencer
         if (grant[k]) begin
           beats_state[k] <= GRANTED;
         end else if (beats_state[k] == GRANTED && lane_accumulated[k]) begin
-          beats_state[k] <= any_enabled ? ACCUMULATED : NO_BEATS;
-        end else if (beats_state[k] == GRANTED && !any_enabled) begin
+          beats_state[k] <= stopping ? NO_BEATS : ACCUMULATED;
+        end else if (beats_state[k] == GRANTED && stopping) begin
           beats_state[k] <= ABANDONED;
         end else if (beats_state[k] == ABANDONED && lane_accumulated[k]) begin
           beats_state[k] <= NO_BEATS;
-        end else if (beats_state[k] == ACCUMULATED && (!any_enabled || (decide && evaluated_members[k]))) begin
+        end else if (beats_state[k] == ACCUMULATED && (stopping || (decide && evaluated_members[k]))) begin
           beats_state[k] <= NO_BEATS;
         end
 
@@ -410,7 +412,7 @@ module slice_sequencer
       decided_selected <= 1'b0;
       evaluated_members <= '0;
     end else begin
-      if (!any_enabled || decide) begin
+      if (stopping || decide) begin
         evaluating <= 1'b0;
         decided_waiting <= 1'b0;
       end else if (evaluate) begin
@@ -460,13 +462,13 @@ module slice_sequencer
       parts_missing <= '0;
       closes_dropped <= '0;
     end else begin
-      if (!any_enabled) begin
+      if (stopping) begin
         running <= 1'b0;
         expected <= '0;
       end else if (start) begin
         running <= 1'b1;
         expected <= start_candidate;
-      end else if (decide || pass_over) begin
+      end else if (decide) begin
         expected <= expected + 1'b1;
       end
 

@@ -52,6 +52,7 @@ check_placement
 set_global_routing_layer_adjustment Metal2 0.05
 set_global_routing_layer_adjustment Metal3-TopMetal1 0.0
 set congestion_iterations 100
+file delete -force $flow_reports/route_congestion.rpt $flow_reports/route_congestion_repair.rpt
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $flow_reports/route_congestion.rpt
 estimate_parasitics -global_routing
 report_wns

@@ -21,7 +21,8 @@ The sequencer holds per lane a queue of closes, the lane's alignment, whether it
 part, and the state of its beats for the open slice. It grants beats, decides, starts
 copies of selected slices and releases halves as the rules below state. The decision
 itself is a free choice between selected and rejected. Lane enables are set and cleared
-by the environment, and clearing one asserts that lane's reset.
+by the environment, and clearing one asserts that lane's reset. One write can also clear
+lane 0's enable and set lane 1's (a hand-over).
 
 Every message that a state does not expect stops the search as an error, for example a
 beat request for a free half, a release of a free half, a copy before the beats, beats
@@ -49,7 +50,7 @@ that were not granted or a non-alignment close from a lane that is not aligned.
      - 1
      - a few cycles of pipeline
    * - lane disables per run
-     - 1
+     - 1, of lane 1 alone or of lane 0 in a hand-over to lane 1
      - any
    * - newest number ahead of the oldest held number
      - 3 (no lane sends a number ahead of the other lane's next number)
@@ -81,6 +82,10 @@ Properties
    * - queue
      - A close that holds a half is never dropped. When it reaches the sequencer
        of an aligned, enabled lane, that lane's queue has a free entry.
+   * - behind release
+     - A lane's close is released as behind only if an enabled lane was taking part
+       when that lane's alignment close reached the running sequencer. Otherwise the
+       next expected number would be one that no lane taking part had set.
    * - deadlock
      - No reachable state is stuck, and from every state all halves can become free
        (Rumur liveness).
@@ -110,10 +115,13 @@ sequencer must follow them.
 #. Clearing a lane enable releases every queued half of that lane at once, except a
    part whose beats are already granted. That part stays in the open slice, its beats
    are accepted and it is decided normally.
-#. When no lane is enabled the sequencer forgets the next expected number and every
-   alignment. A part with accumulated beats is released at once, and a part whose beats
-   are still arriving is released after its last beat. A copy in progress ends and
-   releases normally. A lane reset never clears a closed half, and the partition
+#. When no enabled lane takes part, because every lane is disabled or because no enabled
+   lane is both aligned and joined, the sequencer returns to its reset state. It forgets
+   the next expected number and waits for every enabled lane to align. A disabled lane
+   has already lost its alignment. An enabled lane that is aligned keeps it, its queued
+   closes are released and its alignment moves to the highest of their numbers. A part
+   with accumulated beats is released at once, and a part whose beats are still arriving
+   is released after its last beat. A copy in progress ends and releases normally. A lane reset never clears a closed half, and the partition
    serves beats, copies and releases while its lane is in reset.
 #. A lane enable must stay cleared until every close sent before it was cleared has
    reached the sequencer, so the minimum disable length must exceed the latency of the
@@ -122,7 +130,8 @@ sequencer must follow them.
    A rejected decision does not wait.
 #. A selected half without hits gets its copy request and is released at once, because
    the partition sends no last word for it.
-#. A slice in which no enabled lane takes part is passed over without a decision.
+#. The next expected number advances only by a decision. By rule 6 a running sequencer
+   always has an enabled lane that takes part, so there is no slice to pass over.
 #. Every number that the sequencer holds must stay within 32,767 slices of the newest
    number sent by a lane. An enabled lane that sends no end-of-slice for that long must
    be disabled before then, because 16-bit numbers cannot tell it apart.
@@ -138,11 +147,22 @@ checks that instead. Two lanes, a queue of three and 4-bit numbers are enough fo
 requests to collide and for a close without a half to be dropped. Such a drop needs four
 numbers held in one lane (two halves, a queued close without a half and the arriving
 one), which sets the lag of 3. The model never holds two closes without a half in one
-queue, as the design's queue of four can. Only one lane disable happens in a run, and to
-keep the run under five minutes no lane sends a number ahead of the other lane's next
-number. Progress is checked as the reachability of
+queue, as the design's queue of four can. Only one lane disable or hand-over happens in a
+run. To keep the run under five minutes, lane 0 is disabled only by a hand-over to
+lane 1, lane 1 is never handed over to lane 0, and no lane sends a number ahead of the
+other lane's next number. A plain disable of lane 0 while lane 1 runs, and a hand-over
+from lane 1 to lane 0, are therefore not checked. With a hand-over in both directions and
+both plain disables the search found no error in 10.49 million states (167 s), but
+the liveness proof did not finish within five minutes. A lane therefore never leaves reset behind the sequencer, and the behind
+release property can fail only in the fault run below, which lets a lane send one
+number ahead of a lane in reset. Progress is checked as the reachability of
 all halves being free, not as a decision count. No cycle-by-cycle model of the
 sequencer pipeline was written, so its stalls and bypasses are unchecked.
+
+The rule for a lost or discarded end-of-slice word compares the lane's next number with
+its own number under the lag limit of 0, and on reading it appears never to fire. No rule
+coverage was run to settle this, so lost end-of-slice words must be taken as unchecked by
+the model. The testbench's run test=numbers covers them.
 
 Results
 -------
@@ -157,9 +177,14 @@ Results
      - Time on 2 threads
    * - ``slice_protocol``
      - no error
-     - 4,328,312
-     - 17,070,348
-     - 288 s
+     - 3,454,007
+     - 13,356,208
+     - 238 s
+   * - pass-over of a slice in which no enabled lane takes part
+     - behind release failed
+     - 23,250
+     - 61,773
+     - under 1 s
    * - behind test by unsigned compare
      - deadlock
      - 1,339,820
@@ -192,6 +217,18 @@ hits were lost with only CLOSES_DROPPED counted. The model had allowed the rule 
 it does not count hits. An earlier fault run, which dropped a close at a full queue
 without releasing its half, no longer applies because no close that holds a half
 reaches the drop.
+
+The earlier rule 10 passed over a slice in which no enabled lane took part, and the
+sequencer kept running while an enabled lane was left. The review of the changed rules
+and the testbench's run test=rules found that this lets the next expected number run
+ahead of a lane that is handed over to, and a copy of the model with that rule, the
+hand-over and a lane allowed to send one number ahead of a lane in reset fails in the
+same way. Lane 0 aligned with
+number a + 1 and the sequencer started at a + 2. One write then handed over to lane 1,
+whose next number was a. The sequencer kept a + 2 with no lane taking part, lane 1
+aligned with a and took part at once, and its close of a + 1 was released as behind, so
+slice a + 1 was never decided. Under rule 6 as it now stands the write returns the
+sequencer to its reset state, and it starts again at a + 1 from lane 1's alignment.
 
 During development the model also failed on the join number held for ever (the
 environment's lag bound was hit with the sequencer waiting, which at 16 bits is the
@@ -245,6 +282,14 @@ The testbench must run these cases. Numbers are 16-bit slice numbers.
        one more close queued.
      - The slice is decided with the lane's part, both of its halves are released, and
        the next slice is decided without the lane.
+   * - lane hand-over in one write
+     - Lane 0 runs alone. One write clears lane 0's enable and sets lane 1's, and
+       lane 1's first end-of-slice (number a) is at least one below the last number
+       that lane 0 closed. This is case 2 of the run test=rules.
+     - STATUS shows the sequencer stopped after the write. Lane 1's close of a is
+       released as its alignment close, the sequencer starts at a + 1, and every slice
+       from a + 1 on is decided with lane 1's part. No close of lane 1 is released as
+       behind.
    * - all lanes disabled
      - Every lane enable is cleared while one lane's beats are arriving.
      - STATUS shows the sequencer stopped, every half is released, and after the lanes

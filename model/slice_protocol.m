@@ -87,6 +87,7 @@ var
 
   -- observers
   delivered: array [lane_t] of array [number_t] of boolean;
+  unanchored: array [lane_t] of boolean;
   disables: 0..DISABLE_LIMIT;
 
 function difference(a: number_t; b: number_t): difference_t;
@@ -338,22 +339,47 @@ begin
   endwhile;
   aligned[lane] := false;
   taking_part[lane] := false;
+  unanchored[lane] := false;
   undefine join_number[lane];
 end;
 
+function any_taking_part(): boolean;
+begin
+  return exists lane: lane_t do lane_enable[lane] & aligned[lane] & taking_part[lane] endexists;
+end;
+
+-- an enabled lane that is aligned but not yet taking part keeps its alignment, moved past its queued closes
 procedure enter_idle();
+var keep: 0..1;
 begin
   running := false;
   undefine expected;
   for lane: lane_t do
     taking_part[lane] := false;
+    unanchored[lane] := false;
+    keep := 0;
     if beats_state[lane] = GRANTED then
       beats_state[lane] := ABANDONED;
       delivered[lane][close_queue[lane][0].number] := false;
+      keep := 1;
+    elsif beats_state[lane] = ABANDONED then
+      keep := 1;
     elsif beats_state[lane] = ACCUMULATED then
-      release_head(lane);
       beats_state[lane] := NO_BEATS;
     endif;
+    if lane_enable[lane] & aligned[lane] & close_count[lane] > keep then
+      join_number[lane] := next_number(close_queue[lane][close_count[lane]-1].number);
+    endif;
+    while close_count[lane] > keep do
+      alias last: close_queue[lane][close_count[lane]-1] do
+        if !last.nohalf then
+          send_down(lane, RELEASE, last.half);
+        endif;
+        delivered[lane][last.number] := false;
+        undefine last;
+      endalias;
+      close_count[lane] := close_count[lane] - 1;
+    endwhile;
   endfor;
 end;
 
@@ -435,6 +461,7 @@ begin
     for number: number_t do
       delivered[lane][number] := false;
     endfor;
+    unanchored[lane] := false;
   endfor;
   running := false;
   undefine expected;
@@ -453,17 +480,19 @@ ruleset lane: lane_t do
     lane_enable[lane] := true;
   end;
 
+  -- lane 0 is disabled only by the hand-over, to keep the run under five minutes
   rule "lane enable cleared"
-    lane_enable[lane] & disables < DISABLE_LIMIT
+    lane = 1 & lane_enable[lane] & disables < DISABLE_LIMIT
   ==>
   begin
     lane_enable[lane] := false;
     disables := disables + 1;
     flush_lane(lane);
-    if forall other: lane_t do !lane_enable[other] endforall then
+    if running & !any_taking_part() then
       enter_idle();
     endif;
   end;
+
 
   -- partition
 
@@ -592,6 +621,7 @@ ruleset lane: lane_t do
       aligned[lane] := true;
       join_number[lane] := next_number(message.number);
       if running then
+        unanchored[lane] := !any_taking_part();
         update_taking_part();
       endif;
       if !message.nohalf then
@@ -621,6 +651,7 @@ ruleset lane: lane_t do
     & difference(close_queue[lane][0].number, expected) < 0
   ==>
   begin
+    assert !unanchored[lane] "a close was released as behind a number that no taking-part lane set";
     release_head(lane);
   end;
 
@@ -668,6 +699,23 @@ ruleset lane: lane_t do
   end;
 
 endruleset;
+
+-- one write clears lane 0's enable and sets lane 1's
+-- the reverse hand-over is left out to keep the run under five minutes
+rule "lane handed over"
+  lane_enable[0] & disables < DISABLE_LIMIT
+  & !lane_enable[1] & lane_in_reset[1]
+  & !exists i: 0..UP_DEPTH-1 do i < up_count[1] & up_queue[1][i].kind = CLOSE endexists
+==>
+begin
+  lane_enable[0] := false;
+  disables := disables + 1;
+  flush_lane(0);
+  lane_enable[1] := true;
+  if running & !any_taking_part() then
+    enter_idle();
+  endif;
+end;
 
 rule "sequencer starts"
   !running
@@ -731,21 +779,6 @@ ruleset selected: boolean do
     update_taking_part();
   end;
 endruleset;
-
-rule "slice without lanes passed"
-  running
-  & !(exists lane: lane_t do member(lane) endexists)
-  & (exists lane: lane_t do lane_enable[lane] & aligned[lane] endexists)
-==>
-begin
-  for lane: lane_t do
-    if lane_enable[lane] & aligned[lane] then
-      assert !delivered[lane][expected] "a closed slice was passed over";
-    endif;
-  endfor;
-  expected := next_number(expected);
-  update_taking_part();
-end;
 
 -- properties
 

@@ -135,7 +135,7 @@ define level_checks
 .PHONY: $(1)-picture $(1)-check-floorplan
 $(1)-picture: $(BUILD)/$(1)/place.odb
 	$$(call layout_env,$(1),picture) $$(VIEW_RUN) scripts/layout_image.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
-	@ls -l $(BUILD)/$(1)/place.png
+	@ls -l $(BUILD)/$(1)/$$(or $$(FLOW_VIEW_STAGE),place).png
 
 $(1)-check-floorplan: $(BUILD)/$(1)/place.odb
 	$$(call layout_env,$(1),check) FLOW_CHECK_DB=$(BUILD)/$(1)/place.odb $$(PNR_RUN) -log $(BUILD)/$(1)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null

@@ -226,7 +226,7 @@ include tools/equiv.mk
 # continuous integration. every step leaves its log and result under build/ci, and a step whose inputs failed
 # counts as failed without running. steps that do not feed each other run side by side.
 CI := $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 6
 
 ci_needs_flow-lane_partition := flow-lane_partition-place

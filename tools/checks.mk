@@ -78,12 +78,15 @@ FLAT_PART_SPEF_DIR ?= build/signoff/lane_partition/parasitics
 CHECK_MODES := func scan_shift scan_capture
 CHECK_CORNERS := slow fast
 slow_CHECK_LIBS = $(SLOW_LIBS)
+# the sign-off writes one spef a corner under the corner's full name
+slow_SPEF_CORNER = slow_1p08V_125C
+fast_SPEF_CORNER = fast_1p32V_m40C
 fast_CHECK_LIBS = $(FAST_LIBS)
 
 flat_env = FLAT_TOP=event_select FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$($(2)_CHECK_LIBS)" \
 	FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)" \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$(2).spef FLAT_PART_SPEF=$(FLAT_PART_SPEF_DIR)/$(2).spef \
-	FLAT_SDC=constraints/event_select/$(1).sdc FLAT_PENDING=signoff/pending
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$($(2)_SPEF_CORNER).spef FLAT_PART_SPEF=$(FLAT_PART_SPEF_DIR)/$($(2)_SPEF_CORNER).spef \
+	FLAT_SDC=$(or $(wildcard constraints/event_select/flat_$(1).sdc),constraints/event_select/$(1).sdc) FLAT_PENDING=signoff/pending
 
 define flat_session
 .PHONY: check-flat-timing-$(1)-$(2) check-flat-timing-estimate-$(1)-$(2) check-clock-report-$(1)-$(2)

@@ -44,3 +44,4 @@ signoff-2,lane_partition,sign-off,0.731,0.000,0.087,0,0,251853,"full sign-off of
 place-top-7,event_select,placement,0.00,0.00,,,,947961,"385 core rows from the synthesized area (64.72 % predicted): utilization 64.79 %; floorplan check passes"
 final-top-4,event_select,GDS,-1.912,,0.059,1,0,,"partition views from its final database: the clock tree copied both clock muxes into the trees, so the balancing reached part of clk_cfg (skew 4.173 ns); dropped"
 final-top-5,event_select,GDS,0.172,0.000,0.113,1,0,1056594,"tree built without gate copies: 7 balancing cells; clk_core insertion 3.946 ns, skew 0.185 ns, port offset 0.079 ns; SRAM clocks 0.20 to 0.37 ns ahead; utilization 72.22 %; route check fails on 164 unconstrained endpoints"
+signoff-top-3,event_select,sign-off,0.262,0.000,0.112,,0,1056594,"full sign-off of final-top-5 (24 min): SIGNOFF FAIL on mutants (70 %, at least 85) and record (no row yet); 29 checks pass, drc and lvs included; power 76.2 mW, IR drop 0.208 %, port skew 0.267 ns, clock slew 56 ps"

@@ -1,4 +1,19 @@
 name,figure,value
+event_select,bench_decision_latency_cycles,20
+event_select,bench_throughput_mhits_per_s,200
+event_select,cell_area_um2,1.08574e+06
+event_select,core_area_um2,3.97122e+06
+event_select,die_area_um2,3.98841e+06
+event_select,excepted_endpoints,140
+event_select,exceptions,11
+event_select,hold_slack_ns,0.104026
+event_select,max_delays_ns,6.6665
+event_select,period_ns,6.6665
+event_select,power_mw,77.0603
+event_select,setup_slack_ns,0.069682
+event_select,synth_cells,43285
+event_select,timed_endpoints,63959
+event_select,wire_length_um,5.24103e+06
 lane_partition,bench_decision_latency_cycles,20
 lane_partition,bench_throughput_mhits_per_s,200
 lane_partition,cell_area_um2,252314

@@ -1,7 +1,8 @@
 Partition floorplan
 ===================
 
-The lane partition is a rectangle of 661.44 by 869.40 um with its core on the die edge. The four
+The lane partition is a rectangle of 661.44 by 873.18 um, with its core half a row inside the die at
+the north and south edges, so that the via pads of the edge rails stay inside the outline. The four
 bank SRAMs stand in two strips of two along the west and east edges, flush with the north edge,
 and the logic fills the column between them and the band below their feet. The lane port enters
 at the middle of the south edge, and every other port leaves on the north edge towards the top's
@@ -29,9 +30,11 @@ core area needed                                         576,900 um2
 
 The strips set the height. Two SRAMs turned on their side are 833.28 um tall, and the band
 below their feet must stay a channel of at most 40 um, so the height is 230 rows of 3.78 um
-(869.40 um), which leaves 36.12 um under each strip. The width then follows from the core area:
+(869.40 um) of core, which leaves 36.12 um under each strip, and half a row (1.89 um) of margin at
+the north and south edges makes the die 873.18 um tall. The width then follows from the core area:
 576,900 um2 over 869.40 um is 663.6 um, rounded to 1,378 sites of 0.48 um (661.44 um). The
-core is 575,056 um2 and the placed utilization is 63.30 % (run place-3).
+core is 575,056 um2 and the placed utilization is 63.10 % in the final build (the sign-off of both levels on
+the fixed RTL, runs/signoff_final.rst).
 
 Placement repair added about 7 % to the area after the scan swap in the first placement (run place-1),
 which is why the free area is taken from the placed figure. The plan's outline of 785 by 1,120 um

@@ -24,7 +24,7 @@ standard-cell area after synthesis                       792,227 um2
 flops swapped for scan flops                             8,909
 area after the scan swap                                 921,706 um2
 area after placement, with port buffers and repair       970,824 um2
-partitions (four of 661.44 x 869.40 um)                  2,300,224 um2
+partitions (four of 661.44 x 873.18 um)                  2,310,224 um2
 SRAMs (four of 416.64 x 118.78 um)                       197,954 um2
 free area for 65 % utilization                           1,493,600 um2
 core area needed                                         3,991,800 um2
@@ -42,13 +42,18 @@ Part, south to north              Height (um)  Top edge (um)
 ================================= ============ ==============
 margin below the core             3.78         3.78
 strip of lane port rows           22.68        26.46
-partition row                     869.40       895.86
+partition row                     873.18       899.64
 band of top logic                 452.00       1,347.86
 SRAMs                             118.78       1,466.64
 margin above the core             2.52         1,469.16
 ================================= ============ ==============
 
-The aspect ratio is 1.86:1, not the 2.2:1 of the specification. The width cannot grow without
+The final build uses 385 rows, from the synthesized area of the frozen RTL (769,096 um2) times
+the ratio of placed to synthesized area of the earlier placement (1.231), which predicted 64.72 %.
+Its die is 2,728.80 by 1,461.60 um and its placed utilization 64.61 % (runs/signoff_final.rst).
+The table above gives the first derivation, whose heights follow the same rules.
+
+The aspect ratio is 1.87:1, not the 2.2:1 of the specification. The width cannot grow without
 widening the gaps, and the height is what the top's cells need. At 2.2:1 and this width the
 block would be 1,240 um tall, and its free area of about 868,000 um2 would not hold the
 970,000 um2 of placed cells. Keeping 2.2:1 at the needed area would take a width of about

@@ -462,5 +462,20 @@ The project's own scripts measure the rest on the final layout.
        to the 5 um spacing of the kit's rule TM2.bR
      - each
 
-No figure of this section has been measured yet. The results are kept with
-the runs and in the project's table of targets.
+The results are kept with the runs (``runs/signoff_final.rst``) and in the table of targets of
+the repository's README.
+
+RTL freeze
+----------
+
+The RTL was frozen after the first full pass of both levels, at commit ``4edc6b7``, with
+REGIONS at 16. Synthesis gives 8,883 cells for the partition and 43,285 for the top (the top's
+count includes its four SRAMs and the four partition instances), about 79,000 over the block
+against the 120,000 that the requirements estimated: the partition holds a third of the
+planned 23,000 cells, because its bitmaps, FIFO and ports need no more, and REGIONS is at its
+buildable maximum, while the top needs 1.5 times the planned 28,000, mostly in the condition
+sets and the masked sums. The outlines were sized from these counts: the partition is 661.44
+by 873.18 um and the block 2,728.80 by 1,461.60 um (1.87:1). Two changes were made after the
+freeze, each for a failing testbench case named in its commit: frame errors after a lane
+reset (``ad8e17d``) and the sequencer's return to its reset state when no enabled lane takes
+part (``f840254``).

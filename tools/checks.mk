@@ -86,7 +86,7 @@ fast_CHECK_LIBS = $(FAST_LIBS)
 flat_env = FLAT_TOP=event_select FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$($(2)_CHECK_LIBS)" \
 	FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST)" \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$($(2)_SPEF_CORNER).spef FLAT_PART_SPEF=$(FLAT_PART_SPEF_DIR)/$($(2)_SPEF_CORNER).spef \
-	FLAT_SDC=$(or $(wildcard constraints/event_select/flat_$(1).sdc),constraints/event_select/$(1).sdc) FLAT_PENDING=signoff/pending
+	FLAT_SDC=$(or $(wildcard constraints/flat/event_select_$(1).sdc),constraints/event_select/$(1).sdc) FLAT_PENDING=signoff/pending
 
 define flat_session
 .PHONY: check-flat-timing-$(1)-$(2) check-flat-timing-estimate-$(1)-$(2) check-clock-report-$(1)-$(2)

@@ -45,3 +45,5 @@ place-top-7,event_select,placement,0.00,0.00,,,,947961,"385 core rows from the s
 final-top-4,event_select,GDS,-1.912,,0.059,1,0,,"partition views from its final database: the clock tree copied both clock muxes into the trees, so the balancing reached part of clk_cfg (skew 4.173 ns); dropped"
 final-top-5,event_select,GDS,0.172,0.000,0.113,1,0,1056594,"tree built without gate copies: 7 balancing cells; clk_core insertion 3.946 ns, skew 0.185 ns, port offset 0.079 ns; SRAM clocks 0.20 to 0.37 ns ahead; utilization 72.22 %; route check fails on 164 unconstrained endpoints"
 signoff-top-3,event_select,sign-off,0.262,0.000,0.112,,0,1056594,"full sign-off of final-top-5 (24 min): SIGNOFF FAIL on mutants (70 %, at least 85) and record (no row yet); 29 checks pass, drc and lvs included; power 76.2 mW, IR drop 0.208 %, port skew 0.267 ns, clock slew 56 ps"
+signoff-4,lane_partition,sign-off,0.766,0.000,0.089,0,0,252314,"full sign-off on the fixed RTL (commit f840254) with the flow of a94e327: SIGNOFF PASS over 28 checks; placed utilization 63.10 %, 66.9 % after routing; coverage 99.3/96.7 %, mutants 90/95 %; power 9.58 mW, IR 0.032 %"
+signoff-top-4,event_select,sign-off,0.070,0.000,0.104,0,0,1085737,"full sign-off on the fixed RTL with the partition of signoff-4: 29 checks pass, mutants fail at 70 % (pending); placed utilization 64.61 %, 74.2 % after routing; power 77.06 mW, IR 0.207 %; flat timing and own checks pass (runs/signoff_final.rst)"

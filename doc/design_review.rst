@@ -200,7 +200,8 @@ yet settled.
      - Fix the lane set of a slice at the cycle of its last beat, and count a
        lane that joins later from the next slice on. A cycle-level model of
        the sequencer pipeline would show it.
-     - test=rules, case 1 (alignment swept over the decision window); open
+     - test=rules, case 1 (alignment swept over 6 to 14 cycles after the
+       others' closes), which passes; the plan's rule stays to be written
    * - C2
      - One write changes LANE_ENABLE from 0001 to 0010. No lane is left
        taking part, and the rule that passes over such slices lets the next
@@ -209,13 +210,15 @@ yet settled.
      - high
      - Return to the reset state whenever no enabled lane takes part or waits
        to join, in every document.
-     - test=rules, case 2; open
+     - test=rules, case 2, which failed and passes since the sequencer
+       returns to its reset state (commit ``f840254``)
    * - C3
      - A lane alone is disabled one cycle after its beats are granted. One
        rule decides the slice as usual, another drops it.
      - medium
      - State which rule wins, in the specification and in both tests.
-     - test=rules, case 3; open
+     - test=rules, case 3, checking only that nothing hangs and every half
+       is released; the rule itself is open
    * - C4
      - Every lane is disabled while a copy waits on ``axis_tready``, and
        one lane is enabled again before the copy ends. No rule covers its
@@ -237,8 +240,9 @@ yet settled.
      - medium
      - Derive the lane minimum from what the lane reset clears, or raise the
        core minimum, so that the three minimums agree.
-     - test=reset_min (the core reset at its minimum passes) and
-       test=rules, case 4; the figures in the specification are open
+     - test=reset_min and test=rules, case 4, which found a frame error
+       after the short reset (fixed in commit ``ad8e17d``); the figures in
+       the specification are open
    * - C7
      - With synchronized assertion a reset acts two clock edges after its
        port falls, so a beat or an AXI4-Lite transfer can still complete in

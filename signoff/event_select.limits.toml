@@ -32,7 +32,7 @@ modes = ["func"]
 name = "scan_clk"
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 
 # lane data and frame, both edges, at the pins
 [[timing.port]]
@@ -72,3 +72,8 @@ min = 200
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 25
+
+# outline at 64 % utilization, with the partitions at 62 %
+[[goal]]
+figure = "die_area_um2"
+max = 4130000

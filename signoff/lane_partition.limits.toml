@@ -26,7 +26,7 @@ modes = ["func"]
 name = "scan_clk"
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 
 # lane data and frame, both edges, at the pins
 [[timing.port]]
@@ -35,3 +35,8 @@ input_ns = [2.0, 8.0]
 both_edges = true
 against = "pin"
 modes = ["func"]
+
+# outline at 62 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 600000

@@ -18,13 +18,6 @@ sdc = ["constraints/lane_partition/scan_shift.sdc"]
 name = "scan_capture"
 sdc = ["constraints/lane_partition/scan_capture.sdc"]
 
-# the locked scan_clk entry covers shift only, and capture runs on the same tester clock
-[[timing.clock]]
-name = "scan_clk"
-period_ns = 40.0
-uncertainty_ns = [0.05, 1.2]
-modes = ["scan_capture"]
-
 # port budgets toward the top
 [[timing.port]]
 name = "rst_core_n"

@@ -1601,6 +1601,9 @@ module event_select_tb;
     rules_result("reset_start", start_errors);
   endtask
 
+  `include "es_tests_review.svh"
+  `include "es_tests_mutants.svh"
+
   // watchdog
   initial begin
     wait (bench_ready);
@@ -1637,7 +1640,14 @@ module event_select_tb;
       "dead_lane": run_dead_lane();
       "cfg_reset": run_cfg_reset();
       "rules": run_rules();
-      default: bench_error($sformatf("unknown test %s", test_name));
+      default: begin
+        bit known;
+        run_review_test(test_name, known);
+        if (!known)
+          run_mutant_test(test_name, known);
+        if (!known)
+          bench_error($sformatf("unknown test %s", test_name));
+      end
     endcase
 
     scoreboard.final_check();

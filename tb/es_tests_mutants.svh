@@ -1,0 +1,3 @@
+  task automatic run_mutant_test(string name, output bit known);
+    known = 0;
+  endtask

@@ -14,6 +14,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # layout: openroad command line and tcl
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# the global router's summary in the route stage's log, read after the stage
+ROUTE_LOG_CHECK := tools/route_log.sh
+
 # layout pictures need openroad itself, which reads the def
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 

@@ -27,23 +27,17 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
-# bank srams, pins facing the centre: R90 on the west strip, MXR90 on the east, flush with the core's north edge
+# bank srams in one row across the middle, sram k at the k-th site column, so regions 4k to 4k+3 stand west to east
 set srams [instances_of_master $sram_master]
 if {[llength $srams] != 4} {
   error "expected four $sram_master, found [llength $srams]"
 }
-set sram_width [microns [[[lindex $srams 0] getMaster] getHeight]]
-set sram_height [microns [[[lindex $srams 0] getMaster] getWidth]]
-set strips [list \
-  [list 0.0 R90] \
-  [list 0.0 R90] \
-  [list [expr {$die_width - $sram_width}] MXR90] \
-  [list [expr {$die_width - $sram_width}] MXR90]]
-foreach sram $srams strip $strips slot {1 2 1 2} {
-  lassign $strip x orient
-  set y [expr {$die_height - $core_inset - $slot * $sram_height}]
-  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
+set sram_y [expr {$core_inset + $sram_first_row * $row_height}]
+foreach sram $srams column $sram_columns {
+  lassign $column site orient
+  place_macro -macro_name [$sram getName] -location [list [expr {$site * 0.48}] $sram_y] -orientation $orient -exact
   $sram setPlacementStatus FIRM
+  puts "sram [$sram getName] at site $site, $orient"
 }
 
 # keep-out around the srams

@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $flow_reports/route_congestion.rpt
+global_route -verbose
 estimate_parasitics -global_routing
 report_wns
 report_worst_slack -min

@@ -1,17 +1,25 @@
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 
-# outline, from the first synthesis at 62 % utilization: 230 rows, with half a row between core and die at the
-# north and south edges, so the via pads of the edge rails stay inside the die
+# outline at 62 % utilization on the frozen netlist: 1,505 sites by 213 rows, with half a row between core and die
+# at the north and south edges, so the via pads of the edge rails stay inside the die
 set row_height 3.78
-set core_rows 230
+set core_rows 212
 set core_inset [expr {$row_height / 2.0}]
-set die_width 661.44
+set die_width 722.40
 set die_height [expr {$core_rows * $row_height + 2 * $core_inset}]
 
-# bank srams: two strips of two, flush with the north edge
+# bank srams turned in one row across the middle, above a south band of 53 rows; west to east their lower left
+# corners stand at these sites, each pin edge facing one of the two logic columns
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_halo 5.0
+set sram_first_row 53
+set sram_columns {
+  {0 R90}
+  {505 MXR90}
+  {753 R90}
+  {1257 MXR90}
+}
 
 # rows and tracks
 set site CoreSite
@@ -47,7 +55,7 @@ set place_density 0.70
 # power grid
 set rail_width 0.44
 set strap_width 2.20
-set strap_pitch 45.60
+set strap_pitch 46.56
 set strap_offset 12.00
 set sram_strap_width 1.00
 set sram_strap_pair_pitch 11.24

@@ -94,6 +94,7 @@ $(BUILD)/$(1)/$(2).stamp: $(3) FORCE
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	$$(call layout_env,$(1),$(2)) $$(PNR_RUN) -log $(BUILD)/$(1)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null
+	$(if $(filter route,$(2)),$$(ROUTE_LOG_CHECK) $(BUILD)/$(1)/logs/$(2).log)
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
@@ -221,6 +222,26 @@ ci-check-route-selftest: $(BUILD)/lane_partition/$(call last_stage,lane_partitio
 	@$(call expect_route_faults,CHECK_DB=$(ROUTE_SELFTEST)/broken.odb CHECK_DRC_REPORT=$(ROUTE_CASE)/drc.rpt \
 	  CHECK_OUT=$(ROUTE_SELFTEST)/layout_out CHECK_PENDING=$(ROUTE_SELFTEST)/no_pending,layout_faults)
 
+# the floorplan check must refuse an outline outside the specification's ratio
+FLOORPLAN_CASE := tests/cases/floorplan_check
+FLOORPLAN_SELFTEST := $(BUILD)/ci/floorplan_selftest
+
+.PHONY: ci-check-floorplan-selftest
+ci-check-floorplan-selftest: $(BUILD)/event_select/place.odb
+	@rm -rf $(FLOORPLAN_SELFTEST) && mkdir -p $(FLOORPLAN_SELFTEST)
+	@BREAK_SOURCE=$< BREAK_DB=$(FLOORPLAN_SELFTEST)/broken.odb $(PNR_RUN) -log $(FLOORPLAN_SELFTEST)/break_outline.log \
+	  $(FLOORPLAN_CASE)/break_outline.tcl > /dev/null
+	@$(call layout_env,event_select,check) FLOW_CHECK_DB=$(FLOORPLAN_SELFTEST)/broken.odb $(PNR_RUN) \
+	  -log $(FLOORPLAN_SELFTEST)/check.log scripts/check_floorplan.tcl > /dev/null \
+	  && { echo "FAIL floorplan check self-test: the taller outline passed"; exit 1; }; \
+	while read -r pattern; do grep -qE "$$pattern" $(FLOORPLAN_SELFTEST)/check.log \
+	  || { echo "FAIL floorplan check self-test: lacks '$$pattern'"; exit 1; }; done < $(FLOORPLAN_CASE)/break_outline.expected; \
+	echo "PASS floorplan check self-test: the taller outline refused"
+
+ci-check-floorplan-selftest: private LEFS += $(BUILD)/lane_partition/lane_partition.lef
+ci-check-floorplan-selftest: private SLOW_LIBS += $(BUILD)/lane_partition/lane_partition_slow.lib
+ci-check-floorplan-selftest: private FAST_LIBS += $(BUILD)/lane_partition/lane_partition_fast.lib
+
 include tools/equiv.mk
 
 # continuous integration. every step leaves its log and result under build/ci, and a step whose inputs failed
@@ -235,6 +256,7 @@ ci_needs_flow-event_select-place := views-lane_partition flow-event_select-synth
 ci_needs_flow-event_select := flow-event_select-place flow-lane_partition
 ci_needs_check-route-selftest := flow-lane_partition
 ci_needs_equiv-selftest := equiv-lane_partition
+ci_needs_floorplan-selftest := flow-event_select-place
 $(foreach level,$(LEVELS),$(eval ci_needs_check-route-$(level) := flow-$(level)))
 $(foreach level,$(LEVELS),$(eval ci_needs_early-$(level) := flow-$(level)-place))
 $(foreach level,$(LEVELS),$(eval ci_needs_floorplan-$(level) := flow-$(level)-place))
@@ -262,6 +284,7 @@ $(foreach level,$(LEVELS),$(eval ci_command_floorplan-$(level) = $$(MAKE) --no-p
 $(foreach level,$(LEVELS),$(eval ci_command_equiv-$(level) = $$(MAKE) --no-print-directory \
 	-o $(BUILD)/$(level)/$(call last_stage,$(level)).odb equiv-$(level)))
 ci_command_equiv-selftest = $(MAKE) --no-print-directory equiv-selftest
+ci_command_floorplan-selftest = $(MAKE) --no-print-directory -o $(BUILD)/event_select/place.odb ci-check-floorplan-selftest
 
 # sign-off from a clean build, one level at a time
 $(foreach level,$(LEVELS),$(eval ci_command_build-$(level) = $$(MAKE) --no-print-directory $(level)-final))
@@ -289,7 +312,7 @@ CI_STEPS := function-lane_partition function-event_select \
 	flow-lane_partition-place flow-lane_partition views-lane_partition \
 	flow-event_select-synth flow-event_select-place flow-event_select \
 	check-route-lane_partition check-route-event_select check-route-selftest \
-	early-lane_partition early-event_select floorplan-lane_partition floorplan-event_select \
+	early-lane_partition early-event_select floorplan-lane_partition floorplan-event_select floorplan-selftest \
 	equiv-lane_partition equiv-event_select equiv-selftest
 CI_FLOW_STEPS := flow-lane_partition-place flow-lane_partition views-lane_partition \
 	flow-event_select-synth flow-event_select-place flow-event_select \

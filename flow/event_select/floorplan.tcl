@@ -4,13 +4,25 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $flow_top
 read_functional_constraints
 
-# outline
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $core_bottom $die_width $core_top] -site $site
+# outline. the rows start half a row above the south edge, which the floorplan would snap to the site grid, so
+# they are made again by hand at that offset, as in the partition
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+set first_row [lindex [[block] getRows] 0]
+set site_db [$first_row getSite]
+set row_sites [$first_row getSiteCount]
+foreach row [[block] getRows] {
+  odb::dbRow_destroy $row
+}
+for {set index 0} {$index < $core_rows} {incr index} {
+  set orient [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create [block] ROW_$index $site_db 0 [database_units [expr {$core_bottom + $index * $row_height}]] \
+    $orient HORIZONTAL $row_sites [$site_db getWidth]
+}
+[block] setCoreArea [odb::new_Rect 0 [database_units $core_bottom] [database_units $die_width] [database_units $core_top]]
 
-# tracks on the standard cells' grid, as in the partition
+# tracks on the standard cells' grid, counted from the first row as in the partition
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset 0.21 -y_pitch 0.42
+  make_tracks $layer -x_offset 0.24 -x_pitch 0.48 -y_offset [expr {$core_bottom + 0.21}] -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
@@ -59,9 +71,22 @@ foreach sram $srams x $sram_xs word {0 1 2 3} {
 # keep-out around partitions and srams
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# what the cut leaves beside the partitions are short rows in the gaps and margins, which take no logic and which the
+# straps, stepped with the partitions, would not all reach. they are removed.
+set row_top [expr {$strip_height + $partition_height}]
+set removed 0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > [database_units [expr {$strip_height - $macro_halo_y}]] &&
+      [$box yMin] < [database_units [expr {$row_top + $macro_halo_y}]]} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "rows: $removed short rows beside the partitions removed"
+
 # the strip, the gaps and the margins take no logic of the band, whose wires would have to climb through the gaps.
 # the first row of the strip is left for the lane port buffers, and the placement closes it around them.
-set row_top [expr {$strip_height + $partition_height}]
 odb::dbBlockage_create [block] 0 [database_units [expr {$core_bottom + $row_height}]] \
   [database_units $die_width] [database_units $row_top]
 

@@ -130,18 +130,6 @@ proc timing_pin {inst pin} {
   return [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin]
 }
 
-# overflowed gcell edges in a congestion report of the global router. the router writes the report only when edges
-# overflow, so the caller removes it before each global route, and a report missing after a completed route means none.
-proc overflow_count {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set handle [open $report r]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-
 # every mode of the top at both corners, scan capture included, with the kit's via resistance
 proc read_top_modes {} {
   set constraints [file dirname $::env(FLOW_SDC_FUNC)]

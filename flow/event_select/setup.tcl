@@ -6,19 +6,20 @@ set partition_master lane_partition
 set partition_margin 7.68
 set partition_gap 22.56
 set strip_rows 6
+set partition_core_inset [expr {3.78 / 2.0}]
 
-# outline: the width follows from the partition row, the height from the top's placed area at 65 %. placement has
+# outline: the width follows from the partition row, the height from the top's placed area at 64 %. placement has
 # come out at 1.23 times the synthesized cell area (scan flops, port and repair buffers), so 769,096 um2 from
-# synthesis takes 1,457,000 um2 of core outside the macros, which is 385 rows
+# synthesis takes about 1,475,000 um2 of core outside the macros, which is 356 rows at this width
 set row_height 3.78
-set die_width 2728.80
-set core_rows 385
+set die_width 2972.64
+set core_rows 356
 
-# the core starts one row up and ends 2.52 um short of the north edge, so the edge rails and their TopMetal1 via pads
-# stay inside the die
-set core_bottom 3.78
+# the core is half a row inside the die at the north and south edges, as in the partition, so that the partitions'
+# rows continue the top's
+set core_bottom [expr {$row_height / 2.0}]
 set core_top [expr {$core_bottom + $core_rows * $row_height}]
-set die_height [expr {$core_top + 2.52}]
+set die_height [expr {$core_top + $core_bottom}]
 
 # output buffer srams: R0 in two pairs along the north edge, pins facing south
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -67,8 +68,8 @@ set sram_strap_width 2.00
 set sram_strap_pitch 11.24
 set sram_strap_first 4.00
 
-# derived positions
-set strip_height [expr {$core_bottom + $strip_rows * $row_height}]
+# derived positions: the partition row stands a whole number of rows up, so its rows, sites and tracks are the top's
+set strip_height [expr {$strip_rows * $row_height}]
 
 proc partition_x {index} {
   global partition_margin partition_gap partition_width

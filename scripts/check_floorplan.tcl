@@ -11,6 +11,13 @@ set top_signal_layer [expr {$top_level_design ? "TopMetal1" : "Metal5"}]
 set supply_pin_layer TopMetal1
 set chains_required 4
 
+# outline ratio of the block
+set ratio_low 2.1
+set ratio_high 2.3
+
+# no band or column of the partition may differ from the average by more than this
+set region_spread 10.0
+
 # a gap narrower than this between facing macro or die edges is a channel; wider ones are open core
 set open_core_gap 100.0
 
@@ -51,38 +58,65 @@ if {$utilization < $target_utilization || $utilization > $target_utilization + $
   fail [format "utilization %.2f %% outside %.1f to %.1f %%" $utilization $target_utilization [expr {$target_utilization + $utilization_band}]]
 }
 
-# macros of the partition: orientation by side, flush with the core's north edge, stacked, pins facing the centre
+# macros of the partition: one row across the middle at the planned sites and turns, each pin edge facing a
+# logic column, and the bands and columns around them at the average density
 if {!$top_level_design} {
-set centre [expr {([lindex $die_box 0] + [lindex $die_box 2]) / 2.0}]
-foreach inst $macros {
-  set box [$inst getBBox]
-  lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
-  set west [expr {$x1 < $centre}]
-  set expected [expr {$west ? "R90" : "MXR90"}]
-  if {[$inst getOrient] ne $expected} {
-    fail "[$inst getName] is [$inst getOrient], expected $expected"
+  set expected_y [database_units [expr {$core_inset + $sram_first_row * $row_height}]]
+  set columns {}
+  foreach inst $macros column $sram_columns {
+    lassign $column site orient
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orient} {
+      fail "[$inst getName] is [$inst getOrient], expected $orient"
+    }
+    if {[$box xMin] != [database_units [expr {$site * 0.48}]] || [$box yMin] != $expected_y} {
+      fail [format "%s stands at (%.2f, %.2f), expected site %d in row %d" [$inst getName] \
+        [microns [$box xMin]] [microns [$box yMin]] $site $sram_first_row]
+    }
+    set pin [[$inst findITerm A_CLK] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set faces_east [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])}]
+    lappend columns [list [microns [$box xMin]] [microns [$box xMax]] $faces_east [$inst getName]]
   }
-  if {$west && $x0 != [lindex $die_box 0] || !$west && $x1 != [lindex $die_box 2]} {
-    fail "[$inst getName] is not on the [expr {$west ? "west" : "east"} ] edge"
+
+  # the logic columns lie between an sram facing east and the next one facing west
+  set regions {}
+  set sram_y0 [microns $expected_y]
+  set sram_y1 [expr {$sram_y0 + [microns [[[lindex $macros 0] getBBox] dy]]}]
+  foreach {west east} $columns {
+    lassign $west west_x0 west_x1 west_faces_east west_name
+    lassign $east east_x0 east_x1 east_faces_east east_name
+    if {!$west_faces_east || $east_faces_east} {
+      fail "$west_name and $east_name do not face each other across a logic column"
+    }
+    lappend regions [list "column $west_name to $east_name" $west_x1 $sram_y0 $east_x0 $sram_y1]
   }
-  set above $y1
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [$other_box xMin] == [$box xMin] && [microns [$other_box yMin]] == $y1} {
-      set above [microns [$other_box yMax]]
+  lappend regions [list "south band" [lindex $die_box 0] [microns [$core yMin]] [lindex $die_box 2] $sram_y0]
+  lappend regions [list "north band" [lindex $die_box 0] $sram_y1 [lindex $die_box 2] [microns [$core yMax]]]
+
+  # cell area over free area in each region, the keep-out around the srams counting as free area
+  foreach region $regions {
+    lassign $region name x0 y0 x1 y1
+    set area 0.0
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set cx [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set cy [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      }
+    }
+    set region_utilization [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]
+    puts [format "region %s: %.2f by %.2f um, utilization %.2f %%" $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+      $region_utilization]
+    if {$region_utilization > $utilization + $region_spread || $region_utilization < $utilization - $region_spread} {
+      fail [format "%s at %.2f %% lies over %.0f points from the average" $name $region_utilization $region_spread]
     }
   }
-  set core_top [microns [[[block] getCoreArea] yMax]]
-  if {$above != $core_top && $y1 != $core_top} {
-    fail "[$inst getName] is neither flush with the core's north edge nor under another sram"
-  }
-  set pin [[$inst findITerm A_CLK] getBBox]
-  set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-  if {abs($pin_x - ($west ? $x1 : $x0)) > 1.0} {
-    fail "[$inst getName] pins do not face the centre"
-  }
-}
-
 }
 
 # macros of the top: the partitions in one R0 row along the south edge with narrow gaps and margins, the srams R0
@@ -120,6 +154,62 @@ if {$top_level_design} {
     fail [format "the partition row leaves a margin of %.2f um at the east edge" [expr {[lindex $die_box 2] - $west}]]
   }
   puts "partition row: [lmap entry $row {format %.2f [lindex $entry 0]}]"
+
+  # outline ratio of the block
+  set ratio [expr {([lindex $die_box 2] - [lindex $die_box 0]) / ([lindex $die_box 3] - [lindex $die_box 1])}]
+  puts [format "outline %.2f by %.2f um, ratio %.3f" [expr {[lindex $die_box 2] - [lindex $die_box 0]}] \
+    [expr {[lindex $die_box 3] - [lindex $die_box 1]}] $ratio]
+  if {$ratio < $ratio_low || $ratio > $ratio_high} {
+    fail [format "outline ratio %.3f outside %.1f to %.1f" $ratio $ratio_low $ratio_high]
+  }
+
+  # every partition on the top's sites, rows and tracks, and each of its straps continued by one of the top's
+  set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set row_pitch [database_units $row_height]
+  set track_pitch_y [database_units 0.42]
+  set top_straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[[block] findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $supply_pin_layer && [$wire getDY] > [$wire getDX]} {
+          lappend top_straps [list $net [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        }
+      }
+    }
+  }
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set name [$partition getName]
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      fail "$name is off the top's site grid"
+    }
+    if {([$box yMin] + [database_units $partition_core_inset] - [$core yMin]) % $row_pitch != 0} {
+      fail "$name rows are off the top's rows"
+    }
+    if {([$box yMin] + [database_units $partition_core_inset] - [$core yMin]) % $track_pitch_y != 0} {
+      fail "$name tracks are off the top's tracks"
+    }
+    set unmatched 0
+    set count 0
+    foreach net {VDD VSS} {
+      foreach mpin [[[$partition getMaster] findMTerm $net] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] ne $supply_pin_layer || [$shape getDY] < [$shape getDX]} {
+            continue
+          }
+          set centre [expr {[$box xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
+          incr count
+          if {[lsearch -exact $top_straps [list $net $centre]] < 0} {
+            incr unmatched
+          }
+        }
+      }
+    }
+    puts "$name: $count straps, $unmatched without a top strap in line"
+    if {$count == 0 || $unmatched > 0} {
+      fail "$name has $unmatched of $count straps that no top strap continues"
+    }
+  }
   foreach inst $macros {
     if {[$inst getOrient] ne "R0"} {
       fail "[$inst getName] is [$inst getOrient], expected R0"

@@ -131,6 +131,59 @@ proc place_edge_pins {ports edge layer start pitch} {
   return $position
 }
 
+# what added a cell, by its name and master: the clock tree builder and the flow's own clock cells, hold and
+# design repair, antenna diodes and port buffers. everything else came from the netlist, scan cells included.
+proc cell_class {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_antennanp $master]} {
+    return antenna
+  }
+  foreach pattern {clkbuf* clkload* clock_* *_balance* *_delay* sram_clock_buffer*} {
+    if {[string match $pattern $name]} {
+      return clock
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" &&
+        [string match "sg13g2_buf_*" $master]} {
+      return clock
+    }
+  }
+  if {[string match hold* $name]} {
+    return hold
+  }
+  foreach pattern {input* output* port_buffer_*} {
+    if {[string match $pattern $name]} {
+      return port
+    }
+  }
+  foreach pattern {rebuffer* split* wire* max_* place* repair* gate_clone* resize*} {
+    if {[string match $pattern $name]} {
+      return repair
+    }
+  }
+  return netlist
+}
+
+# routed length of the clock nets, or their half-perimeter before routing
+proc clock_wire_length {} {
+  set length 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set length [expr {$length + [$wire getLength]}]
+    } else {
+      set box [$net getTermBBox]
+      set length [expr {$length + [$box dx] + [$box dy]}]
+    }
+  }
+  return [microns $length]
+}
+
 proc report_stage_summary {stage} {
   global flow_reports
   set handle [open $flow_reports/${stage}_summary.txt w]
@@ -139,6 +192,7 @@ proc report_stage_summary {stage} {
   set macro_area 0.0
   set cell_area 0.0
   set cells 0
+  set classes [dict create netlist 0 clock 0 hold 0 repair 0 antenna 0 port 0]
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -147,9 +201,14 @@ proc report_stage_summary {stage} {
     } elseif {![$master isFiller]} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
+      dict incr classes [cell_class $inst]
     }
   }
   puts $handle "cells $cells"
+  foreach class {netlist clock hold repair antenna port} {
+    puts $handle "cells_$class [dict get $classes $class]"
+  }
+  puts $handle "clock_wire_um [format %.0f [clock_wire_length]]"
   puts $handle "cell_area_um2 [format %.1f $cell_area]"
   puts $handle "macro_area_um2 [format %.1f $macro_area]"
   puts $handle "core_area_um2 [format %.1f $core_area]"

@@ -11,9 +11,17 @@ foreach sram $srams {
   [$sram findITerm A_CLK] disconnect
 }
 
-# trees of clk_core and clk_cfg from their clock muxes, which scan_clk also passes through. the partitions' clk_core
-# pins are sinks whose own insertion comes from their timing model. the muxes are not copied into the trees, because
-# a copy fed from the port side would escape the balancing of the roots below.
+# the partitions' clk_core pins leave it too. as sinks they would make the builder delay every leaf of the top by the
+# partitions' own insertion, so they get an early branch of their own after the tree is built, and the two are
+# matched at their roots.
+set partitions [instances_of_master $partition_master]
+foreach partition $partitions {
+  [$partition findITerm clk_core] disconnect
+}
+
+# trees of clk_core and clk_cfg from their clock muxes, which scan_clk also passes through, clustered for slew and
+# skew alone. the muxes are not copied into the trees, because a copy fed from the port side would escape the
+# balancing of the roots below.
 set cts_cluster_size 8
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_distance 160
@@ -128,16 +136,110 @@ foreach sram $srams {
     [pin_arrival [timing_pin $sram A_CLK] clk_core slow] [pin_arrival [timing_pin $capture CLK] clk_core slow]]
 }
 
+# early branch to the partitions: a buffer at the mux, one at the middle of the partition row, one for each pair and
+# one above each partition's pin, at the same offset in all four, so the partitions see the same branch
+set core_root [[[[block] findInst $core_mux] findITerm X] getNet]
+set branch_cell sg13g2_buf_16
+set branch_leaf_cell sg13g2_buf_8
+set branch_rise 3
+proc branch_buffer {name master x y input} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [block] ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation [database_units $x] [database_units $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+set pin_xs {}
+foreach partition $partitions {
+  set pin [[$partition findITerm clk_core] getBBox]
+  lappend pin_xs [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+}
+set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+set branch_y [expr {$strip_height + $partition_height + $macro_halo_y + $branch_rise * $row_height}]
+lassign [[[block] findInst $core_mux] getLocation] mux_x mux_y
+set root_net [branch_buffer clock_branch_root $branch_cell [microns $mux_x] [microns $mux_y] $core_root]
+set centre_net [branch_buffer clock_branch_centre $branch_cell [mean $pin_xs] $branch_y $root_net]
+foreach pair {0 1} {
+  set pair_x [mean [lrange $pin_xs [expr {2 * $pair}] [expr {2 * $pair + 1}]]]
+  set pair_net [branch_buffer clock_branch_pair$pair $branch_cell $pair_x $branch_y $centre_net]
+  foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set partition [lindex $partitions $lane]
+    set leaf_net [branch_buffer clock_branch_lane$lane $branch_leaf_cell [lindex $pin_xs $lane] $branch_y $pair_net]
+    [$partition findITerm clk_core] connect $leaf_net
+  }
+}
+global_connect
+detailed_placement
+
 # the constraints again, now with the tree's latency
 set ::clock_tree_built 1
 read_functional_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clk_cfg and clk_core are one synchronous pair, so the root of the earlier tree is delayed until the means of
-# their registers' arrivals lie within the tolerance, or within one buffer once the order turns
+# mean arrival at the partitions' registers, from the pin and the model's tree path
+proc partition_mean {corner} {
+  set means {}
+  foreach partition [instances_of_master $::partition_master] {
+    set pin [get_pins [$partition getName]/clk_core]
+    set slew [get_property $pin slew_max]
+    set inside [expr {([model_tree_path $corner min $slew] + [model_tree_path $corner max $slew]) / 2.0}]
+    lappend means [expr {[pin_arrival $pin clk_core $corner] + $inside}]
+  }
+  return [mean $means]
+}
+
+# a delay cell in front of the given loads of a net, beside the net's driver
+proc delay_loads {net loads cell name} {
+  set location [[[$net getFirstOutput] getInst] getLocation]
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
+    -buffer_name $name -net_name $name]
+  set inst [[block] findInst [get_name $buffer]]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  detailed_placement
+  estimate_parasitics -placement
+  return $inst
+}
+
+# the top's own tree and the early branch both hang on the mux, and the earlier of the two is delayed at its root
+# until the means of their registers lie within the tolerance, or within one cell once the order turns
 set balance_cell sg13g2_buf_4
 set balance_tolerance 0.05
+set branch_input [get_full_name [timing_pin [[block] findInst clock_branch_root] A]]
+set branch_count 0
+while {$branch_count < 40} {
+  set top_mean [mean [dict values [register_arrivals clk_core slow]]]
+  set part_mean [partition_mean slow]
+  puts [format "branch: top registers %.3f ns, partition registers %.3f ns, %d cells" $top_mean $part_mean $branch_count]
+  set early [expr {$part_mean < $top_mean ? "partitions" : "top"}]
+  if {abs($top_mean - $part_mean) < $balance_tolerance || ($branch_count > 0 && $early ne $last_branch_early)} {
+    break
+  }
+  set last_branch_early $early
+  set loads {}
+  foreach iterm [$core_root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [get_full_name [timing_pin [$iterm getInst] [[$iterm getMTerm] getName]]]
+    if {($name eq $branch_input) == ($early eq "partitions")} {
+      lappend loads $name
+    }
+  }
+  set inst [delay_loads $core_root [get_pins $loads] $balance_cell ${early}_delay]
+  if {$early eq "partitions"} {
+    set branch_input [get_full_name [timing_pin $inst A]]
+  }
+  incr branch_count
+}
+
+# clk_cfg and clk_core are one synchronous pair, so the root of the earlier tree is delayed until the means of
+# their registers' arrivals lie within the tolerance, or within one buffer once the order turns
 set roots [dict create]
 foreach clock {clk_core clk_cfg} mux {u_clk_core_mux.u_cell u_clk_cfg_mux.u_cell} {
   dict set roots $clock [[[[block] findInst $mux] findITerm X] getNet]

@@ -30,6 +30,29 @@ foreach bterm [[block] getBTerms] {
   puts "port buffer added on [$bterm getName]"
 }
 
+# the chain heads took over the scan input ports in the same way
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match "scan_in*" [$bterm getName]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_2] port_buffer_$name]
+  set port_net [odb::dbNet_create [block] port_net_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [database_units [expr {2 * $row_height}]]}]
+  $buffer setPlacementStatus PLACED
+  puts "port buffer added on [$bterm getName]"
+}
+
 # the srams leave the tree while it is built, so that the builder does not balance them against the registers
 set srams [instances_of_master $sram_master]
 foreach sram $srams {

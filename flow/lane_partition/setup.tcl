@@ -10,14 +10,15 @@ set die_width 722.40
 set die_height [expr {$core_rows * $row_height + 2 * $core_inset}]
 
 # bank srams turned in one row across the middle, above a south band of 53 rows; west to east their lower left
-# corners stand at these sites, each pin edge facing one of the two logic columns
+# corners stand at these sites, each pin edge facing one of the two logic columns. the two at the centre stand
+# 3.14 um apart, since their wells closer than 1.8 um break the kit's rule NW.b1.
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_halo 5.0
 set sram_first_row 53
 set sram_columns {
   {0 R90}
-  {505 MXR90}
-  {753 R90}
+  {502 MXR90}
+  {756 R90}
   {1257 MXR90}
 }
 

@@ -133,10 +133,15 @@ $(foreach level,$(LEVELS),$(foreach stage,place cts route eco,$(eval $(call stag
 
 # pictures and the floorplan check
 define level_checks
-.PHONY: $(1)-picture $(1)-check-floorplan
+.PHONY: $(1)-picture $(1)-check-floorplan $(1)-sram-hold
 $(1)-picture: $(BUILD)/$(1)/place.odb
 	$$(call layout_env,$(1),picture) $$(VIEW_RUN) scripts/layout_image.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 	@ls -l $(BUILD)/$(1)/$$(or $$(FLOW_VIEW_STAGE),place).png
+
+$(1)-sram-hold: $(BUILD)/$(1)/final.odb
+	$$(call layout_env,$(1),check) FLOW_CHECK_DB=$$< FLOW_CHECK_REPORT=$(BUILD)/$(1)/reports/sram_hold.txt \
+	  $$(PNR_RUN) -log $(BUILD)/$(1)/logs/sram_hold.log scripts/sram_hold.tcl > /dev/null
+	@cat $(BUILD)/$(1)/reports/sram_hold.txt
 
 $(1)-check-floorplan: $(BUILD)/$(1)/place.odb
 	$$(call layout_env,$(1),check) FLOW_CHECK_DB=$(BUILD)/$(1)/place.odb $$(PNR_RUN) -log $(BUILD)/$(1)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
@@ -169,7 +174,7 @@ $(BUILD)/lane_partition/lane_partition_%.lib: $(BUILD)/lane_partition/views.stam
 lane_partition-views: $(PARTITION_VIEWS)
 
 # the top's layout reads the partition as a macro through those views
-$(BUILD)/event_select/% event_select-picture event_select-check-floorplan: private LEFS += $(BUILD)/lane_partition/lane_partition.lef
+$(BUILD)/event_select/% event_select-picture event_select-check-floorplan event_select-sram-hold: private LEFS += $(BUILD)/lane_partition/lane_partition.lef
 $(BUILD)/event_select/%: private SLOW_LIBS += $(BUILD)/lane_partition/lane_partition_slow.lib
 $(BUILD)/event_select/%: private FAST_LIBS += $(BUILD)/lane_partition/lane_partition_fast.lib
 $(BUILD)/event_select/floorplan.odb: $(PARTITION_VIEWS)

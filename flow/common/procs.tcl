@@ -158,7 +158,7 @@ proc cell_class {inst} {
       return port
     }
   }
-  foreach pattern {rebuffer* split* wire* max_* place* repair* gate_clone* resize*} {
+  foreach pattern {rebuffer* split* wire* max_* place* repair* gate_clone* resize* load_slew* fanout* remap*} {
     if {[string match $pattern $name]} {
       return repair
     }

@@ -310,3 +310,66 @@ queue, the decision service time of 12 cycles, the lane FIFO clearing at the
 core reset minimum, the lane start and stop bounds, the disable length
 against the close path, AXI4-Lite readiness after either reset, commits with
 slices decided every cycle, and the header field widths.
+
+Review of the revised floorplan
+-------------------------------
+
+The first routed pass came out at 1.87:1, because the partition stood its SRAMs two high, and the
+floorplan was revised to reach about 2.2:1 with the four SRAMs in one row across the partition.
+The revision was reviewed from the requirements and the specification alone, by reading and
+arithmetic. The four cases below held, and the floorplan was changed for each. The layout follows
+the revised arrangement, so no case of its own arose from the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The north band of 180 by 725 um holds about 1,500 scan flops at
+       63.5 um2 or more each, 73 % of the band in flops alone, while the two
+       logic columns hold only the 128 read-data flops and delay cells. The
+       bands end near 83 % and the columns act as 125 um channels.
+     - high
+     - The columns are placement area at the average density and take part
+       of the bitmaps and occupancy. Band heights follow from the placed
+       area of their units.
+     - The floorplan check's utilization of each band and column on the
+       placed partition (south 65.8 %, north 64.4 %, columns 58.8 % and
+       54.6 % against 62.5 %), and the first global route of the
+       partition, which ends with no edge short of tracks.
+   * - F2
+     - A step of 725 plus 22.5 um is 16.39 strap pitches of 45.6 um, so
+       the partitions land off the top's site, track and strap grid, and
+       the four lane paths meet different tracks and straps. 805 um is
+       212.96 rows.
+     - high
+     - Every size is snapped to sites and rows, and the step is a whole
+       number of strap pitches: partitions of 722.40 by 805.14 um, gaps of
+       22.56 um and a step of 744.96 um, 16 straps at 46.56 um.
+     - The floorplan check on the placed top (sites, rows, tracks and all
+       31 straps of each partition continued by a top strap), and the
+       capture table, identical in all four placements.
+   * - F3
+     - Sized as written, the partition is at 61.7 % and the top at 62.8 %,
+       both under their targets, and the row of partitions is wider than
+       the outline.
+     - medium
+     - Size from the targets and the placed area: 2,972.64 by 1,349.46 um
+       (356 rows of core, 2.20:1).
+     - The floorplan check's utilization and ratio on the placed design:
+       partition 62.49 %, top 64.40 %, ratio 2.203.
+   * - F4
+     - Delay cells were planned on the SRAM address only. The write data and
+       bit mask need about 0.91 ns of hold at the slow corner, so 512 data
+       bits in the partitions and 128 in the output buffer would miss hold.
+     - medium
+     - Every address, data and mask input of every SRAM gets its hold met
+       next to its pin, unless the wrapper ties the pin.
+     - Hold by SRAM input class at both corners on the final layouts
+       (``make <level>-sram-hold``), listed in the run record, and hold in
+       sign-off at both levels.

@@ -1,63 +1,98 @@
 Partition floorplan
 ===================
 
-The lane partition is a rectangle of 661.44 by 873.18 um, with its core half a row inside the die at
-the north and south edges, so that the via pads of the edge rails stay inside the outline. The four
-bank SRAMs stand in two strips of two along the west and east edges, flush with the north edge,
-and the logic fills the column between them and the band below their feet. The lane port enters
-at the middle of the south edge, and every other port leaves on the north edge towards the top's
-landing registers. The floorplan script (``flow/lane_partition/floorplan.tcl``) finds the SRAMs
-by their master and the lane path by its ports, so it follows the netlist without instance lists.
+The lane partition is a rectangle of 722.40 by 805.14 um (1,505 sites by 213 rows), with its core
+half a row inside the die at the north and south edges, so that the via pads of the edge rails
+stay inside the outline. The four bank SRAMs stand turned in one row across the middle. Hits
+enter at the middle of the south edge and flow north: the lane receiver, FIFO and hit sorter
+fill the south band, the slice bitmaps and occupancy counters fill the two logic columns
+between the SRAMs' pin edges and the north band, and the port registers stand along the north
+edge, where every port other than the lane's leaves towards the top's landing registers. The
+read data of a copy goes from the SRAM pins up the columns to the port. The floorplan script
+(``flow/lane_partition/floorplan.tcl``) finds the SRAMs by their master and the lane path by its
+ports, so it follows the netlist without instance lists.
 
 Outline
 -------
 
-The outline is sized from the synthesis of the partition RTL with REGIONS at 16 (run synth-2 of
-the runs table). Utilization is the standard-cell area over the core area less the SRAM area,
-and it must land between 62 and 64 % on the placed design.
+The outline is sized from the frozen netlist (run synth-5 of the runs table, 8,889 cells) and
+from the block's ratio of about 2.2:1. Utilization is the standard-cell area over the core area
+less the SRAM area. It must land between 62 and 63 % on the placed design.
 
 ======================================================== ============
 Quantity                                                 Value
 ======================================================== ============
-standard-cell area after synthesis                       185,220 um2
-flops swapped for scan flops                             2,630
-area after the scan swap (14.5 um2 a flop)               223,440 um2
-area after placement, with port buffers and repair       238,717 um2
-free area for 63 % utilization                           378,900 um2
+standard-cell area after synthesis                       185,385 um2
+area after scan, port buffers and placement repair       238,069 um2
+free area at 62.5 % utilization                          380,900 um2
 SRAM area (four 416.64 x 118.78 um)                      197,954 um2
-core area needed                                         576,900 um2
+core area needed                                         578,900 um2
+core height (212 rows of 3.78 um)                        801.36 um
+core width (1,505 sites of 0.48 um)                      722.40 um
+core area                                                578,902 um2
+placed utilization                                       62.49 %
 ======================================================== ============
 
-The strips set the height. Two SRAMs turned on their side are 833.28 um tall, and the band
-below their feet must stay a channel of at most 40 um, so the height is 230 rows of 3.78 um
-(869.40 um) of core, which leaves 36.12 um under each strip, and half a row (1.89 um) of margin at
-the north and south edges makes the die 873.18 um tall. The width then follows from the core area:
-576,900 um2 over 869.40 um is 663.6 um, rounded to 1,378 sites of 0.48 um (661.44 um). The
-core is 575,056 um2 and the placed utilization is 63.10 % in the final build (the sign-off of both levels on
-the fixed RTL, runs/signoff_final.rst).
+The height comes from the block. Four partitions of about 0.58 mm2 and the top's band, at
+2.2:1, give a block about 1,350 um tall, and the top's band needs about 520 um of it, which
+leaves about 805 um. That is too short for two SRAMs on end (833.28 um), so the four stand in
+one row of 416.64 um across the middle, and 212 rows of core give 388.7 um for the two bands.
+The width then follows from the core area. A die of 722.40 um makes the top's step of
+partition and gap 744.96 um, which is 1,552 sites and 16 of the TopMetal1 strap pitches below,
+so that all four partitions meet the top's sites, tracks and straps in the same way.
 
-Placement repair added about 7 % to the area after the scan swap in the first placement (run place-1),
-which is why the free area is taken from the placed figure. The plan's outline of 785 by 1,120 um
-assumed 23,000 cells, about two and a half times what the RTL synthesizes to.
+Bands and columns
+-----------------
+
+================== ================================= =============== ================
+Region             Extent (um)                       Contents        Placed
+                                                                     utilization
+================== ================================= =============== ================
+south band         0 to 202.23 in y, 53 rows         lane receiver,  63.9 %
+                                                     FIFO, sorter,
+                                                     bank queues
+logic column west  118.78 to 242.40 in x             read capture of 62.1 %
+                                                     SRAMs 0 and 1,
+                                                     bitmaps
+logic column east  480.22 to 603.36 in x             read capture of 54.6 %
+                                                     SRAMs 2 and 3,
+                                                     bitmaps
+north band         618.87 to 803.25 in y             bitmaps, port   64.2 %
+                                                     registers
+================== ================================= =============== ================
+
+The columns are placement area at the same density as the rest, not channels. Global
+placement spreads the logic at one target density, so the columns take part of the bitmaps and
+occupancy counters beside the read-data capture flops of their two SRAMs. The figures are the
+floorplan check's on the placed partition of the final build, which fails a band or column more
+than ten points from the average. The south band's 53 rows (200.34 um) hold the units that the
+placed area of the lane path and the sorter needs at the average density, and the north band
+takes the rest. The SRAMs keep a 5 um keep-out, in which rows are cut.
 
 SRAMs
 -----
 
-The SRAM's pins all lie on one long edge. Turned R90 on the west strip and MXR90 on the east
-strip, that edge faces the centre column, where the capture registers of the read data are
-placed. The two SRAMs of a strip abut, so no channel opens between them.
+The SRAM's pins all lie on one long edge. Turned R90, that edge faces east, and turned MXR90 it
+faces west, so SRAMs 0 and 1 face each other across the west column and SRAMs 2 and 3 across
+the east column. SRAMs 1 and 2 stand back to back at the centre. Each lower left corner is on
+the site grid.
 
 ============================= ========= ============================ =====================
 Instance                      Turn      Lower left (um)              Regions
 ============================= ========= ============================ =====================
-``u_bank.u_sram0.u_macro``    R90       (0.00, 452.76)               0 to 3
-``u_bank.u_sram1.u_macro``    R90       (0.00, 36.12)                4 to 7
-``u_bank.u_sram2.u_macro``    MXR90     (542.66, 452.76)             8 to 11
-``u_bank.u_sram3.u_macro``    MXR90     (542.66, 36.12)              12 to 15
+``u_bank.u_sram0.u_macro``    R90       (0.00, 202.23)               0 to 3
+``u_bank.u_sram1.u_macro``    MXR90     (242.40, 202.23)             4 to 7
+``u_bank.u_sram2.u_macro``    R90       (361.44, 202.23)             8 to 11
+``u_bank.u_sram3.u_macro``    MXR90     (603.36, 202.23)             12 to 15
 ============================= ========= ============================ =====================
 
-Rows are cut 5 um clear of every SRAM, which is the keep-out that the floorplan check holds
-the placement to.
+Every address, write-data and enable input of every SRAM must meet the SRAM's hold (about
+0.85 ns on the address and 0.91 ns on the write data at the slow corner), and the bit-mask
+inputs are tied in the wrapper. The clock of each SRAM is taken from a buffer of its own about
+0.4 ns ahead of its read-data capture flops, which gives the input hold part of that margin,
+and hold repair puts delay cells on the rest, next to the pins. The table gives the worst hold
+slack of each input class on the final layout, with extracted parasitics
+(``make lane_partition-sram-hold``).
 
 Pins
 ----
@@ -82,7 +117,7 @@ Power grid
 Layer                     Direction    Width      Pitch     Role
 ========================= ============ ========== ========= ===========================
 Metal1                    horizontal   0.44 um    3.78 um   rails along the cell rows
-TopMetal1                 vertical     2.20 um    45.60 um  straps, first at 12.00 um,
+TopMetal1                 vertical     2.20 um    46.56 um  straps, first at 12.00 um,
                                                             pins of the partition
 Metal5 (over the SRAMs)   horizontal   1.00 um    11.24 um  one VDD and one VSS strap
                                                             a pair, on the SRAM stripes

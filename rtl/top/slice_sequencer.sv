@@ -87,6 +87,8 @@ module slice_sequencer
   logic                                         decided_selected;
   logic [LANES-1:0]                             evaluated_members;
   logic [LANES-1:0]                             taking_part;
+  logic [LANES-1:0]                             dropped_valid;
+  logic [LANES-1:0][SLICE_NUMBER_WIDTH-1:0]     dropped_number;
 
   // lane view of the expected slice
   entry_t [LANES-1:0] head;
@@ -94,6 +96,8 @@ module slice_sequencer
   logic [LANES-1:0]   head_current;
   logic [LANES-1:0]   head_ahead;
   logic [LANES-1:0]   head_behind;
+  logic [LANES-1:0]   dropped_current;
+  logic [LANES-1:0]   missing_now;
   logic [LANES-1:0]   member;
   logic [LANES-1:0]   accumulated_now;
   logic [LANES-1:0]   part_ready;
@@ -116,13 +120,17 @@ module slice_sequencer
       head_current[k] = has_head[k] & (head[k].number == expected);
       head_ahead[k] = has_head[k] & (difference(head[k].number, expected) > 0);
       head_behind[k] = has_head[k] & (difference(head[k].number, expected) < 0);
+
+      // a close dropped at a full queue moves the lane past its number, so the part counts as missing
+      dropped_current[k] = ~has_head[k] & dropped_valid[k] & (difference(dropped_number[k], expected) >= 0);
+      missing_now[k] = head_ahead[k] | dropped_current[k];
       enabled_aligned[k] = lane_enable[k] & aligned[k];
       join_reached[k] = difference(expected, join_number[k]) >= 0;
       member[k] = (beats_state[k] == GRANTED)
                   | (beats_state[k] == ACCUMULATED)
                   | (enabled_aligned[k] & (taking_part[k] | join_reached[k]));
       accumulated_now[k] = (beats_state[k] == ACCUMULATED) | ((beats_state[k] == GRANTED) & lane_accumulated[k]);
-      part_ready[k] = ~member[k] | head_ahead[k] | (head_current[k] & (head[k].nohalf | accumulated_now[k]));
+      part_ready[k] = ~member[k] | missing_now[k] | (head_current[k] & (head[k].nohalf | accumulated_now[k]));
     end
   end
 
@@ -207,7 +215,7 @@ module slice_sequencer
     for (int k = 0; k < LANES; k++) begin
       copy_lanes[k] = evaluated_members[k];
       copy_hits[k] = (evaluated_members[k] & head_current[k] & ~head[k].nohalf) ? head[k].hits : '0;
-      copy_flags[k] = {evaluated_members[k] & head_ahead[k], head_current[k] ? head[k].flags : 3'd0};
+      copy_flags[k] = {evaluated_members[k] & missing_now[k], head_current[k] ? head[k].flags : 3'd0};
       if (!evaluated_members[k]) begin
         copy_flags[k] = '0;
       end
@@ -369,9 +377,21 @@ module slice_sequencer
       copy_busy_half <= '0;
       taking_part <= '0;
       release_pending <= '0;
+      dropped_valid <= '0;
+      dropped_number <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         queue_count[k] <= count_next[k];
+
+        // a later close in the queue, or the decision of the dropped number, ends the record
+        if (drop_full[k]) begin
+          dropped_valid[k] <= 1'b1;
+          dropped_number[k] <= close_number[k];
+        end else if (!lane_enable[k] || realign[k] || stopping || push[k]) begin
+          dropped_valid[k] <= 1'b0;
+        end else if (decide && dropped_current[k] && dropped_number[k] == expected) begin
+          dropped_valid[k] <= 1'b0;
+        end
 
         if (realign[k]) begin
           join_number[k] <= close_number[k] + 1'b1;
@@ -480,7 +500,8 @@ module slice_sequencer
         end
       end
 
-      commit_grant <= commit_pending & (~running | collect) & ~(|beats_busy);
+      // a selected result waiting for the output builder has ended its evaluation, so the commit goes ahead of the copy
+      commit_grant <= commit_pending & (((~running | collect) & ~(|beats_busy)) | decided_waiting);
 
       if (counted_decide) begin
         slices_decided <= slices_decided + 1'b1;

@@ -1,6 +1,6 @@
 class es_model;
   realtime guard_ns;
-  realtime late_join_ns;
+  realtime lane_set_ns;
 
   // lanes
   bit enabled [LANES];
@@ -10,6 +10,7 @@ class es_model;
   logic [15:0] join_number [LANES];
   es_lane_part open_part [LANES];
   es_lane_part queue [LANES][$];
+  es_lane_part leaving_part [LANES];
   int open_slots [LANES][REGIONS];
   bit slot_flag [LANES];
   realtime guard_until [LANES];
@@ -45,7 +46,7 @@ class es_model;
   function new();
     es_condition_set reset_set = new("reset");
     guard_ns = 200.0;
-    late_join_ns = 200.0;
+    lane_set_ns = 200.0;
     for (int k = 0; k < LANES; k++) begin
       enabled[k] = 0;
       aligned[k] = 0;
@@ -53,6 +54,7 @@ class es_model;
       align_number[k] = '0;
       join_number[k] = '0;
       open_part[k] = null;
+      leaving_part[k] = null;
       guard_until[k] = 0;
       last_close[k] = -1.0e9;
       slot_flag[k] = 0;
@@ -166,10 +168,11 @@ class es_model;
       frame_errors[k]++;
   endfunction
 
-  // the sequencer may still include a lane in a slice decided shortly before the lane aligned
+  // the lane set of a slice is fixed in the cycle of its last beat, which follows the model's decision
+  // by up to lane_set_ns; a lane aligning in that time may still join it, and joins the next slice otherwise
   function void mark_late_join(int k);
     foreach (decided[i])
-      if (decided[i].number == join_number[k] && $realtime - decided[i].decide_time <= late_join_ns)
+      if (decided[i].number == join_number[k] && $realtime - decided[i].decide_time <= lane_set_ns)
         decided[i].may_join[k] = 1;
   endfunction
 
@@ -177,10 +180,24 @@ class es_model;
     return enabled[k] && aligned[k] && signed_difference(expected_number, join_number[k]) >= 0;
   endfunction
 
+  // of two enabled lanes the higher one's number wins only when it is ahead
+  function void pick_higher(int low, int high, output bit valid, output logic [15:0] number);
+    valid = enabled[low] || enabled[high];
+    if (!enabled[low] || (enabled[high] && signed_difference(align_number[high], align_number[low]) > 0))
+      number = align_number[high];
+    else
+      number = align_number[low];
+  endfunction
+
+  // start from one past the highest aligned number, compared in lane order: lanes 0 and 1, lanes 2
+  // and 3, then the two winners, so that numbers spread over more than half the range still give one
   function void try_start();
     bit any = 0;
-    bit first = 1;
-    logic [15:0] highest = '0;
+    bit low_valid;
+    bit high_valid;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [15:0] highest;
     if (running || core_reset)
       return;
     for (int k = 0; k < LANES; k++) begin
@@ -188,13 +205,16 @@ class es_model;
         any = 1;
         if (!aligned[k])
           return;
-        if (first || signed_difference(align_number[k], highest) > 0)
-          highest = align_number[k];
-        first = 0;
       end
     end
     if (!any)
       return;
+    pick_higher(0, 1, low_valid, low);
+    pick_higher(2, 3, high_valid, high);
+    if (!low_valid || (high_valid && signed_difference(high, low) > 0))
+      highest = high;
+    else
+      highest = low;
     running = 1;
     expected_number = highest + 16'd1;
   endfunction
@@ -229,6 +249,11 @@ class es_model;
       slice.decide_time = $realtime;
       for (int k = 0; k < LANES; k++) begin
         es_lane_part part;
+        if (leaving_part[k] != null && leaving_part[k].number == expected_number) begin
+          slice.may_join[k] = 1;
+          slice.late_part[k] = leaving_part[k];
+        end
+        leaving_part[k] = null;
         if (!taking[k])
           continue;
         if (queue[k][0].number == expected_number) begin
@@ -263,6 +288,10 @@ class es_model;
       start_discard(k);
     end
     else begin
+      // beats of the expected slice may already be granted, and then the lane stays in that slice
+      leaving_part[k] = null;
+      if (running && queue[k].size() > 0 && queue[k][0].number == expected_number)
+        leaving_part[k] = queue[k][0];
       enabled[k] = 0;
       aligned[k] = 0;
       discarding[k] = 0;
@@ -272,12 +301,20 @@ class es_model;
       open_part[k] = null;
       lane_counters_exact[k] = 0;
       if (!(enabled[0] || enabled[1] || enabled[2] || enabled[3]))
-        running = 0;
+        no_lane_left();
       else begin
         try_start();
         try_decide();
       end
     end
+  endfunction
+
+  // with no lane left the slice under evaluation is dropped, even with its beats granted, and so is
+  // a selected result that still waits for the output builder; only a copy already started is sent
+  function void no_lane_left();
+    running = 0;
+    foreach (decided[i])
+      decided[i].optional = 1;
   endfunction
 
   function void start_discard(int k);
@@ -293,6 +330,7 @@ class es_model;
     core_reset = 1;
     running = 0;
     for (int k = 0; k < LANES; k++) begin
+      leaving_part[k] = null;
       aligned[k] = 0;
       discarding[k] = 0;
       queue[k].delete();

@@ -48,11 +48,15 @@ class es_scoreboard;
     errors++;
   endfunction
 
-  // sets that may have decided a slice the model decided at decide_time
-  function bit candidate(int index, es_slice slice);
+  // sets that may have decided a slice the model decided at decide_time; a result that waits for the
+  // output builder can be registered long after that, but never after its header appears
+  function bit candidate(int index, es_slice slice, realtime seen = -1.0);
+    realtime latest = slice.decide_time + margin_ns;
+    if (seen > latest)
+      latest = seen;
     if (index < first_set)
       return 0;
-    if (model.set_from[index] > slice.decide_time + margin_ns)
+    if (model.set_from[index] > latest)
       return 0;
     if (index + 1 < model.sets.size() && model.set_latest[index + 1] < slice.decide_time - 200.0)
       return 0;
@@ -71,10 +75,10 @@ class es_scoreboard;
     return 0;
   endfunction
 
-  function string set_names(es_slice slice);
+  function string set_names(es_slice slice, realtime seen = -1.0);
     string text = "";
     for (int i = first_set; i < model.sets.size(); i++)
-      if (candidate(i, slice))
+      if (candidate(i, slice, seen))
         text = {text, " ", model.sets[i].name};
     return text;
   endfunction
@@ -177,6 +181,7 @@ class es_scoreboard;
         continue;
       end
       if (part.lossy) begin
+        // a lost end of slice, or a close dropped at a full queue, leaves the part missing
         if (flags[3]) begin
           if (!part.missing)
             lossy_missing++;
@@ -218,7 +223,7 @@ class es_scoreboard;
     matched = 0;
     for (int i = first_set; i < model.sets.size(); i++) begin
       logic [23:0] results;
-      if (!candidate(i, slice))
+      if (!candidate(i, slice, header_time))
         continue;
       results = model.sets[i].evaluate(counts);
       if (results != '0 && results == header[39:16]) begin
@@ -228,7 +233,7 @@ class es_scoreboard;
       end
     end
     if (!matched)
-      error($sformatf("slice %0d results %h fit none of the sets%s", number, header[39:16], set_names(slice)));
+      error($sformatf("slice %0d results %h fit none of the sets%s", number, header[39:16], set_names(slice, header_time)));
 
     // figures
     if (measuring && signed_difference(number, measure_first) >= 0 && signed_difference(number, measure_first) < measure_count)

@@ -1639,7 +1639,12 @@ module event_select_tb;
       "numbers": run_numbers();
       "dead_lane": run_dead_lane();
       "cfg_reset": run_cfg_reset();
-      "rules": run_rules();
+      "rules": begin
+        run_rules();
+        drain();
+        all_resets_pulse();
+        run_review();
+      end
       default: begin
         bit known;
         run_review_test(test_name, known);

@@ -197,11 +197,13 @@ yet settled.
        count and decision pipeline. Lane 3 joins n+1 after its beats were
        counted, its own close of n+1 never matches, and the sequencer hangs.
      - high
-     - Fix the lane set of a slice at the cycle of its last beat, and count a
-       lane that joins later from the next slice on. A cycle-level model of
-       the sequencer pipeline would show it.
+     - The lane set of a slice is fixed in the cycle of its last beat, or its
+       decision cycle without beats. A lane that aligns later takes part from
+       the next slice, and its close of that slice is released as behind and
+       counted. The rule is written in the interface and in the testbench
+       model.
      - test=rules, case 1 (alignment swept over 6 to 14 cycles after the
-       others' closes), which passes; the plan's rule stays to be written
+       others' closes), which passes
    * - C2
      - One write changes LANE_ENABLE from 0001 to 0010. No lane is left
        taking part, and the rule that passes over such slices lets the next
@@ -216,17 +218,25 @@ yet settled.
      - A lane alone is disabled one cycle after its beats are granted. One
        rule decides the slice as usual, another drops it.
      - medium
-     - State which rule wins, in the specification and in both tests.
-     - test=rules, case 3, checking only that nothing hangs and every half
-       is released; the rule itself is open
+     - No lane left wins over granted beats. The only lane's slice is dropped
+       unless its decision register was loaded on an edge before the one on
+       which the enable falls. While another lane takes part, a lane with
+       granted beats stays in the slice. The rule is written in the interface
+       and in the testbench model.
+     - test=review, case lone_disable (the only lane disabled 6 to 33 cycles
+       after its end of slice, each outcome checked against the header time),
+       which passes, and test=rules, case 3
    * - C4
      - Every lane is disabled while a copy waits on ``axis_tready``, and
        one lane is enabled again before the copy ends. No rule covers its
        closes in between.
      - medium
-     - Enter the wait for alignment at once, keep only the copy's tracking,
-       and hold the next selected decision behind that copy.
-     - none yet; open
+     - The sequencer returns to its reset state at once and drops every slice
+       whose copy has not started. The running copy ends with its ``axis_tlast``,
+       lanes align meanwhile, and the next selected copy follows it.
+     - test=review, case disable_in_copy (every lane disabled with the buffer
+       full, lane 1 aligned and a slice decided before the copy ends), which
+       passes
    * - C5
      - The queue rule that let a close holding a half be dropped at a full
        queue was still written in the interface and the protocol model.
@@ -238,27 +248,40 @@ yet settled.
      - ``rst_core_n`` held for its 16-cycle minimum holds each lane reset
        for about 5.3 lane-clock cycles, under the lane minimum of 8.
      - medium
-     - Derive the lane minimum from what the lane reset clears, or raise the
-       core minimum, so that the three minimums agree.
-     - test=reset_min and test=rules, case 4, which found a frame error
-       after the short reset (fixed in commit ``ad8e17d``); the figures in
-       the specification are open
+     - The minimums are derived from what each reset clears and the edges on
+       which its ports stop (specification, section Reset lengths): ``rst_core_n``
+       6 clk_core cycles, ``rst_cfg_n`` 2 clk_cfg cycles and a lane enable cleared
+       for 1 clk_cfg cycle, which every pair of writes exceeds. The core reset
+       then holds each lane reset for at least 10 clk_core cycles.
+     - test=reset_edges, each reset at exactly its minimum, alone and
+       together, from a random start state (both resets together with
+       ``+seed=12``, one after the other with ``+seed=13``) and in each cycle of
+       a counter read, a commit and a lane word crossing, which passes
    * - C7
      - With synchronized assertion a reset acts two clock edges after its
        port falls, so a beat or an AXI4-Lite transfer can still complete in
        those two edges.
      - medium
-     - State the ports' behaviour from the second edge after the reset port
-       falls, and count those edges in each minimum.
-     - test=resets; the wording of the specification is open
+     - The synchronizers assert as the port falls, and the registers between
+       the domains take the reset on the next edge. The interface gives the
+       edge on which each port stops: AXI4-Lite on clk_cfg edge 3 after
+       ``rst_core_n`` falls and edge 2 after ``rst_cfg_n`` falls, the stream and the
+       lanes at the fall. The minimums count these edges.
+     - test=reset_edges, reads held across each reset falling in each clk_core
+       cycle around their handshake (answered on edge 1 or 2 of the core reset,
+       abandoned on edge 1 of the configuration reset, none later) and the core
+       reset in each cycle after a packet starts, which pass
    * - C8
      - A lane's last close of a run is dropped at a full queue and the front
        ends go idle, so the slice waits for that lane's next close, which
        never comes.
      - low
-     - Advance the lane's expected number at the drop and count its part
-       missing when the slice is evaluated.
-     - none yet; open
+     - A close dropped at a full queue moves the lane past its number, so the
+       lane's part is counted missing when the slice is evaluated. The
+       sequencer keeps the dropped number for that (RTL change).
+     - test=review, case output_wait (empty slices overflow the queue while a
+       result waits for the stream, then the front ends go idle), which failed
+       with the last slice never decided and passes with the change
    * - C9
      - The latency budget leaves out the close's trip to the sequencer, the
        queue and the grant: 21 to 22 cycles, not 19. The limit of 25 holds.
@@ -269,15 +292,23 @@ yet settled.
      - A lane with two queued halves is disabled, and both must be released
        in one cycle over a port that carries one release a cycle.
      - low
-     - State a release queue of two per lane, one release a cycle.
-     - test=dead_lane; open for two queued halves
+     - The sequencer keeps one pending release per half of each lane and sends
+       one release a cycle, so two queued halves leave on consecutive cycles.
+       The interface states it.
+     - test=review, case two_halves (a lane disabled with both halves queued
+       and no beats granted, then back at the full rate with no hit lost),
+       which passes
    * - C11
      - Lanes align at numbers a third of the range apart, so no highest
        number exists to start from.
      - low
-     - Take the running maximum in arrival order, and bound the spread of
-       held numbers below 32,767.
-     - none yet; open
+     - The start number is found in a fixed lane order (lane 0 against 1, lane
+       2 against 3, then the winners), not in arrival order, so it is defined
+       for any spread and is the highest number when the spread is below
+       32,767. The rules assume that the numbers held for a lane stay within
+       32,767 of E.
+     - test=review, case far_alignment (four sets of numbers a third of the
+       range apart, in varied arrival orders), which passes
    * - C12
      - In the model's test of the behind rule across the wrap, the early
        lane's closes arrive before the start and count as alignment closes,
@@ -290,9 +321,12 @@ yet settled.
        evaluation, and a held condition write blocks a later LANE_ENABLE
        write for as long as ``axis_tready`` stays low.
      - low
-     - End the evaluation when the result is registered, before the copy
-       wait.
-     - none yet; open
+     - The evaluation ends when the result is registered, so a commit and a
+       write held behind it go ahead while a selected result waits for the
+       output builder (RTL change). The waiting slice keeps its results.
+     - test=review, case output_wait (commit within 32 clk_cfg cycles with
+       ``axis_tready`` low, old results on the waiting slice), which failed and
+       passes with the change
    * - C14
      - In scan_capture the latency of ``scan_clk`` to each partition's
        ``scan_clk`` pin has no budget and differs between the four

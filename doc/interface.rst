@@ -1,9 +1,6 @@
 Interface
 =========
 
-.. |core reset min| replace:: 16 clk_core cycles
-.. |cfg reset min| replace:: 8 clk_cfg cycles
-.. |lane reset min| replace:: 8 cycles of that lane's clock
 .. |lane start| replace:: 8 lane-clock cycles
 .. |lane stop| replace:: 8 clk_core cycles
 .. |axil ready| replace:: 8 clk_cfg cycles
@@ -456,15 +453,19 @@ A write of 1 to COMMIT bit 0 requests a commit, and COMMIT reads 1 from that
 write's response until the commit has been applied. A commit copies the
 whole shadow set into the active set between two slice evaluations. The
 evaluation of a slice runs from the cycle in which its first beat enters the
-accumulators to its decision. A slice with no beats is evaluated in its
-decision cycle. The active set never changes during an evaluation, so each
-slice is decided with one whole set. A slice decided before the COMMIT write
-is answered uses the old set, and a slice whose first beat arrives after
-COMMIT reads 0 uses the new one. A slice decided between those points may use
-either. The sets switch once and in slice order, so after the first slice
-decided with the new set all later slices use it. When no slice is being
-evaluated, including while the sequencer waits for alignment or the core is
-in reset, a commit is applied within |commit idle|.
+accumulators to the cycle in which its result is registered. A slice with no
+beats is evaluated in that cycle alone. The active set never changes during
+an evaluation, so each slice is decided with one whole set. A slice whose
+result is registered before the COMMIT write is answered uses the old set,
+and a slice whose first beat arrives after COMMIT reads 0 uses the new one. A
+slice evaluated between those points may use either. The sets switch once
+and in slice order, so after the first slice evaluated with the new set all
+later slices use it. When no slice is being evaluated, a commit is applied
+within |commit idle|. This includes the time in which the sequencer waits
+for alignment, the core is in reset, or a selected result waits for the
+output builder, so a commit, and a condition write held behind it, never
+wait for ``axis_tready``. The waiting slice keeps the results that it
+registered with the old set.
 
 Lane enables are not shadowed. A write to LANE_ENABLE applies at once.
 
@@ -491,14 +492,32 @@ After a core reset, and whenever it returns to its reset state, the
 sequencer waits. While it waits, each close of an enabled lane counts as an
 alignment close. Its half is released at once, unevaluated and uncounted,
 and the lane's aligned number becomes the close's number. The sequencer
-starts when at least one lane is enabled and every enabled lane is aligned.
-E is then one past the highest aligned number (the one that is ahead of, or
-equal to, all the others), the aligned lanes take part from E on, and
-STATUS bit 4 is set.
+starts when at least one lane is enabled and every enabled lane is aligned,
+and STATUS bit 4 is set. E is then one past the highest aligned number, and
+each lane takes part from E, or from one past its own aligned number if that
+is ahead of E.
+
+The highest number is found in a fixed order of lanes, whatever the order in
+which the alignment closes arrived: lane 0 against lane 1, lane 2 against
+lane 3, and then the two winners. Of two enabled lanes the higher lane's
+number wins only when it is ahead of the other, and a disabled lane never
+wins. When the aligned numbers lie within 32,767 of each other, the result
+is the number that is ahead of, or equal to, all the others. Numbers spread
+wider have no such number (three lanes a third of the range apart), and E is
+still one past the winner of that order.
+
+The comparisons of section Slice numbers hold only while every number that
+the sequencer holds for a lane (its aligned number, its queued closes and E)
+lies within 32,767 of E. Front ends that number the slices of all lanes
+alike keep to this.
 
 A lane that aligns while the sequencer runs, with number a, takes part from
 slice a + 1 if that is ahead of E, and from E otherwise. Until then slices
-are decided without it, and it is not counted as missing.
+are decided without it, and it is not counted as missing. The lane set of
+slice E is fixed in the cycle of its last beat, or in its decision cycle if
+it has no beats. A lane that would join E but aligns after that cycle takes
+part from E + 1, and its close of E is then behind and released (counted in
+HALVES_RELEASED).
 
 Closes
 ~~~~~~
@@ -522,8 +541,10 @@ The sequencer queues up to four closes per lane, and a missing part takes no
 entry. Closes without a half take at most two entries, and the other two are
 kept for the lane's two halves, so a close that holds a half always finds
 room. A close without a half that finds two such closes queued is dropped and
-counted in CLOSES_DROPPED. That slice is later counted as missing, and its
-lost hits are already counted in FIFO drops or no-half drops.
+counted in CLOSES_DROPPED. The lane's N still moves past the dropped number,
+so the lane's part of that slice is counted as missing when the slice is
+evaluated, also when the lane sends no further close. Its lost hits are
+already counted in FIFO drops or no-half drops.
 
 A close without a half (the lane had no free half) is the lane's part as
 well. It has no beats and no hits, and it carries the flags that the lane
@@ -549,10 +570,15 @@ slice selected                          each half once its partition's copy has 
 selected, half holds no hits            after the decision (the copy sends nothing)
 lane disabled                           its queued closes outside the slice being
                                         evaluated, at once, not counted
-no lane left taking part                all held halves, once the copies have ended
+no lane left taking part                all held halves at once, those of a running copy
+                                        as each partition's part of it ends
 ======================================  ==================================================
 
 A released half is cleared in one cycle and is free again from the next.
+The sequencer keeps one pending release for each half of a lane, and sends
+at most one release a cycle to each partition, so a lane disabled with both
+halves queued has them released on two consecutive cycles. A release asked
+for a half whose release is still pending is merged with it.
 
 Overflow
 ~~~~~~~~
@@ -588,54 +614,56 @@ Disabling a lane and restart
 
 Clearing a lane's enable puts the lane in reset and removes it from the
 slices at once, so a dead lane can be disabled and the open slice then
-closes without it. A lane whose beats of the slice under evaluation have
-already been granted stays part of that slice. Whether that is so depends on
-the cycle of the write, so for the slice being evaluated when the enable
-falls the lane may or may not take part. The header's lanes, counts and hits
-agree with each other in both cases. The lane reset clears the lane's open
-half and leaves its closed halves for the sequencer to release, so a copy
-in progress finishes. A close that arrives from a lane that is not enabled
-is released at once.
+closes without it. The enable changes on the clk_cfg edge on which the
+write's ``axil_bvalid`` rises. While another lane still takes part, a lane
+whose beats of E have already been granted stays part of E. Beats are
+granted as soon as the lane's part of E is queued and E - 1 is decided,
+before the other lanes have closed E, so for the slice being evaluated when
+the enable falls the lane may or may not take part. The header's lanes,
+counts and hits agree with each other in both cases. The lane reset clears
+the lane's open half and leaves its closed halves for the sequencer to
+release, so a copy in progress finishes. A close that arrives from a lane
+that is not enabled is released at once.
 
-When no lane is left taking part, for example when every lane is disabled,
-the sequencer stops granting beats and drops the slice that is not yet
-decided. The slices already decided and selected are copied and sent, so a
-packet that has begun always ends with its ``axis_tlast``. The sequencer then
-releases all halves that it holds and returns to its reset state. It starts
-again by the rule in section Alignment and start, without a core reset.
+When no lane is left taking part, for example when the only lane taking part
+or every lane is disabled, this rule wins over the rule for granted beats.
+The sequencer stops granting beats and drops every slice whose copy has not
+started: the slice under evaluation, even with its beats granted, and a
+selected slice whose result waits for the output builder. A slice is
+therefore sent only when its decision register was loaded on a clk_core
+edge before the clk_cfg edge on which the enable falls, and a rejected slice
+is counted as decided on the same terms. The copy in progress runs to its
+end, so a packet that has begun always ends with its ``axis_tlast``, and its
+halves are released as its partitions finish. Every other half that the
+sequencer holds is released at once.
+
+The sequencer returns to its reset state at once, without waiting for that
+copy, and starts again by the rule in section Alignment and start, without a
+core reset. Lanes can be enabled and aligned, and slices decided, while the
+copy still runs. The copy of the next selected slice starts only after the
+running copy has ended, so its packet follows the running one's
+``axis_tlast``.
 
 Resets
 ------
 
-=============  =========================  ===============================================  ================
-Reset          Asserted by                Clears                                           Minimum length
-=============  =========================  ===============================================  ================
-core           ``rst_core_n`` low         all clk_core logic of the top and the            |core reset min|
+=============  =========================  ===============================================
+Reset          Asserted by                Clears
+=============  =========================  ===============================================
+core           ``rst_core_n`` low         all clk_core logic of the top and the
                                           partitions but the host-link pipe, with the
                                           status counters, and every lane through its
                                           lane reset
-configuration  ``rst_cfg_n`` low          LANE_ENABLE, shadow and active condition sets,   |cfg reset min|
+configuration  ``rst_cfg_n`` low          LANE_ENABLE, shadow and active condition sets,
                                           a pending commit, the AXI4-Lite handshake
-lane k         core reset, or             lane receiver, FIFO (both sides), end-of-slice   |lane reset min|
+lane k         core reset, or             lane receiver, FIFO (both sides), end-of-slice
                LANE_ENABLE bit k = 0      register, sorter state, open half, lane
                                           counters, aligned flag
-=============  =========================  ===============================================  ================
+=============  =========================  ===============================================
 
-The minimum lengths hold with ``clk_core``, ``clk_cfg`` and every enabled
-lane clock running. The core reset must cover its synchronizer, the two
-pipeline stages to the partitions and the synchronous reset of the status
-registers, and reach every lane clock twice (16 core cycles are 107 ns,
-more than five lane-clock cycles). The configuration reset must cover its
-synchronizer and the synchronous reset of the registers that feed
-``clk_core``. A lane's enable must stay cleared long enough for the enable
-to reach the partition, for the lane reset to pass its synchronizer on
-``lclk`` and for both FIFO pointers to settle.
-
-Both top resets are asynchronous at their ports and pass a reset
-synchronizer on their own clock. The registers that feed the other of the
-two synchronous domains take the synchronized reset as a synchronous reset,
-so a reset of one of them alone changes the other domain's inputs only on a
-timed clock edge, at assertion as well as at release.
+The minimum length of each reset is derived in the specification, section
+Reset lengths. A reset held shorter than its minimum is outside this
+specification.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -645,7 +673,9 @@ themselves. Each lane goes through its lane reset and aligns again, and the
 sequencer starts by the rule in section Alignment and start. A packet in
 progress on the stream is cut without ``axis_tlast``, and the stream's
 receiver must treat the core reset as the end of any packet. A read or write
-accepted before the core reset still gets its response. A commit that is
+accepted before the third clk_cfg edge after ``rst_core_n`` falls still gets
+its response, and a read of a status register then returns its value before
+or after the reset. A commit that is
 pending is applied during the reset or at the latest |commit idle| after it.
 
 Configuration reset alone
@@ -655,36 +685,54 @@ LANE_ENABLE becomes 0, which disables all lanes, and the sequencer follows
 the rule for no lane left taking part. All conditions are disabled in both
 sets on one ``clk_cfg`` edge, so any slice decided from that edge on is
 rejected. The status counters keep counting. A write or read in flight is
-abandoned, and ``axil_bvalid`` and ``axil_rvalid`` are low during the reset,
-so the chip must reset its AXI4-Lite master with ``rst_cfg_n`` or let its
-transfers end first.
+abandoned, including one accepted on the first clk_cfg edge after
+``rst_cfg_n`` falls, so the chip must reset its AXI4-Lite master with
+``rst_cfg_n`` or let its transfers end first.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
 
 The lane's open slice is lost and the lane stops taking part. The other
-lanes and the configuration carry on. A lane is in reset at the latest
+lanes and the configuration carry on. The lane reset clears the receiver,
+the lane counters and both sides of the FIFO as soon as it is asserted,
+whether or not the lane clock runs, and only its release waits for the lane
+clock. A lane is in reset at the latest
 |lane stop| after the response of the write that clears its enable.
 
 Transfers during and after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A reset
+reaches each port through its synchronizer and the registers between the
+clock domains, so each port stops on a fixed edge after its reset port
+falls, and stays stopped until the reset has ended. Edge n is the n-th
+rising edge of the named clock after the fall. A transfer on an earlier edge
+takes place as the table says.
 
-==============  ========================================================================
-Port            During and after a reset
-==============  ========================================================================
-AXI4-Lite       ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low while the
-                core or the configuration is in reset. The slave is ready at the latest
-                |axil ready| after the later of the two resets has ended, and a transfer
-                offered before that waits with its valid held.
-AXI4-Stream     ``axis_tvalid`` is low during the core reset.
-lane k          The lane ignores its port while in reset. It takes words at the latest
-                |lane start| after the core reset ends with the lane enabled, or after
-                the response of the write that enables it. Words before that may be
-                ignored, and the first end-of-slice word taken aligns the lane.
-host link       not reset, see section Host link
-==============  ========================================================================
+==============  ====================================  ====================================
+Port            ``rst_core_n`` falls                  ``rst_cfg_n`` falls
+==============  ====================================  ====================================
+AXI4-Lite       A transfer accepted on clk_cfg edge   A transfer accepted on clk_cfg edge
+                1 or 2 completes with its response.   1 is abandoned. From edge 2
+                From edge 3 ``axil_awready``,         ``axil_awready``, ``axil_wready``,
+                ``axil_wready`` and ``axil_arready``  ``axil_arready``, ``axil_bvalid``
+                are low.                              and ``axil_rvalid`` are low.
+AXI4-Stream     ``axis_tvalid`` is low from the       not affected
+                fall, so no beat is taken on any
+                edge after it.
+lane k          The lane ignores its port from the    LANE_ENABLE is 0 from clk_cfg edge
+                fall. Words sampled before it are     1, and the lane ignores its port
+                lost with the open slice.             from the second clk_core edge after
+                                                      that.
+==============  ====================================  ====================================
+
+After the resets have ended, the AXI4-Lite slave is ready at the latest
+|axil ready| after the later of the two, and a transfer offered before that
+waits with its valid held. A lane takes words at the latest |lane start|
+after the core reset ends with the lane enabled, or after the response of the
+write that enables it. Words before that may be ignored, and the first
+end-of-slice word taken aligns the lane. The host link is not reset (section
+Host link).
 
 Host link
 ---------
@@ -916,11 +964,20 @@ Where requests meet
    * - COMMIT written while a commit is pending
      - Answered OKAY at once. The pending commit serves both.
    * - commit requested during an evaluation
-     - Applied after that slice's decision and before the next evaluation
-       begins.
+     - Applied after that slice's result is registered and before the next
+       evaluation begins, also while that result waits for the output
+       builder.
    * - LANE_ENABLE written during an evaluation
      - Applied at once, by the rules in section Disabling a lane and
        restart.
+   * - the only lane taking part disabled after its beats are granted
+     - The slice is dropped unless its decision register was loaded before
+       the edge on which the enable falls. No lane left wins over granted
+       beats.
+   * - every lane disabled while a copy runs, and a lane enabled again
+     - The copy ends with its ``axis_tlast``, a result still waiting is
+       dropped, the lane aligns meanwhile, and the next selected slice's
+       copy follows the running one.
    * - configuration reset and a pending commit
      - The reset wins. Both sets are cleared and no commit is pending.
    * - bitmap beats and read-out words on ``slice_data``

@@ -28,6 +28,7 @@ define expect_failure
 endef
 
 .PHONY: checks check-selftest check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan-shift
+.PHONY: check-scan-shift-partition check-scan-shift-block check-scan-shift-selftest
 .PHONY: check-flat-timing check-flat-timing-estimate check-clock-report check-capture-table
 
 checks: check-reset-x check-scan-shift check-flat-timing check-clock-report check-capture-table
@@ -52,6 +53,8 @@ check-reset-x-netlist:
 	$(call run_check,$(CHECK_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(RESET_X_TOP_NETLIST) $(RESET_X_PARTITION_NETLIST) \
 		tests/reset_x/reset_x_top_tb.sv --top reset_x_top_tb,$(CHECKS)/reset_x/top_netlist.log)
 
+check-scan-shift: check-scan-shift-partition check-scan-shift-block
+
 # scan shift through the partition's stitched chains, from its latest database
 SCAN_DB ?= $(lastword $(wildcard build/lane_partition/place.odb build/lane_partition/cts.odb build/lane_partition/route.odb))
 SCAN_CHAINS ?= build/lane_partition/scan_chains.txt
@@ -59,16 +62,54 @@ SCAN_NETLIST ?= $(CHECKS)/scan_shift/lane_partition.v
 SCAN_BENCH = $(CHECK_SIM) +incdir+$(CHECKS)/scan_shift $(CELL_MODELS) $(SRAM_MODELS)
 
 $(CHECKS)/scan_shift/lane_partition.v: FORCE
-	$(call require,$(SCAN_DB))
+	$(call require,$(or $(SCAN_DB),build/lane_partition/route.odb))
 	@mkdir -p $(@D)
 	CHECK_DB=$(SCAN_DB) CHECK_NETLIST=$@ $(CHECK_PNR) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
-check-scan-shift: $(SCAN_NETLIST)
+check-scan-shift-partition: $(SCAN_NETLIST)
 	$(call require,$(SCAN_CHAINS) $(SCAN_NETLIST))
 	$(CHECK_PYTHON) scripts/scan_chains.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(CHECKS)/scan_shift/scan_chains.svh \
 		> $(CHECKS)/scan_shift/scan_chains.log
 	@tail -1 $(CHECKS)/scan_shift/scan_chains.log
 	$(call run_check,$(SCAN_BENCH) $(SCAN_NETLIST) tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb,$(CHECKS)/scan_shift/shift.log)
+
+# scan shift through all chains of the block, on the routed netlists of both levels together
+SCAN_TOP_NETLIST ?= build/event_select/final.v
+SCAN_PARTITION_NETLIST ?= build/lane_partition/final.v
+SCAN_TOP_CHAINS ?= build/event_select/scan_chains.txt
+SCAN_PARTITION_CHAINS ?= $(SCAN_CHAINS)
+SCAN_SEED ?= 1
+SCAN_BLOCK := $(CHECKS)/scan_block
+
+# a chain list given as none leaves that level to the trace alone
+scan_lists = $(filter-out none,$(SCAN_TOP_CHAINS) $(SCAN_PARTITION_CHAINS))
+scan_list_options = $(if $(filter-out none,$(SCAN_TOP_CHAINS)),--chain-list event_select=$(SCAN_TOP_CHAINS)) \
+	$(if $(filter-out none,$(SCAN_PARTITION_CHAINS)),--chain-list lane_partition=$(SCAN_PARTITION_CHAINS))
+scan_trace = $(CHECK_PYTHON) scripts/scan_trace.py --top event_select --netlist $(1) --netlist $(2) \
+	$(addprefix --models ,$(CELL_MODELS) $(SRAM_MODELS)) $(scan_list_options) --output $(3)
+scan_block_sim = $(CHECK_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(1) $(2) $(3) --top scan_block_tb
+
+# chains traced through both netlists, then the bench and its vectors written from them
+$(SCAN_BLOCK)/chains.json: FORCE
+	$(call require,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) $(scan_lists))
+	@mkdir -p $(@D)
+	@$(call scan_trace,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$@) > $(@D)/trace.log 2>&1 \
+		|| { tail -5 $(@D)/trace.log; echo "FAIL see $(@D)/trace.log" >&2; exit 1; }
+	@grep -v '^chain scan_in' $(@D)/trace.log
+	@$(CHECK_PYTHON) scripts/scan_bench.py $@ --seed $(SCAN_SEED) --vectors $(@D)/vectors.hex --bench $(@D)/scan_block_tb.sv
+
+check-scan-shift-block: $(SCAN_BLOCK)/chains.json
+	$(call run_check,$(call scan_block_sim,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_BLOCK)/scan_block_tb.sv),$(SCAN_BLOCK)/shift.log)
+
+# one chain cut in a copy of each netlist: the trace loses it and the shift sees it, as a wrong bit or an unknown
+check-scan-shift-selftest: $(SCAN_BLOCK)/chains.json
+	@mkdir -p $(SELFTEST)
+	$(CHECK_PYTHON) tests/cases/scan_block/break_chain.py top $< $(SCAN_TOP_NETLIST) $(SELFTEST)/scan_block_top.v
+	$(call expect_failure,$(call scan_trace,$(SELFTEST)/scan_block_top.v,$(SCAN_PARTITION_NETLIST),$(SELFTEST)/scan_block_top.json),$(SELFTEST)/scan_block_top_trace.log,is lost after)
+	$(call expect_failure,$(call scan_block_sim,$(SELFTEST)/scan_block_top.v,$(SCAN_PARTITION_NETLIST),$(SCAN_BLOCK)/scan_block_tb.sv),$(SELFTEST)/scan_block_top_shift.log,came out as 0)
+	$(CHECK_PYTHON) tests/cases/scan_block/break_chain.py partition $< $(SCAN_PARTITION_NETLIST) $(SELFTEST)/scan_block_partition.v
+	$(call expect_failure,$(call scan_trace,$(SCAN_TOP_NETLIST),$(SELFTEST)/scan_block_partition.v,$(SELFTEST)/scan_block_partition.json),$(SELFTEST)/scan_block_partition_trace.log,is lost after)
+	$(call expect_failure,$(call scan_block_sim,$(SCAN_TOP_NETLIST),$(SELFTEST)/scan_block_partition.v,$(SCAN_BLOCK)/scan_block_tb.sv),$(SELFTEST)/scan_block_partition_shift.log,came out as x)
 
 # flat timing over both levels, one session for each mode and corner
 FLAT_TOP_NETLIST ?= build/signoff/event_select/layout/final.v
@@ -141,7 +182,7 @@ case_env = FLAT_TOP=case_top FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(slow_C
 	CLOCK_PORTS="din dout" CAPTURE_DATA_PORTS="lane%d_d"
 SELFTEST := $(CHECKS)/selftest
 
-check-selftest: $(SCAN_NETLIST)
+check-selftest: $(SCAN_NETLIST) check-scan-shift-selftest
 	$(call expect_failure,$(CHECK_SIM) tests/cases/reset_x/lane_partition_unreset_valid.sv \
 		tests/reset_x/reset_x_partition_tb.sv --top reset_x_partition_tb,$(SELFTEST)/reset_x.log,unknown values)
 	$(call require,$(SCAN_CHAINS) $(SCAN_NETLIST))

@@ -179,10 +179,9 @@ $(BUILD)/event_select/%: private SLOW_LIBS += $(BUILD)/lane_partition/lane_parti
 $(BUILD)/event_select/%: private FAST_LIBS += $(BUILD)/lane_partition/lane_partition_fast.lib
 $(BUILD)/event_select/floorplan.odb: $(PARTITION_VIEWS)
 
-# hand-off and sign-off, not yet filled in
+# hand-off views, and sign-off
 .PHONY: views signoff ci-flow bench model
-views:
-	@echo "views: GDS, LEF, Liberty, netlist, SPEF and SDC are not built yet" >&2; exit 1
+include views.mk
 
 # the last stage of each level's flow, and the last that routes
 last_stage = $(lastword $(foreach stage,floorplan pdn place cts route eco final,$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage))))

@@ -1,21 +1,25 @@
-Slice protocol model
-====================
+Slice protocol models
+=====================
 
 The slice sequencer and the four lane partitions exchange closes, beat requests, copy
-requests and releases. The ordering and ownership rules of that exchange are checked by
-an explicit-state model in Murphi (``model/slice_protocol.m``), run by ``make model``.
-The rules that the model settled are part of the specification and are listed below.
+requests and releases. Two explicit-state models in Murphi check that exchange, and
+``make model`` runs both with Rumur. The message model (``model/slice_protocol.m``) checks
+the ordering and ownership rules with every message as one step. The pipeline model
+(``model/slice_pipeline.m``) checks the same rules cycle by cycle against the registers of
+the RTL, because the sequencer reads its tables in one cycle and writes the result
+several cycles later. The rules that the models settled are listed in section Rules of the
+specification.
 
-Contents of the model
----------------------
+Message model
+-------------
 
-Each lane partition holds two bank halves. A half is free or closed. The sorter writes
-a free half, and an end-of-slice word closes it with the slice number, or closes the slice
+Each lane partition holds two bank halves. A half is free or closed. The sorter writes a
+free half, and an end-of-slice word closes it with the slice number, or closes the slice
 with no half when both halves are closed. After a lane reset the first end-of-slice is
-sent as the alignment close. End-of-slice words can be lost, so a lane's numbers can skip.
-The partition answers a beat request with the beats of the half, a copy request with the
-hit words and the last word (none for a half without hits), and a release by freeing the
-half.
+sent as the alignment close. Lane 1 can lose an end-of-slice word at a full FIFO, so that
+its next close skips one number. The partition answers a beat request with the beats of
+the half, a copy request with the hit words and the last word (none for a half without
+hits), and a release by freeing the half.
 
 The sequencer holds per lane a queue of closes, the lane's alignment, whether it takes
 part, and the state of its beats for the open slice. It grants beats, decides, starts
@@ -28,7 +32,7 @@ Every message that a state does not expect stops the search as an error, for exa
 beat request for a free half, a release of a free half, a copy before the beats, beats
 that were not granted or a non-alignment close from a lane that is not aligned.
 
-.. list-table:: Size of the model
+.. list-table:: Size of the message model
    :header-rows: 1
 
    * - Item
@@ -53,12 +57,105 @@ that were not granted or a non-alignment close from a lane that is not aligned.
      - 1, of lane 1 alone or of lane 0 in a hand-over to lane 1
      - any
    * - newest number ahead of the oldest held number
-     - 3 (no lane sends a number ahead of the other lane's next number)
+     - 3 for lane 1, 2 for lane 0, and no lane sends a number ahead of the other lane's
+       next number (lane 1 one ahead after a lost end-of-slice)
      - below 32,768
+   * - lost end-of-slice words
+     - lane 1, while aligned
+     - any lane
 
 Numbers are kept relative to lane 0's next end-of-slice number, so states that differ
-only by an offset are merged. Half 0 always closes with hits and half 1 without, so
-both endings of a copy are reached without a separate choice.
+only by an offset are merged. Half 0 always closes with hits and half 1 without, so both
+endings of a copy are reached without a separate choice.
+
+Pipeline model
+--------------
+
+One rule firing of the pipeline model is one ``clk_core`` cycle. Its parameters are the
+inputs of that cycle: for each lane nothing, an end-of-slice word at the head of the FIFO,
+a lost end-of-slice word, a write of its enable bit or the last read-out word of a copy,
+and for the top the result of a decision and the end of the output builder's copy. The
+next state is computed from the registers of ``slice_sequencer`` and from the stages of
+``event_select``, the partition and the coincidence engine that feed it.
+
+.. list-table:: Stages of the pipeline model
+   :header-rows: 1
+
+   * - Path
+     - Stages, as in the RTL
+   * - close
+     - sorter close, partition port register, landing register, then the sequencer's queue
+       in the next cycle
+   * - commands (beats, copy, release)
+     - sequencer output, command register, partition port register, then the partition
+   * - release
+     - one per cycle and lane, half 0 first, from ``release_pending``; the half is cleared
+       in the cycle after the release reaches the sorter and is free the cycle after that
+   * - beats
+     - four beats from the bitmap from the cycle in which the command reaches the partition,
+       added to the accumulator 4 to 7 cycles later (stage 2 of the engine),
+       ``lane_accumulated`` 8 cycles later, 10 cycles after the grant
+   * - decision
+     - ``evaluate``, ``valid_4`` with the compare, ``decision_valid``; the accumulator is
+       cleared after each compare and in every cycle in which the sequencer is not running
+   * - start
+     - the highest aligned number through ``start_low`` and ``start_candidate``, and the
+       two ``start_armed`` cycles
+   * - lane enable
+     - read by the sequencer at once, and through ``cfg_lane_enable`` and ``lane_active``
+       two cycles later by the sorter, whose lane reset clears the open half
+   * - copy
+     - ``copy_busy`` per lane, ``copy_done`` one cycle after the last word or after a copy
+       start with no hits, one copy at a time in the builder
+
+The tables are those of the RTL: the close queue of four entries with two kept for the
+halves, the beat state per lane, ``release_pending``, ``copy_busy``, ``aligned``,
+``join_number``, ``taking_part`` and ``evaluated_members``. Idle fields are undefined (a
+command's half without its valid bit, a queue entry beyond the count, a join number once
+the lane takes part), so that states differ only where the RTL's behaviour differs.
+
+.. list-table:: Size of the pipeline model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - lanes
+     - 2
+     - 4
+   * - close queue per lane
+     - 4, 2 kept for halves
+     - 4, 2 kept for halves
+   * - newest number ahead of the oldest held number
+     - 1, and 1 between the lanes' next numbers
+     - below 32,768
+   * - lane disables per run
+     - 1, of lane 1
+     - any
+   * - lost end-of-slice words
+     - lane 1
+     - any lane
+   * - commit of conditions
+     - left out (``COMMITS``), see below
+     - holds the first grant of a slice while pending
+
+The lag of 1 keeps the run under five minutes. With a lag of 2 and rule 7 the search had passed
+2.1 million states after 420 s with no error and was stopped. At a lag of 1 a lane never
+holds two closed halves and sends a third number, so no close without a half reaches the
+pipeline model, and those closes are checked by the message model alone. The commit
+stall (a pending commit holds the first grant of a slice until the configuration has
+seen ``commit_grant``) is in the model but switched off in ``make model``. A run with it
+switched on and with rule 7 found no error in 1,664,120 states and took 277 s, too close
+to the limit for every run.
+
+Deadlock is checked by letting the lanes stop. In any state with no close, command or
+beat on its way, the environment can stop the lanes. Each enabled lane then sends its
+end-of-slice words up to one past the newest number that either lane had reached, every
+copy ends at once and the builder finishes at once. From then on, a run of 20 cycles in
+which no word is sent, no close lands, no queue entry leaves, no half is freed and no
+slice is decided is an error. The longest gap of the design is the 12 cycles from a
+grant to the decision. Rumur's own liveness check was tried first and proved about 50
+states a second in its final phase, so it could not finish.
 
 Properties
 ----------
@@ -67,34 +164,46 @@ Properties
    :header-rows: 1
 
    * - Property
-     - Check
+     - Message model
+     - Pipeline model
    * - ownership
-     - Every closed half has exactly one owner (a close in flight, a queue entry, a copy
-       or a release in flight), and a free half has none. This covers a half written
-       while the sequencer owns it, a double release and a stranded half.
+     - Every closed half has exactly one owner (a close in flight, a queue entry, a copy or
+       a release in flight), and a free half has none.
+     - The same, with the landing and port registers, ``release_pending``, the command
+       registers and the cycle of the clear as owners. Setting a release that is already
+       pending is an error.
    * - data
      - Beats and copied words carry the number that the half was closed with, and it
        equals the slice that asked for them.
+     - A half is closed and keeps its number while its beats are read. In the cycle of
+       ``evaluate`` the accumulator holds the four beats of exactly the parts of the slice
+       and nothing of another lane. A decided part has accumulated its beats and names a
+       half that holds the slice. A copy reads a closed half whose beats were sent, and
+       no release reaches a half during its copy.
    * - order
-     - Slices are decided one at a time in increasing order. When a slice is decided,
-       a taking-part lane whose close of that number was delivered and not dropped
-       must supply it as its part, and is counted missing only otherwise.
+     - Slices are decided one at a time in increasing order. A taking-part lane whose
+       close of that number was delivered must supply it as its part, and is counted
+       missing only otherwise.
+     - One queue entry leaves a lane per cycle, one copy is active at a time, and the
+       next expected number grows by one per decision.
    * - queue
-     - A close that holds a half is never dropped. When it reaches the sequencer
-       of an aligned, enabled lane, that lane's queue has a free entry.
+     - A close that holds a half is never dropped.
+     - The queue rule of the RTL is modelled, and its drop is not reached at lag 1.
    * - behind release
-     - A lane's close is released as behind only if an enabled lane was taking part
-       when that lane's alignment close reached the running sequencer. Otherwise the
-       next expected number would be one that no lane taking part had set.
+     - A lane's close is released as behind only if an enabled lane was taking part when
+       the lane's alignment close reached the running sequencer.
+     - not checked
    * - deadlock
      - No reachable state is stuck, and from every state all halves can become free
        (Rumur liveness).
+     - After the lanes stop, every close is decided or released within 20 cycles of the
+       last step forward.
 
 Rules of the specification
 --------------------------
 
-These rules complete the section Slice sequencer rules of the specification. The
-sequencer must follow them.
+These rules complete the section Slice sequencing of the interface. The sequencer must
+follow them.
 
 #. Every close that will not be evaluated is released at once. This covers closes from
    a disabled lane, alignment closes and closes behind the next expected number. Closes
@@ -109,20 +218,24 @@ sequencer must follow them.
    expected number reaches it. From then on a per-lane flag marks the lane as taking
    part. A join number compared for ever would put the lane out of the slices again
    after 32,768 slices.
-#. A lane takes part only once its alignment close has reached the sequencer. A slice
-   decided while that close is still on its way does not include the lane, and the
-   lane's own close of that number is then released as behind.
+#. A lane takes part only once its alignment close has reached the sequencer. The lanes
+   of a slice are fixed in the cycle in which its evaluation starts. A lane whose
+   alignment close arrives later, while the slice is in the compare and decision
+   registers, takes part from the next slice, and its own close of the slice under
+   evaluation is released as behind (review case C1).
 #. Clearing a lane enable releases every queued half of that lane at once, except a
    part whose beats are already granted. That part stays in the open slice, its beats
    are accepted and it is decided normally.
 #. When no enabled lane takes part, because every lane is disabled or because no enabled
-   lane is both aligned and joined, the sequencer returns to its reset state. It forgets
-   the next expected number and waits for every enabled lane to align. A disabled lane
-   has already lost its alignment. An enabled lane that is aligned keeps it, its queued
-   closes are released and its alignment moves to the highest of their numbers. A part
-   with accumulated beats is released at once, and a part whose beats are still arriving
-   is released after its last beat. A copy in progress ends and releases normally. A lane reset never clears a closed half, and the partition
-   serves beats, copies and releases while its lane is in reset.
+   lane is both aligned and joined, the sequencer returns to its reset state. A disabled
+   lane has already lost its alignment. A part with accumulated beats is released at
+   once, and a part whose beats are still arriving is released after its last beat. A
+   copy in progress ends and releases normally. A lane reset never clears a closed half,
+   and the partition serves beats, copies and releases while its lane is in reset.
+#. After a return to the reset state the sequencer starts only once the beats of every
+   part released after its last beat have arrived. Until then those beats can still
+   reach the accumulator, which is cleared only while the sequencer is stopped and after
+   a compare.
 #. A lane enable must stay cleared until every close sent before it was cleared has
    reached the sequencer, so the minimum disable length must exceed the latency of the
    close path.
@@ -130,110 +243,172 @@ sequencer must follow them.
    A rejected decision does not wait.
 #. A selected half without hits gets its copy request and is released at once, because
    the partition sends no last word for it.
+#. A head ahead of the next expected number makes the lane's part missing, so a slice
+   whose end-of-slice word a lane lost is decided at that lane's next close.
 #. The next expected number advances only by a decision. By rule 6 a running sequencer
    always has an enabled lane that takes part, so there is no slice to pass over.
 #. Every number that the sequencer holds must stay within 32,767 slices of the newest
    number sent by a lane. An enabled lane that sends no end-of-slice for that long must
    be disabled before then, because 16-bit numbers cannot tell it apart.
 
-Left out
---------
+Rule 7 is not met by the RTL, see section Results.
 
-The model does not contain the condition evaluation, the commit of conditions, the
-stream, the status counters, core reset (other than as the start state) or the timing of
-the sequencer pipeline. A beat burst and a copy are each one message. Hits are one flag
-per half, so the model cannot check that every lost hit is counted, and the testbench
-checks that instead. Two lanes, a queue of three and 4-bit numbers are enough for
-requests to collide and for a close without a half to be dropped. Such a drop needs four
-numbers held in one lane (two halves, a queued close without a half and the arriving
-one), which sets the lag of 3. The model never holds two closes without a half in one
-queue, as the design's queue of four can. Only one lane disable or hand-over happens in a
-run. To keep the run under five minutes, lane 0 is disabled only by a hand-over to
-lane 1, lane 1 is never handed over to lane 0, and no lane sends a number ahead of the
-other lane's next number. A plain disable of lane 0 while lane 1 runs, and a hand-over
-from lane 1 to lane 0, are therefore not checked. With a hand-over in both directions and
-both plain disables the search found no error in 10.49 million states (167 s), but
-the liveness proof did not finish within five minutes. A lane therefore never leaves reset behind the sequencer, and the behind
-release property can fail only in the fault run below, which lets a lane send one
-number ahead of a lane in reset. Progress is checked as the reachability of
-all halves being free, not as a decision count. No cycle-by-cycle model of the
-sequencer pipeline was written, so its stalls and bypasses are unchecked.
+What the models leave out
+-------------------------
 
-The rule for a lost or discarded end-of-slice word compares the lane's next number with
-its own number under the lag limit of 0, and on reading it appears never to fire. No rule
-coverage was run to settle this, so lost end-of-slice words must be taken as unchecked by
-the model. The testbench's run test=numbers covers them.
+Neither model contains the values of the condition evaluation, the commit of conditions,
+the stream, the status counters or the core reset other than as the start state. Hits are
+one flag per half, so neither can check that every lost hit is counted, and the testbench
+checks that instead.
+
+The message model takes a beat burst and a copy as one message each and has no timing.
+It never holds two closes without a half in one queue, as the design's queue of four can.
+Only one lane disable or hand-over happens in a run. Lane 0 is disabled only by a
+hand-over to lane 1, lane 1 is never handed over to lane 0, and only lane 1 loses
+end-of-slice words, so a plain disable of lane 0 while lane 1 runs, a hand-over from lane
+1 to lane 0 and lost words of lane 0 are not checked. Lane 0 is held to a lag of 2. A
+lane therefore never leaves reset behind the sequencer. Progress is checked as the
+reachability of all halves being free, not as a decision count.
+
+The pipeline model has no closes without a half and, in ``make model``, no commit stall,
+and only lane 1 is
+disabled and loses end-of-slice words. A lane sends no word in the cycle in which its open
+half is still being cleared after its reset, which the lane's FIFO start latency ensures
+in the design. The read-out and the builder are abstracted to a copy that lasts until a
+free choice of its last word and a builder that finishes at a free time after it, which
+also stands for a stalled stream and a full descriptor queue. The deadlock check starts
+only from states with nothing on its way between the sequencer and the partitions.
+
+Decisions in the models
+-----------------------
+
+The writer of the models had to decide the following, where neither the RTL nor the
+specification fixes the answer.
+
+* The accumulator is modelled as the number of beats and the slice number held per lane,
+  not as sums, so that a beat counted for the wrong slice or lane is an error in itself.
+* A lost end-of-slice word is a skip of one number in the lane's next close. Only its
+  effect on the numbers reaches the sequencer, and the skip saves the state between the
+  loss and the next word.
+* A lane is enabled again only once its reset has reached the sorter and its closes have
+  landed (rule 8), and a lane sends no word in its first cycle out of reset.
+* The decision result, the end of a copy and the end of the builder's work are free
+  choices in every cycle, which covers a stalled stream and a full descriptor queue.
+* Deadlock in the pipeline model is a stall of 20 cycles after the lanes stop, because
+  Rumur's liveness proof does not finish on a cycle model. The lanes then send one more
+  number than the newest, since a lost word or a dropped close is only resolved by a
+  later close of that lane.
+* ``START_AFTER_BEATS`` selects between the RTL and rule 7, so that the rest of the
+  pipeline is checked while the RTL's fault stands.
 
 Results
 -------
+
+All figures are from one ``make -k model`` on two threads (``taskset`` on two cores),
+which took 5 min 16 s in all and ends with an error, because the design run of the
+pipeline model fails. The time limit of each run is 300 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Expected
      - Result
      - States
      - Rules fired
-     - Time on 2 threads
+     - Time
    * - ``slice_protocol``
      - no error
-     - 3,454,007
-     - 13,356,208
-     - 238 s
-   * - pass-over of a slice in which no enabled lane takes part
-     - behind release failed
-     - 23,250
-     - 61,773
-     - under 1 s
-   * - behind test by unsigned compare
+     - no error
+     - 1,346,276
+     - 5,109,409
+     - 94 s
+   * - ``slice_pipeline`` (the RTL)
+     - no error
+     - abandoned beats counted after a restart
+     - 357,569
+     - 656,371
+     - 42 s
+   * - ``slice_pipeline.start_after_beats`` (rule 7)
+     - no error
+     - no error
+     - 621,997
+     - 1,297,185
+     - 74 s
+   * - ``slice_protocol.lost_rule_removed``
+     - counterexample
      - deadlock
-     - 1,339,820
-     - 4,750,409
-     - 44 s
-   * - earlier queue rule, no entries kept for halves
-     - queue invariant failed
-     - 51,410
-     - 153,141
-     - 1 s
-   * - reach check, invariant that no close without a half is dropped
-     - invariant failed
-     - 6,983
-     - 18,896
-     - under 1 s
+     - 275,081
+     - 892,197
+     - 11 s
+   * - ``slice_pipeline.lanes_at_decision``
+     - counterexample
+     - a part is decided without its beats
+     - 78,359
+     - 122,935
+     - 7 s
+   * - ``slice_pipeline.lost_rule_removed``
+     - counterexample
+     - no progress after the lanes stop
+     - 197,112
+     - 337,749
+     - 21 s
 
-The other runs were made by editing a copy of the model in the build folder. Comparing
-numbers without wrap left a close that was behind across the wrap at the head of its
-queue, neither behind nor due, so the sequencer stopped. The reach check shows that the
-size reaches a drop of a close without a half.
+The message model as it stood before, without lost end-of-slice words, took 174 s to
+explore 3.45 million states and was still proving liveness when it reached the limit of
+300 s. Its rule for a lost end-of-slice word compared the next number with the lane's own
+next number under a drift of 0 and never fired. With lost words of both lanes and both
+lanes at a lag of 3 the search passed 6.9 million states in 462 s. The lost word is now a
+skip of one number in lane 1's next close, and lane 0 is held to a lag of 2. A copy of the
+model that stops at the queue's drop of a close without a half failed after 17,324
+states, so the size still reaches that drop.
 
-Under the earlier queue rule, which dropped any close at a full queue, the model found
-this sequence in one lane. The alignment close of half 0 (number a) was released, but
-the release was still on its way when half 1 closed a + 1, which was queued as the first
-slice. Half 0 was still closed, so the lane closed a + 2 and a + 3 without a half, and
-both were queued. The release then reached the partition, half 0 took hits and closed
-a + 4, and that close found the queue of three full. The testbench's back-pressure run
-found the fault of that rule in the RTL, where a close with hits was dropped and its
-hits were lost with only CLOSES_DROPPED counted. The model had allowed the rule because
-it does not count hits. An earlier fault run, which dropped a close at a full queue
-without releasing its half, no longer applies because no close that holds a half
-reaches the drop.
+Design run of the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The earlier rule 10 passed over a slice in which no enabled lane took part, and the
-sequencer kept running while an enabled lane was left. The review of the changed rules
-and the testbench's run test=rules found that this lets the next expected number run
-ahead of a lane that is handed over to, and a copy of the model with that rule, the
-hand-over and a lane allowed to send one number ahead of a lane in reset fails in the
-same way. Lane 0 aligned with
-number a + 1 and the sequencer started at a + 2. One write then handed over to lane 1,
-whose next number was a. The sequencer kept a + 2 with no lane taking part, lane 1
-aligned with a and took part at once, and its close of a + 1 was released as behind, so
-slice a + 1 was never decided. Under rule 6 as it now stands the write returns the
-sequencer to its reset state, and it starts again at a + 1 from lane 1's alignment.
+The pipeline model of the RTL fails. Lane 1 runs alone from its alignment number a, so
+the sequencer starts at a + 1. Lane 0 is enabled, and its alignment close (a) reaches the
+sequencer just after the beats of lane 1's part a + 1 are granted. In the cycle after the
+grant LANE_ENABLE clears lane 1. No enabled lane takes part, so the sequencer returns to
+its reset state and lane 1's part is released after its last beat. Lane 0 is aligned, so
+the sequencer starts three cycles later at a + 1 and grants lane 0's beats at once. Lane
+1's abandoned beats reach the accumulator 6 to 9 cycles after their grant, after the
+restart, when the accumulator is no longer cleared. Ten cycles later slice a + 1 is
+evaluated with lane 0's beats and lane 1's. The condition counts of that slice then
+include the channels of a lane that does not take part, against section Conditions of
+the interface.
 
-During development the model also failed on the join number held for ever (the
-environment's lag bound was hit with the sequencer waiting, which at 16 bits is the
-aliasing after 32,768 slices), and on a start rule that queued the closes of aligned lanes
-(held numbers aged while a lane waited to align). Rules 2 and 3 remove both.
+A fault run stops at its first error, so its state count varies from run to run with the
+order in which the two threads search. The run with rule 7 (the start waits while a part is released after its last beat) finds
+no error, so no other fault of the RTL was found at this size.
+
+Fault runs
+~~~~~~~~~~
+
+``slice_protocol.lost_rule_removed`` takes no head ahead of the next expected number as a
+missing part. Lane 1 loses an end-of-slice word while it takes part and closes the next
+number. Its head stays ahead, the slice is never decided, the lag limit stops both lanes,
+and the search stops in a state where no rule can fire. The rule is therefore reached and
+needed.
+
+``slice_pipeline.lost_rule_removed`` makes the same change in the pipeline model. Lane 1
+loses an end-of-slice word while it takes part, the lanes stop, the slice waits for lane
+1's part, and 20 cycles pass with no step forward.
+
+``slice_pipeline.lanes_at_decision`` decides with the lanes of the decision cycle instead
+of those fixed by ``evaluate``, which is the plan's rule of review case C1. Lane 0 runs
+alone and its part n + 1 is accumulated. Lane 1's first end-of-slice (n) and its close of
+n + 1 arrive in consecutive cycles, and the alignment close reaches the sequencer in the
+cycle of ``evaluate``. Lane 1 joins n + 1 during the evaluation, and its close of n + 1 is
+decided as a part whose beats were never counted. The RTL keeps the lanes fixed at
+``evaluate`` and passes this case.
+
+Earlier runs of the message model, each made from a copy of it, found a next expected
+number that passed over a slice with no enabled lane taking part (behind release failed,
+23,250 states), a behind test by unsigned compare (deadlock, 1,339,820 states), a queue
+rule without entries kept for halves (queue invariant failed, 51,410 states), a join
+number held for ever and a start rule that queued the closes of aligned lanes. Rules 12,
+1, 3 and 2 and the signed compare of the interface remove them.
 
 Tests from the counterexamples
 ------------------------------
@@ -246,9 +421,22 @@ The testbench must run these cases. Numbers are 16-bit slice numbers.
    * - Case
      - Input sequence
      - Expected outcome
+   * - restart after abandoned beats
+     - Lane 1 runs alone with condition 0 masking one of its regions at threshold 1 and
+       every slice of lane 1 hitting that region. Lane 0 is enabled and aligned with a
+       first end-of-slice ahead of the next expected number, and sends slices without
+       hits. LANE_ENABLE is then written 0001 so that the write reaches the sequencer 1
+       to 5 cycles after lane 1's beats of slice m are granted (swept over the cycles
+       around the grant). Later writes let the beats arrive while the sequencer is
+       stopped, where the accumulator is cleared.
+     - STATUS shows the sequencer stopped and running again. Lane 1's half of m is
+       released. The first slice decided after the restart, and every later one, is
+       rejected, because condition 0 counts only lane 1's regions and lane 1 no longer
+       takes part. The RTL selects that first slice.
    * - late alignment
      - Lanes 0 to 2 run. Lane 3 is enabled so that its first end-of-slice (number n)
-       arrives 0 to 3 core cycles before and after the others' end-of-slice of n + 1.
+       arrives 0 to 3 core cycles before and after the others' end-of-slice of n + 1,
+       and 6 to 14 cycles after them.
      - Slice n + 1 is decided once. Where its header leaves out lane 3, lane 3's close
        of n + 1 is released and HALVES_RELEASED rises by one. Every slice from n + 2 on
        includes lane 3.
@@ -260,11 +448,18 @@ The testbench must run these cases. Numbers are 16-bit slice numbers.
        slice after the hold is decided in order, the dropped parts are counted missing
        and no half stays closed after traffic stops.
    * - behind across the wrap
-     - Lane 0's first end-of-slice is 0xFFFD and the other lanes' is 0xFFFF. All lanes
-       then send every number.
-     - The sequencer starts at 0x0000. Lane 0's closes 0xFFFE and 0xFFFF are released
-       (HALVES_RELEASED rises by two). Slices 0x0000, 0x0001 and 0x0002 are decided in
-       that order.
+     - All lanes but lane 0 send first end-of-slice 0xFFFF. Lane 0 runs two slices behind
+       in time: its first end-of-slice, 0xFFFD, is sent with the others' 0xFFFF, and it
+       then sends every number two slices after the other lanes.
+     - The sequencer starts at 0x0000 once lane 0 is aligned. Lane 0's closes of 0xFFFE
+       and 0xFFFF arrive after the start and are released as behind, so HALVES_RELEASED
+       rises by two. Slices 0x0000, 0x0001 and 0x0002 are decided in that order, each
+       with four parts.
+   * - lost end-of-slice
+     - One lane loses the end-of-slice word of slice n at a full FIFO and sends n + 1.
+     - Slice n is decided at that lane's close of n + 1 with the lane's part missing
+       (PARTS_MISSING rises by one, missing flag in the header). Slice n + 1 is decided
+       with four parts.
    * - slow alignment
      - Lanes 0 to 2 are enabled. Lane 3 is enabled six slices later.
      - The closes of lanes 0 to 2 before lane 3 aligns are released. The sequencer
@@ -294,3 +489,18 @@ The testbench must run these cases. Numbers are 16-bit slice numbers.
      - Every lane enable is cleared while one lane's beats are arriving.
      - STATUS shows the sequencer stopped, every half is released, and after the lanes
        are enabled again the sequencer starts from their alignment.
+
+The case behind across the wrap replaces the earlier one, in which lane 0's closes of
+0xFFFD to 0xFFFF all arrived before the start. Before the start a close of an aligned lane
+only moves its alignment (rule 2), so that sequence releases none of them as behind and
+HALVES_RELEASED does not change (review case C12). The case follows from rules 2 and 4 and the signed
+compare. Neither model runs it, because neither lets one lane's numbers run two ahead of
+another lane's.
+
+Open points
+-----------
+
+The interface says in section Release that all held halves are released when no lane is
+left taking part. The RTL keeps the queued closes of an enabled, aligned lane that has not
+yet joined, and starts again from that lane's join number, so those closes are decided
+later. Both keep every half owned once, and the models follow the RTL.

@@ -7,9 +7,16 @@ const
   DOWN_DEPTH: 4;
   MODULUS: 16;
   HALF_RANGE: 8;
+  -- lane 1 reaches the queue's drop at a lag of 3, and lane 0 is held to 2 to keep the run short
   LAG_LIMIT: 3;
+  OTHER_LAG_LIMIT: 2;
   DRIFT_LIMIT: 0;
+  LOSS_LANE: 1;
   DISABLE_LIMIT: 1;
+
+  -- 0 is the design, 1 is the fault run of make model that treats no head ahead of the
+  -- expected number as a missing part (the lost end-of-slice rule removed)
+  FAULT: 0;
 
 type
   lane_t: 0..LANES-1;
@@ -228,7 +235,7 @@ begin
   if close_count[lane] = 0 then
     return false;
   endif;
-  if difference(close_queue[lane][0].number, expected) > 0 then
+  if FAULT != 1 & difference(close_queue[lane][0].number, expected) > 0 then
     return true;
   endif;
   return close_queue[lane][0].number = expected
@@ -280,42 +287,59 @@ begin
   return difference(number, held) <= limit & difference(number, held) > -HALF_RANGE;
 end;
 
-function within_lag(number: number_t): boolean;
+function within_lag(number: number_t; drift: 0..HALF_RANGE-1; lag: 0..HALF_RANGE-1): boolean;
 begin
-  if running & !in_window(number, expected, LAG_LIMIT) then
+  if running & !in_window(number, expected, lag) then
     return false;
   endif;
   for lane: lane_t do
-    if !in_window(number, source_number[lane], DRIFT_LIMIT) then
+    if !in_window(number, source_number[lane], drift) then
       return false;
     endif;
-    if aligned[lane] & !taking_part[lane] & !in_window(number, join_number[lane], LAG_LIMIT) then
+    if aligned[lane] & !taking_part[lane] & !in_window(number, join_number[lane], lag) then
       return false;
     endif;
     for i: 0..QUEUE_DEPTH-1 do
       if i < close_count[lane] then
-        if !in_window(number, close_queue[lane][i].number, LAG_LIMIT) then
+        if !in_window(number, close_queue[lane][i].number, lag) then
           return false;
         endif;
       endif;
     endfor;
     for i: 0..UP_DEPTH-1 do
       if i < up_count[lane] then
-        if up_queue[lane][i].kind = CLOSE & !in_window(number, up_queue[lane][i].number, LAG_LIMIT) then
+        if up_queue[lane][i].kind = CLOSE & !in_window(number, up_queue[lane][i].number, lag) then
           return false;
         endif;
       endif;
     endfor;
     for half: half_t do
-      if half_state[lane][half] = CLOSED & !in_window(number, half_number[lane][half], LAG_LIMIT) then
+      if half_state[lane][half] = CLOSED & !in_window(number, half_number[lane][half], lag) then
         return false;
       endif;
     endfor;
-    if copy_state[lane].busy & !in_window(number, copy_state[lane].number, LAG_LIMIT) then
+    if copy_state[lane].busy & !in_window(number, copy_state[lane].number, lag) then
       return false;
     endif;
   endfor;
   return true;
+end;
+
+-- a lane sends its next end-of-slice, or skips one lost at a full FIFO and sends the one after
+function may_send(lane: lane_t; skip: boolean): boolean;
+var number: number_t;
+begin
+  if lane_in_reset[lane] | up_count[lane] >= UP_DEPTH then
+    return false;
+  endif;
+  number := source_number[lane];
+  if skip then
+    if lane != LOSS_LANE | need_first[lane] then
+      return false;
+    endif;
+    number := next_number(number);
+  endif;
+  return within_lag(number, skip ? 1 : DRIFT_LIMIT, lane = LOSS_LANE ? LAG_LIMIT : OTHER_LAG_LIMIT);
 end;
 
 -- sequencer reactions to a lane enable change
@@ -399,6 +423,7 @@ begin
     if running then
       expected := shifted(expected, offset);
     endif;
+
     for lane: lane_t do
       source_number[lane] := shifted(source_number[lane], offset);
       if !isundefined(join_number[lane]) then
@@ -513,16 +538,18 @@ ruleset lane: lane_t do
 
   -- the open half is whichever free half the sorter writes, chosen at the close
   -- half 0 always holds hits and half 1 none, so both copy endings are reached
-  ruleset half: half_t do
+  ruleset half: half_t; skip: boolean do
       rule "end of slice into a half"
-        !lane_in_reset[lane] & up_count[lane] < UP_DEPTH & within_lag(source_number[lane])
-        & half_state[lane][half] = FREE
+        half_state[lane][half] = FREE & may_send(lane, skip)
       ==>
       var number: number_t;
           hits: boolean;
       begin
         hits := half = 0 & !need_first[lane];
         number := source_number[lane];
+        if skip then
+          number := next_number(number);
+        endif;
         source_number[lane] := next_number(number);
         half_state[lane][half] := CLOSED;
         half_number[lane][half] := number;
@@ -537,13 +564,16 @@ ruleset lane: lane_t do
       end;
   endruleset;
 
+  ruleset skip: boolean do
   rule "end of slice without a half"
-    !lane_in_reset[lane] & up_count[lane] < UP_DEPTH & within_lag(source_number[lane])
-    & forall half: half_t do half_state[lane][half] = CLOSED endforall
+    (forall half: half_t do half_state[lane][half] = CLOSED endforall) & may_send(lane, skip)
   ==>
   var number: number_t;
   begin
     number := source_number[lane];
+    if skip then
+      number := next_number(number);
+    endif;
     source_number[lane] := next_number(number);
     send_up(lane, CLOSE, number, 0, true, need_first[lane], false);
     if !need_first[lane] then
@@ -552,14 +582,7 @@ ruleset lane: lane_t do
     need_first[lane] := false;
     normalise();
   end;
-
-  rule "end of slice lost or discarded"
-    within_lag(next_number(source_number[lane]))
-  ==>
-  begin
-    source_number[lane] := next_number(source_number[lane]);
-    normalise();
-  end;
+  endruleset;
 
   rule "partition takes command"
     down_count[lane] > 0 & (down_queue[lane][0].kind != BEATS | up_count[lane] < UP_DEPTH)

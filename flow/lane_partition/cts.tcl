@@ -42,11 +42,13 @@ foreach bterm [[block] getBTerms] {
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_2] port_buffer_$name]
-  set port_net [odb::dbNet_create [block] port_net_$name]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $net
+  set chain_net [odb::dbNet_create [block] chain_net_$name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $chain_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $chain_net
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [database_units [expr {2 * $row_height}]]}]
   $buffer setPlacementStatus PLACED
@@ -158,11 +160,16 @@ foreach port $lane_columns {
     set y [expr {$core_inset + $row * $row_height}]
     set x [expr {round(($column - $width / 2.0) / 0.48) * 0.48}]
     place_inst -name [$inst getName] -location [list $x $y] -orientation [row_orient $y] -status FIRM
+    lappend lane_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
     incr row
   }
 }
 global_connect
 detailed_placement
+
+# the repairs leave the lane data nets as placed. a hold cell that scan shift asks for on one edge's flops would
+# shift that edge's window in the functional mode by its whole delay, and scan shift holds with the chain alone.
+set_dont_touch [get_nets [lsort -unique $lane_nets]]
 
 # port budgets follow the tree, so the constraints are read again with its latency
 set ::clock_tree_built 1

@@ -56,7 +56,17 @@ Clocks
      - 0.6
      - 0.05
    * - ``scan_clk``
-     - port ``scan_clk``, and in the partition also port ``clk_core``
+     - port ``scan_clk`` (top), port ``clk_core`` (partition)
+     - 40.0
+     - 1.2
+     - 0.05
+   * - ``scan_lclk`` (partition)
+     - port ``scan_clk``
+     - 40.0
+     - 1.2
+     - 0.05
+   * - ``scan_lclk0`` to ``scan_lclk3`` (top)
+     - pin ``lclk`` of ``u_lane0`` to ``u_lane3``
      - 40.0
      - 1.2
      - 0.05
@@ -66,8 +76,11 @@ The setup uncertainty is 3% of each period. ``clk_core`` is given as 6.6665 ns r
 time the paths between them against that.
 
 The partition's ``clk_core`` port carries ``scan_clk`` from the top's clock mux in both scan modes, and its own
-``scan_clk`` port feeds its lane clock mux. Its scan SDC therefore creates ``scan_clk`` on both ports as one clock.
-No generated clock is placed on a clock mux, because two of them on one pin stop the clock tree builder.
+``scan_clk`` port feeds its lane clock mux. The top delivers the two at different times, so the partition's scan SDCs
+create ``scan_clk`` on ``clk_core`` and ``scan_lclk`` on the ``scan_clk`` port, with the same edges and each with the
+source latency of the scan clock latency budget below. Sign-off takes a source latency only on a clock created with
+``create_clock``, so neither is a generated clock, and the sign-off configurations declare the scan clocks of each level
+related. No generated clock is placed on a clock mux, because two of them on one pin stop the clock tree builder.
 
 clk_core and clk_cfg
 --------------------
@@ -211,8 +224,8 @@ Crossings
 ---------
 
 The partition's crossings between ``lclk`` and ``clk_core`` keep a bound of one core period, set with
-``set_max_delay -ignore_clock_latency`` and with hold cut by ``set_false_path -hold``. No clock groups and no full
-false paths are used.
+``set_max_delay -ignore_clock_latency`` and with hold cut by ``set_false_path -hold``. No clock groups, no full
+false paths and no multicycle paths are used, and no exception lies between two registers of one clock.
 
 .. list-table::
    :header-rows: 1
@@ -245,10 +258,6 @@ false paths are used.
      - port
      - reset synchronizers
      - 6.6665
-   * - ``scan_in``, ``scan_out`` (top, functional mode)
-     - port
-     - scan inputs of flops, or port
-     - 6.6665
 
 One core period keeps every Gray pointer and counter changing by one bit at a time at the far end. A FIFO word is
 written on the same lane clock edge as the pointer that exposes it, and the head register reads it only after that
@@ -256,11 +265,15 @@ pointer has passed two ``clk_core`` stages, so a word bounded like its pointer h
 top's resets are asynchronous at their ports and reach only reset synchronizers. They have no input delay, only the
 bound and the cut hold.
 
-The top's scan ports are idle in functional mode, where every flop ignores its scan input. In the partitions the
-ends of the chains sit on the lane clock or on ``clk_core``, which the partition's timing model shows as arcs of
-either clock, so the top bounds its scan ports to one core period instead of timing them against one clock. The
-partition itself times its scan ports on ``clk_core``, and the crossing bounds above cover the chain ends on the
-lane clock.
+The top's scan ports are idle in functional mode, where every flop ignores its scan input, but they are timed like
+any clocked port. Each scan input takes the clock of the flop at the head of its chain, and each scan output the
+clock of the flop at its end. The top's own chains start and end on ``clk_core`` or ``clk_cfg``, which are timed
+as one pair, so their ports are given on ``clk_core``. The first chain of each partition starts at its falling-edge
+lane capture flops, so ``scan_in[4]``, ``scan_in[8]``, ``scan_in[12]`` and ``scan_in[16]`` are given on
+``lclk0`` to ``lclk3``. Every partition chain ends on ``clk_core``. The chip holds these ports still in functional
+use, so their budget is 1.5 ns in and out. That is what the partition's own 4.0 ns leaves once the top's wiring
+from the north pin field to the outer partitions (about 2.3 ns at the slow corner) is taken off. The partition
+itself times its scan ports on ``clk_core``, and the crossing bounds above cover the head of its first chain.
 
 Scan modes
 ----------
@@ -268,8 +281,7 @@ Scan modes
 In ``scan_shift`` the tester holds both resets inactive, and because scan mode takes every reset from its port, the
 resets are held at 1 by case analysis. In ``scan_capture`` every synchronizer is bypassed and every domain runs on
 ``scan_clk``, so the paths that cross domains in functional mode are timed as single-cycle paths of the capture
-cycle. The resets are ordinary tester inputs on ``scan_clk`` there. The specification's limits give ``scan_clk`` an
-uncertainty for ``scan_shift`` only, so the sign-off configurations add the same entry for ``scan_capture``.
+cycle. The resets are ordinary tester inputs on ``scan_clk`` there.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +301,73 @@ constrained as tester inputs there. The partition's scan budgets are the top's 8
 top's wiring between its north pin field and the partition. The falling-edge capture flops at the head of the lane
 chains take their data on the falling edge of ``scan_clk``, 20 ns after launch, which leaves them about 6.8 ns after
 the partition's input budget.
+
+The partition's timing model is written in functional mode, so it checks the lane inputs and the head of the first
+chain against its ``lclk`` pin. In the scan modes that pin carries no clock at the top, while the partition's lane
+clock mux takes ``scan_clk`` from its ``scan_clk`` pin. The top's scan SDCs therefore create ``scan_lclk0`` to
+``scan_lclk3`` with the edges of ``scan_clk`` on each partition's ``lclk`` pin, with the source latency that
+``scan_clk`` has at the lane clock mux. That is the budget at the ``scan_clk`` pin below plus the partition's own
+wire from that pin to the mux, which takes 0.14 to 0.16 ns at the fast corner in the sign-off layout and 0.30 to
+0.33 ns in the layout with the SRAMs in one row. It is counted as 0.14 to 0.34 ns, so the source latency is 0.49
+to 1.39 ns.
+Sign-off reads one Liberty view of the partition for each corner and none for each mode, so these clocks stand in
+for a scan-mode model. Where both levels are read flat, these clocks sit on the lane clock mux's functional input,
+which case analysis deselects, and time nothing.
+
+Scan clock latency budget
+-------------------------
+
+In the scan modes the lane side of a partition is clocked from its ``scan_clk`` pin, which the top drives from its
+``scan_clk`` port, and its ``clk_core`` side from its ``clk_core`` pin, which the top drives through its clock mux
+and the early branch of its ``clk_core`` tree. The two pins therefore see ``scan_clk`` at different times, and
+every hold check between the two sides loses the difference. The top must deliver ``scan_clk`` to both pins within
+this budget in all four placements, counted at the fast corner with the 5% derates, from the ``scan_clk`` port to
+the first cell behind each pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pin
+     - Minimum (ns)
+     - Maximum (ns)
+     - Sign-off layout (ns)
+     - SRAMs in one row (ns)
+   * - ``scan_clk``
+     - 0.35
+     - 1.05
+     - 0.852 to 0.987
+     - 0.439 to 0.674
+   * - ``clk_core``
+     - 1.00
+     - 1.25
+     - 1.075 to 1.200
+     - 1.057 to 1.174
+
+The last two columns give the range over the four placements in the two routed layouts of the top: the one of the
+final sign-off run, and the one after the partition's SRAMs were set in one row. The ``scan_clk`` pins are fed by
+a buffered net from the north pin field, not by a balanced tree, so the four placements differ by up to 0.17 ns,
+and the change of floorplan moved them by 0.4 ns. The ``clk_core`` pins follow the tree's early
+branch and moved by less than 30 ps. The budget widens each range by at least 50 ps and rounds it to 50 ps.
+
+The partition's scan SDCs hold the four bounds and turn them into source latencies. ``scan_clk`` on the
+``clk_core`` port takes the ``clk_core`` minimum, 1.00 ns. ``scan_lclk`` on the ``scan_clk`` port takes every
+offset between the two pins that the budget allows, from 0.35 - (1.25 - 1.00) = 0.10 ns to 1.05 ns. A hold check
+from the lane side to the ``clk_core`` side thus sees the lane side up to 0.90 ns early, and one in the other
+direction sees it up to 0.05 ns late, so the partition's hold repair covers both. The port budgets count from
+the mean arrival of ``scan_clk``, whose latency has no spread, so they keep their meaning. Within one clock the
+spread of ``scan_lclk`` cancels, because both ends share its source.
+
+The budget is that of the fast corner, where scan hold binds, and the same figures stand in the SDC at every corner.
+At the slow corner the offset is about 2.4 times its fast value (1.74 ns in the layout with the SRAMs in one row).
+The delay cells that the fast repair inserts also grow with the corner, but no budget covers the slow corner, and
+flat timing judges it against the real trees.
+
+The flat scan hold check at the fast corner reads the budget from the partition's scan SDC and reports the
+earliest and latest arrival of ``scan_clk`` behind both pins of every partition. It fails when one lies outside the
+budget, even where the flat hold slack is positive, because that slack then rests on the layout and not on the
+partition's repair. Before this budget, flat scan hold met with 27 ps at the fast corner on the sign-off layout and
+missed by 0.223 ns (0.149 ns at the slow corner) on the layout with the SRAMs in one row, whose ``scan_clk`` pins
+came 0.4 ns earlier while the partition still assumed both pins at the same time.
 
 Timing views
 ------------

@@ -1,7 +1,7 @@
 include = "signoff/event_select.limits.toml"
 design = "designs/event_select.json"
 patience = 3
-related_clocks = [["clk_core", "clk_cfg"]]
+related_clocks = [["clk_core", "clk_cfg"], ["scan_clk", "scan_lclk0", "scan_lclk1", "scan_lclk2", "scan_lclk3"]]
 
 [files]
 synth = "build/synth/event_select/synth.v"
@@ -20,7 +20,26 @@ sdc = ["constraints/event_select/scan_shift.sdc"]
 name = "scan_capture"
 sdc = ["constraints/event_select/scan_capture.sdc"]
 
-# resets and scan ports
+# the partitions' lane side in the scan modes, on a clock of its own at each lclk pin
+[[timing.clock]]
+name = "scan_lclk*"
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+modes = ["scan_shift", "scan_capture"]
+
+# scan ports in functional mode, held still by the chip, and the rest
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 1.5]
+load_ff = 10
+modes = ["func"]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]

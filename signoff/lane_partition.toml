@@ -1,5 +1,6 @@
 include = "signoff/lane_partition.limits.toml"
 design = "designs/lane_partition.json"
+related_clocks = [["scan_clk", "scan_lclk"]]
 
 [files]
 synth = "build/synth/lane_partition/synth.v"
@@ -17,6 +18,13 @@ sdc = ["constraints/lane_partition/scan_shift.sdc"]
 [[mode]]
 name = "scan_capture"
 sdc = ["constraints/lane_partition/scan_capture.sdc"]
+
+# the lane side in the scan modes, on a clock of its own at the scan_clk port
+[[timing.clock]]
+name = "scan_lclk"
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+modes = ["scan_shift", "scan_capture"]
 
 # port budgets toward the top
 [[timing.port]]

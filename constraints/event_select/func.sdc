@@ -66,15 +66,23 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {host_link_out[*]}]
 set_output_delay {*}$core_clock -max 3.3 [get_ports {host_link_out[*]}]
 
 # scan ports, idle in functional mode
-# the chains hold still while scan_enable is low, and in the partitions their ends sit on the lane clock or on
-# clk_core, so the scan ports are bounded to one core period instead of being timed against one clock
-set_max_delay -from [get_ports {scan_in[*]}] -ignore_clock_latency 6.6665
-# an idle scan input has no hold relation
-set_false_path -hold -from [get_ports {scan_in[*]}]
-# scan outputs are bounded like the scan inputs
-set_max_delay -to [get_ports {scan_out[*]}] -ignore_clock_latency 6.6665
-# an idle scan output has no hold relation
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# each scan input is timed against the clock of the flop that heads its chain. the top's own chains start on clk_core
+# or clk_cfg, which are timed as one pair, and the first chain of each partition starts at its falling-edge lane
+# capture flops, so scan_in[4], [8], [12] and [16] belong to the lane clocks. every chain ends on clk_core or clk_cfg.
+# the chip holds these ports still, so they get 1.5 ns outside, what the partitions' own 4.0 ns leaves after the
+# top's wiring between the north pin field and the outer partitions.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[9] scan_in[10] scan_in[11] scan_in[13] scan_in[14] scan_in[15] scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_input_delay {*}$core_clock -max 1.5 $core_scan_inputs
+foreach lane {0 1 2 3} {
+    set lane_scan_input [get_ports "scan_in\[[expr {4 + 4 * $lane}]\]"]
+    set lane_clock [at_mean_arrival lclk$lane]
+    set_input_delay {*}$lane_clock -min 0.0 $lane_scan_input
+    set_input_delay {*}$lane_clock -max 1.5 $lane_scan_input
+}
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 1.5 [get_ports {scan_out[*]}]
 
 # resets
 # both resets are asynchronous at the port and only reach reset synchronizers, so their paths are bounded to one

@@ -1,8 +1,24 @@
 # scan_clk
-# in scan mode the top's clock mux puts scan_clk on clk_core, and the partition's own lclk mux takes it from scan_clk
-create_clock -name scan_clk -period 40.0 [get_ports {clk_core scan_clk}]
-set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
-set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+# in scan mode the top's clock mux puts scan_clk on clk_core, and the partition's own lane clock mux takes it from the
+# scan_clk port. the top brings scan_clk to the two pins at different times, so each pin gets a clock of its own with
+# the same edges, and the lane side's is scan_lclk.
+create_clock -name scan_clk -period 40.0 [get_ports clk_core]
+create_clock -name scan_lclk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks {scan_clk scan_lclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {scan_clk scan_lclk}]
+
+# scan_clk latency budget at the fast corner
+# the top delivers scan_clk within these bounds to the scan_clk and clk_core pins in all four placements. the clk_core
+# side sits at its minimum and the lane side spans every offset between the two pins that the bounds allow, so hold
+# between the two sides is repaired for the worst offset, while the port budgets, which count from the clk_core
+# side, see no spread.
+set scan_pin_min 0.35
+set scan_pin_max 1.05
+set core_pin_min 1.00
+set core_pin_max 1.25
+set_clock_latency -source $core_pin_min [get_clocks scan_clk]
+set_clock_latency -source -min [expr {$scan_pin_min - ($core_pin_max - $core_pin_min)}] [get_clocks scan_lclk]
+set_clock_latency -source -max $scan_pin_max [get_clocks scan_lclk]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -293,7 +293,9 @@ ci_command_floorplan-selftest = $(MAKE) --no-print-directory -o $(BUILD)/event_s
 # sign-off from a clean build, one level at a time
 $(foreach level,$(LEVELS),$(eval ci_command_build-$(level) = $$(MAKE) --no-print-directory $(level)-final))
 ci_command_build-views = $(MAKE) --no-print-directory lane_partition-views
-$(foreach level,$(LEVELS),$(eval ci_command_signoff-$(level) = signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level)))
+# SIGNOFF_FLAGS=--record writes the figures of a release candidate into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+$(foreach level,$(LEVELS),$(eval ci_command_signoff-$(level) = signoff run signoff/$(level).toml $$(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(level)))
 ci_command_checks = $(MAKE) --no-print-directory -k checks
 ci_needs_build-views := build-lane_partition
 ci_needs_build-event_select := build-views

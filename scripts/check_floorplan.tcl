@@ -5,7 +5,7 @@ read_db $::env(FLOW_CHECK_DB)
 set level $::env(FLOW_LEVEL)
 set top_level_design [expr {$level eq "event_select"}]
 set target_utilization [expr {$top_level_design ? 64.0 : 62.0}]
-set utilization_band 2.0
+set utilization_band 1.0
 set widest_channel 40.0
 set top_signal_layer [expr {$top_level_design ? "TopMetal1" : "Metal5"}]
 set supply_pin_layer TopMetal1

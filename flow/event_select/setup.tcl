@@ -8,12 +8,12 @@ set partition_gap 22.56
 set strip_rows 6
 set partition_core_inset [expr {3.78 / 2.0}]
 
-# outline: the width follows from the partition row, the height from the top's placed area at 64 %. placement has
-# come out at 1.23 times the synthesized cell area (scan flops, port and repair buffers), so 769,096 um2 from
-# synthesis takes about 1,475,000 um2 of core outside the macros, which is 356 rows at this width
+# outline: the width follows from the partition row, the height from the top's placed area at 64.5 %. placement
+# has come out at 1.24 times the synthesized cell area (scan flops, port and repair buffers), and its 958,700 um2
+# take about 1,486,000 um2 of core outside the macros, which is 357 rows at this width
 set row_height 3.78
 set die_width 2972.64
-set core_rows 356
+set core_rows 357
 
 # the core is half a row inside the die at the north and south edges, as in the partition, so that the partitions'
 # rows continue the top's

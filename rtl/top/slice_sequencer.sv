@@ -147,8 +147,17 @@ module slice_sequencer
 
   logic                          pre_start;
   logic [LANES-1:0]              realign;
+  logic [LANES-1:0]              beats_abandoned;
 
-  assign start_ready = ~running & any_enabled & ((lane_enable & ~aligned) == '0);
+  // beats abandoned by a stop reach the accumulator up to 10 cycles after their grant, and a running
+  // sequencer no longer clears it, so the start waits until they have arrived
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      beats_abandoned[k] = beats_state[k] == ABANDONED;
+    end
+  end
+
+  assign start_ready = ~running & any_enabled & ((lane_enable & ~aligned) == '0) & ~(|beats_abandoned);
   assign pre_start = ~running & ~start;
   assign realign = close_valid & lane_enable & (close_first | (aligned & {LANES{pre_start}}));
 

@@ -303,6 +303,9 @@ class es_model;
       if (!(enabled[0] || enabled[1] || enabled[2] || enabled[3]))
         no_lane_left();
       else begin
+        // enabled lanes that have not yet joined keep their closes, and the start follows their alignment
+        if (running && !(takes_part(0) || takes_part(1) || takes_part(2) || takes_part(3)))
+          no_lane_left();
         try_start();
         try_decide();
       end

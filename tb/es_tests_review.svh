@@ -362,6 +362,183 @@
     check_status();
   endtask
 
+  // lane 1 runs alone and leaves while lane 0 waits to join two slices ahead, so the sequencer stops and
+  // starts again; lane 1's beats still on their way must not count in lane 0's slices. Its enable falls 7
+  // to 14 cycles after its end of slice is sampled, which is from the cycle of its grant to 7 cycles after.
+  // Region 13 is in the last beat, which reaches the accumulator last.
+  task automatic review_abandoned_beats(inout logic [15:0] number);
+    localparam int LANE = 1;
+    localparam int OTHER = 0;
+    localparam logic [3:0] REGION = 4'd13;
+    logic [3:0] no_regions [$];
+    logic [3:0] lane_regions [$];
+    logic [15:0] numbers [LANES];
+    int order [LANES] = '{0, 1, 2, 3};
+    int drop_counters [2] = '{STAT_FIFO, STAT_NOHALF};
+    realtime cfg_period = 2.0 * period_ns;
+    logic [31:0] missing_before;
+    logic [31:0] value;
+    bit ok;
+
+    lane_regions.push_back(REGION);
+    tready_mode = 0;
+    review_forget_headers();
+    #400;
+    set_lanes(4'h0);
+    load_conditions(3);
+    write_condition(0, 64'(1) << (16 * LANE + int'(REGION)), 12'd1, 1);
+    commit();
+    #400;
+    reg_read(REG_PARTS_MISSING, missing_before, ok);
+    for (int cycle = 7; cycle <= 14; cycle++) begin
+      logic [15:0] slice = number + 16'd1;
+      logic [31:0] decided_before;
+      logic [31:0] decided_after;
+      realtime accept_planned;
+      realtime accept_seen;
+      realtime sample_time;
+      int lead;
+      logic [1:0] resp;
+
+      // lane 1 aligns on number, and every hit of its slice falls in the region of condition 0
+      set_lanes(4'(1 << LANE));
+      for (int i = 0; i < 2; i++)
+        stimulus.push_word(LANE, stimulus.hit_word(LANE, number, i, 0, no_regions), 2'b11, (i == 0) ? $realtime + 230.0 : 0);
+      stimulus.push_word(LANE, stimulus.end_word(number), 2'b11, 0);
+      for (int i = 0; i < 6; i++)
+        stimulus.push_word(LANE, stimulus.hit_word(LANE, slice, i, 2, lane_regions), 2'b11, 0);
+      wait_lane_idle(LANE);
+
+      // lane 0 aligns ahead of the next expected number and closes one empty slice
+      set_lanes(4'((1 << LANE) | (1 << OTHER)));
+      stimulus.push_word(OTHER, stimulus.end_word(slice + 16'd1), 2'b11, $realtime + 250.0);
+      stimulus.push_word(OTHER, stimulus.end_word(slice + 16'd2), 2'b11, 0);
+      wait_lane_idle(OTHER);
+      #200;
+      reg_read(REG_SLICES_DECIDED, decided_before, ok);
+
+      // the write that leaves lane 0 alone is accepted one clk_cfg cycle before the enable falls
+      @(posedge clk_cfg);
+      lead = int'($ceil(((cycle + 0.4) * period_ns + 2.0 * lane_period[LANE]) / cfg_period));
+      accept_planned = $realtime + (lead + 3) * cfg_period;
+      sample_time = accept_planned + cfg_period - (cycle + 0.4) * period_ns;
+      step($sformatf("lane %0d leaves %0d cycles after its end of slice %0d", LANE, cycle, slice));
+      fork
+        end_word_at(LANE, slice, sample_time);
+        begin
+          #(lead * cfg_period + 1.0);
+          fork
+            begin
+              @(write_accepted);
+              accept_seen = $realtime;
+            end
+            axil_write(REG_LANE_ENABLE, 32'(1 << OTHER), 4'hF, resp, ok);
+          join
+        end
+      join
+      if (accept_seen - accept_planned > 1.0 || accept_planned - accept_seen > 1.0)
+        bench_error($sformatf("lane enable write accepted at %0t, planned %0t", accept_seen, accept_planned));
+      if (ok && resp != RESP_OKAY)
+        bench_error($sformatf("lane enable write: response %b", resp));
+      model.lane_enable(LANE, 0, 0);
+      lane_enable_value = 4'(1 << OTHER);
+      #600;
+
+      // two more empty slices of lane 0 after the restart
+      stimulus.push_word(OTHER, stimulus.end_word(slice + 16'd3), 2'b11, 0);
+      stimulus.push_word(OTHER, stimulus.end_word(slice + 16'd4), 2'b11, 0);
+      wait_lane_idle(OTHER);
+      #600;
+
+      // the next expected number has passed slice and slice + 1 with only the three slices of lane 0 decided,
+      // so the sequencer stopped and started again from lane 0's alignment
+      check_status();
+      reg_read(REG_SLICES_DECIDED, decided_after, ok);
+      if (ok && decided_after - decided_before != 32'd3)
+        bench_error($sformatf("%0d slices decided around the restart, expected slices %0d to %0d", decided_after - decided_before,
+                              slice + 16'd2, slice + 16'd4));
+      if (review_header_time.exists(slice))
+        bench_error($sformatf("slice %0d selected after its only lane left", slice));
+      for (int i = 2; i <= 4; i++)
+        if (review_header_time.exists(slice + 16'(i)))
+          bench_error($sformatf("slice %0d selected after the restart, with counts of lane %0d, which had left", slice + 16'(i), LANE));
+      set_lanes(4'h0);
+      #400;
+      number += 16'd6;
+    end
+
+    // lane 0's close queued before each stop is its part of the first slice after the restart
+    reg_read(REG_PARTS_MISSING, value, ok);
+    if (ok && value != missing_before)
+      bench_error($sformatf("PARTS_MISSING rose by %0d, so lane %0d lost a queued close at a stop", value - missing_before, OTHER));
+
+    // both of lane 1's halves are free: its slice n + 1 waits for lane 0 while it fills n + 2 at the full rate
+    set_lanes(4'((1 << LANE) | (1 << OTHER)));
+    for (int k = 0; k < LANES; k++)
+      numbers[k] = number;
+    align_lanes(numbers, order, 40.0);
+    stimulus.queue_slice(LANE, number + 16'd1, 30, 2, $realtime + 100.0);
+    stimulus.queue_slice(LANE, number + 16'd2, 30, 2, 0);
+    wait_lane_idle(LANE);
+    #400;
+    stimulus.queue_slice(OTHER, number + 16'd1, 0, 0, 0);
+    stimulus.queue_slice(OTHER, number + 16'd2, 0, 0, 0);
+    drain(1000.0);
+    foreach (drop_counters[i]) begin
+      reg_read(12'h040 + 12'(32 * LANE + 4 * drop_counters[i]), value, ok);
+      if (ok && value != 0)
+        bench_error($sformatf("lane %0d counter %0d reads %0d, so a half of an abandoned slice stayed closed", LANE, drop_counters[i], value));
+    end
+    check_counters();
+    check_status();
+    load_conditions(0);
+    commit();
+    number += 16'd3;
+  endtask
+
+  // C12: lane 0 runs two slices behind the others across the wrap, so its first closes after the start are behind
+  task automatic review_behind_wrap(inout logic [15:0] number);
+    logic [15:0] numbers [LANES];
+    int order [LANES] = '{1, 2, 3, 0};
+    logic [31:0] released_before;
+    logic [31:0] released_after;
+    logic [31:0] value;
+    bit ok;
+
+    tready_mode = 0;
+    review_forget_headers();
+    #400;
+    set_lanes(4'h0);
+    #400;
+    set_lanes(4'hF);
+    reg_read(REG_HALVES_RELEASED, released_before, ok);
+    numbers = '{16'hFFFD, 16'hFFFF, 16'hFFFF, 16'hFFFF};
+    align_lanes(numbers, order, 40.0);
+    #200;
+    reg_read(REG_STATUS, value, ok);
+    if (ok && (!value[4] || value[31:16] != 16'h0000))
+      bench_error($sformatf("STATUS %h after the alignment, expected running from slice 0", value));
+
+    traffic(16'h0000, 3, 8, 0, 4'hE);
+    for (int i = 0; i < 5; i++)
+      stimulus.queue_slice(0, 16'hFFFE + 16'(i), 8, 0, slice_time(16'(i)) + lane_skew[0]);
+    drain(1000.0);
+
+    reg_read(REG_HALVES_RELEASED, released_after, ok);
+    if (ok && released_after - released_before != 32'd2)
+      bench_error($sformatf("HALVES_RELEASED rose by %0d, expected 2 for lane 0's closes of 65534 and 65535",
+                            released_after - released_before));
+    for (int i = 0; i < 3; i++)
+      review_expect_header(16'(i), 1);
+    for (int i = 1; i < 3; i++)
+      if (review_header_time.exists(16'(i)) && review_header_time.exists(16'(i - 1))
+          && review_header_time[16'(i)] < review_header_time[16'(i - 1)])
+        bench_error($sformatf("slice %0d left before slice %0d", i, i - 1));
+    check_counters();
+    check_status();
+    number = 16'd3;
+  endtask
+
   task automatic run_review();
     logic [15:0] number = 16'd5000;
     int start_errors;
@@ -393,6 +570,16 @@
     start_errors = review_error_count();
     review_lone_disable(number);
     review_result("lone_disable", start_errors);
+    review_restart(number);
+
+    start_errors = review_error_count();
+    review_abandoned_beats(number);
+    review_result("abandoned_beats", start_errors);
+    review_restart(number);
+
+    start_errors = review_error_count();
+    review_behind_wrap(number);
+    review_result("behind_wrap", start_errors);
   endtask
 
   // reset minimums, each counted in edges of its own clock with the port low

@@ -333,9 +333,14 @@ yet settled.
        placements, while the lane-clock to clk_core paths inside the macro
        need hold margin from it.
      - low
-     - Budget the pin's minimum and maximum latency, equal in all four
-       placements, and constrain the partition's hold with the minimum.
-     - scan_capture slack at both levels; flat scan_capture hold open
+     - The scan_clk latency is budgeted at the fast corner, 0.35 to 1.05 ns
+       at each partition's ``scan_clk`` pin and 1.00 to 1.25 ns at its
+       ``clk_core`` pin, the same in all four placements, and the partition's
+       scan SDCs repair its hold for every offset that the budget allows
+       (doc/constraints.rst).
+     - scan_shift and scan_capture slack at both levels, and the flat check,
+       which holds each placement's latencies to the budget and the flat
+       scan hold at both corners
 
 The review also recomputed these and found them consistent: the behind test
 across the wrap, alignment closes that arrive just before or after a

@@ -497,6 +497,14 @@ and STATUS bit 4 is set. E is then one past the highest aligned number, and
 each lane takes part from E, or from one past its own aligned number if that
 is ahead of E.
 
+After a return to its reset state, the sequencer starts only once no
+abandoned beats are on their way. These are the beats of a part that was
+granted before the return and is released after its last beat (section
+Disabling a lane and restart). They reach the coincidence engine at most 10
+cycles after their grant. The start waits for them because the engine clears
+its sums only after a compare and while the sequencer is stopped, so beats
+arriving after the start would be counted in the next slice evaluated.
+
 The highest number is found in a fixed order of lanes, whatever the order in
 which the alignment closes arrived: lane 0 against lane 1, lane 2 against
 lane 3, and then the two winners. Of two enabled lanes the higher lane's
@@ -570,8 +578,11 @@ slice selected                          each half once its partition's copy has 
 selected, half holds no hits            after the decision (the copy sends nothing)
 lane disabled                           its queued closes outside the slice being
                                         evaluated, at once, not counted
-no lane left taking part                all held halves at once, those of a running copy
-                                        as each partition's part of it ends
+no lane left taking part                the halves of disabled lanes and of the dropped
+                                        slice at once, a part whose beats are still
+                                        arriving after its last beat, those of a running
+                                        copy as each partition's part of it ends. Queued
+                                        closes of enabled lanes are kept.
 ======================================  ==================================================
 
 A released half is cleared in one cycle and is free again from the next.
@@ -594,16 +605,18 @@ hit of a region at or above REGIONS                      dropped, region drops  
 hit beyond the 32 slots of its region                    dropped, slot drops             slot overflow
 hit while no half is free and the FIFO is full           read and dropped, no-half       no-half drop
                                                          drops
-end-of-slice while no half is free and the FIFO is full  closes with no half             no-half drop if hits
+end-of-slice while no half is free                       closes with no half at once     no-half drop if hits
                                                                                          were dropped
 close without a half, two such closes queued             dropped, CLOSES_DROPPED         the slice is later
                                                                                          missing
 =======================================================  ==============================  ======================
 
-A flag marks the slice whose hits were lost. While no half is free the
-sorter stalls, and it starts to drop only once the FIFO is full. An
-end-of-slice word is never dropped while the FIFO or its register has room,
-and it always closes its slice.
+A flag marks the slice whose hits were lost. Only hits wait for a half.
+While no half is free the sorter stalls on a hit, and it starts to drop
+hits only once the FIFO is full. An end-of-slice word that finds no free
+half closes its slice without a half at once, whether or not the FIFO is
+full. An end-of-slice word is never dropped while the FIFO or its register
+has room, and it always closes its slice.
 
 A lost end-of-slice keeps slice N open until the lane's next close shows its
 part missing. The other lanes can run out of free halves meanwhile, so their
@@ -634,8 +647,19 @@ therefore sent only when its decision register was loaded on a clk_core
 edge before the clk_cfg edge on which the enable falls, and a rejected slice
 is counted as decided on the same terms. The copy in progress runs to its
 end, so a packet that has begun always ends with its ``axis_tlast``, and its
-halves are released as its partitions finish. Every other half that the
-sequencer holds is released at once.
+halves are released as its partitions finish. The halves of the dropped
+slices and all halves queued for disabled lanes are released at once, except
+a part whose beats are still arriving, which is released after its last
+beat.
+
+An enabled lane that is aligned but has not yet joined keeps its queued
+closes, which follow its alignment close. The start by the rule in section
+Alignment and start sets E one past the highest aligned number, so a lane
+whose aligned number is the highest takes part from its join number, and its
+queued closes from there on are decided. A queued close that is behind E
+after the start is released as behind and counted in HALVES_RELEASED. This
+happens when another lane's aligned number is higher, or when the lane
+closed a slice while the sequencer waited and so moved its alignment.
 
 The sequencer returns to its reset state at once, without waiting for that
 copy, and starts again by the rule in section Alignment and start, without a

@@ -229,13 +229,15 @@ follow them.
 #. When no enabled lane takes part, because every lane is disabled or because no enabled
    lane is both aligned and joined, the sequencer returns to its reset state. A disabled
    lane has already lost its alignment. A part with accumulated beats is released at
-   once, and a part whose beats are still arriving is released after its last beat. A
-   copy in progress ends and releases normally. A lane reset never clears a closed half,
-   and the partition serves beats, copies and releases while its lane is in reset.
+   once, and a part whose beats are still arriving is released after its last beat. An
+   enabled lane that is aligned but has not joined keeps its queued closes, and the start
+   then begins from the highest join number. A copy in progress ends and releases
+   normally. A lane reset never clears a closed half, and the partition serves beats,
+   copies and releases while its lane is in reset.
 #. After a return to the reset state the sequencer starts only once the beats of every
-   part released after its last beat have arrived. Until then those beats can still
-   reach the accumulator, which is cleared only while the sequencer is stopped and after
-   a compare.
+   part released after its last beat have arrived (no beat state ``ABANDONED``). Until
+   then those beats can still reach the accumulator, which is cleared only while the
+   sequencer is stopped and after a compare.
 #. A lane enable must stay cleared until every close sent before it was cleared has
    reached the sequencer, so the minimum disable length must exceed the latency of the
    close path.
@@ -251,7 +253,8 @@ follow them.
    number sent by a lane. An enabled lane that sends no end-of-slice for that long must
    be disabled before then, because 16-bit numbers cannot tell it apart.
 
-Rule 7 is not met by the RTL, see section Results.
+The first RTL did not meet rule 7. The pipeline model found it, and the RTL was changed,
+see section Start after a return to the reset state.
 
 What the models leave out
 -------------------------
@@ -298,15 +301,17 @@ specification fixes the answer.
   Rumur's liveness proof does not finish on a cycle model. The lanes then send one more
   number than the newest, since a lost word or a dropped close is only resolved by a
   later close of that lane.
-* ``START_AFTER_BEATS`` selects between the RTL and rule 7, so that the rest of the
-  pipeline is checked while the RTL's fault stands.
+* ``START_AFTER_BEATS`` is true, as the RTL now behaves. Set to false it gives the first
+  RTL's start, and the fault run ``slice_pipeline.start_before_beats`` must then find the
+  counterexample of section Start after a return to the reset state.
 
 Results
 -------
 
 All figures are from one ``make -k model`` on two threads (``taskset`` on two cores),
-which took 5 min 16 s in all and ends with an error, because the design run of the
-pipeline model fails. The time limit of each run is 300 s.
+which took 3 min 33 s in all and passed. The time limit of each run is 300 s. A fault
+run stops at its first error, so its state count varies from run to run with the order
+in which the two threads search.
 
 .. list-table::
    :header-rows: 1
@@ -322,37 +327,37 @@ pipeline model fails. The time limit of each run is 300 s.
      - no error
      - 1,346,276
      - 5,109,409
-     - 94 s
+     - 64 s
    * - ``slice_pipeline`` (the RTL)
-     - no error
-     - abandoned beats counted after a restart
-     - 357,569
-     - 656,371
-     - 42 s
-   * - ``slice_pipeline.start_after_beats`` (rule 7)
      - no error
      - no error
      - 621,997
      - 1,297,185
-     - 74 s
+     - 42 s
    * - ``slice_protocol.lost_rule_removed``
      - counterexample
      - deadlock
-     - 275,081
-     - 892,197
-     - 11 s
+     - 340,260
+     - 1,115,232
+     - 7 s
    * - ``slice_pipeline.lanes_at_decision``
      - counterexample
      - a part is decided without its beats
-     - 78,359
-     - 122,935
-     - 7 s
+     - 52,812
+     - 84,033
+     - 3 s
    * - ``slice_pipeline.lost_rule_removed``
      - counterexample
      - no progress after the lanes stop
-     - 197,112
-     - 337,749
-     - 21 s
+     - 118,855
+     - 195,128
+     - 6 s
+   * - ``slice_pipeline.start_before_beats``
+     - counterexample
+     - the evaluation counts beats of a lane outside the slice
+     - 405,712
+     - 765,861
+     - 26 s
 
 The message model as it stood before, without lost end-of-slice words, took 174 s to
 explore 3.45 million states and was still proving liveness when it reached the limit of
@@ -363,24 +368,34 @@ skip of one number in lane 1's next close, and lane 0 is held to a lag of 2. A c
 model that stops at the queue's drop of a close without a half failed after 17,324
 states, so the size still reaches that drop.
 
-Design run of the pipeline model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Start after a return to the reset state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline model of the RTL fails. Lane 1 runs alone from its alignment number a, so
-the sequencer starts at a + 1. Lane 0 is enabled, and its alignment close (a) reaches the
-sequencer just after the beats of lane 1's part a + 1 are granted. In the cycle after the
-grant LANE_ENABLE clears lane 1. No enabled lane takes part, so the sequencer returns to
-its reset state and lane 1's part is released after its last beat. Lane 0 is aligned, so
-the sequencer starts three cycles later at a + 1 and grants lane 0's beats at once. Lane
-1's abandoned beats reach the accumulator 6 to 9 cycles after their grant, after the
-restart, when the accumulator is no longer cleared. Ten cycles later slice a + 1 is
-evaluated with lane 0's beats and lane 1's. The condition counts of that slice then
-include the channels of a lane that does not take part, against section Conditions of
-the interface.
+The pipeline model of the first RTL failed. Lane 1 runs alone from its alignment number
+a, so the sequencer starts at a + 1. Lane 0 is enabled, and its alignment close (a)
+reaches the sequencer just after the beats of lane 1's part a + 1 are granted. In the
+cycle after the grant LANE_ENABLE clears lane 1. No enabled lane takes part, so the
+sequencer returns to its reset state and lane 1's part is released after its last beat.
+Lane 0 is aligned, so the sequencer started three cycles later at a + 1 and granted lane
+0's beats at once. Lane 1's abandoned beats reach the accumulator 6 to 9 cycles after
+their grant, after the restart, when the accumulator is no longer cleared. Slice a + 1
+was then evaluated with lane 0's beats and lane 1's, so its condition counts included the
+channels of a lane that did not take part, against section Conditions of the interface.
 
-A fault run stops at its first error, so its state count varies from run to run with the
-order in which the two threads search. The run with rule 7 (the start waits while a part is released after its last beat) finds
-no error, so no other fault of the RTL was found at this size.
+The same fault was reproduced on the RTL by the testbench case abandoned_beats of run
+``rules`` (section Tests from the counterexamples). Lane 0 there aligns on m + 1 before
+lane 1 closes slice m, so the sequencer starts again from lane 0's join number m + 2.
+The case failed (``+seed=10``) in the five steps of its sweep in which lane 1's enable
+falls 1 to 5 cycles after its grant, for example::
+
+   BENCH ERROR 224178160 stream: slice 5234 results 000001 fit none of the sets commit4
+   BENCH ERROR 225450081 bench: slice 5234 selected after the restart, with counts of lane 1, which had left
+
+The sequencer now starts only when no lane's beat state is ``ABANDONED`` (rule 7), so the
+accumulator is cleared while the abandoned beats arrive. With that change the case passes
+and the pipeline model of the RTL finds no error, so no other fault of the RTL was found at
+this size. The fault run ``slice_pipeline.start_before_beats``, which starts as the first
+RTL did, finds the counterexample again.
 
 Fault runs
 ~~~~~~~~~~
@@ -394,6 +409,9 @@ needed.
 ``slice_pipeline.lost_rule_removed`` makes the same change in the pipeline model. Lane 1
 loses an end-of-slice word while it takes part, the lanes stop, the slice waits for lane
 1's part, and 20 cycles pass with no step forward.
+
+``slice_pipeline.start_before_beats`` starts as soon as every enabled lane is aligned, as
+the first RTL did, and finds the counterexample of the section above.
 
 ``slice_pipeline.lanes_at_decision`` decides with the lanes of the decision cycle instead
 of those fixed by ``evaluate``, which is the plan's rule of review case C1. Lane 0 runs
@@ -432,7 +450,7 @@ The testbench must run these cases. Numbers are 16-bit slice numbers.
      - STATUS shows the sequencer stopped and running again. Lane 1's half of m is
        released. The first slice decided after the restart, and every later one, is
        rejected, because condition 0 counts only lane 1's regions and lane 1 no longer
-       takes part. The RTL selects that first slice.
+       takes part. The first RTL selected that first slice.
    * - late alignment
      - Lanes 0 to 2 run. Lane 3 is enabled so that its first end-of-slice (number n)
        arrives 0 to 3 core cycles before and after the others' end-of-slice of n + 1,
@@ -493,14 +511,26 @@ The testbench must run these cases. Numbers are 16-bit slice numbers.
 The case behind across the wrap replaces the earlier one, in which lane 0's closes of
 0xFFFD to 0xFFFF all arrived before the start. Before the start a close of an aligned lane
 only moves its alignment (rule 2), so that sequence releases none of them as behind and
-HALVES_RELEASED does not change (review case C12). The case follows from rules 2 and 4 and the signed
-compare. Neither model runs it, because neither lets one lane's numbers run two ahead of
-another lane's.
+HALVES_RELEASED does not change (review case C12). The case follows from rules 2 and 4 and
+the signed compare. Neither model runs it, because neither lets one lane's numbers run two
+ahead of another lane's.
 
-Open points
------------
+The testbench runs the first case as case abandoned_beats of run ``rules``. The enable
+falls 7 to 14 cycles after lane 1's end-of-slice word is sampled, which is from the cycle
+of the grant to 7 cycles after it. Because lane 1's hits fall in region 13, which is in
+the last beat, the slice is counted wrongly whenever the restart precedes that beat.
+Lane 0 closes its first slice after its alignment before lane 1 leaves, and that close is
+decided after the restart with PARTS_MISSING unchanged, so the case also checks that an
+enabled lane that has not joined keeps its queued closes (rule 6). A stop and a start
+within a few cycles cannot be seen through STATUS, so the case shows them as a next
+expected number that passes m and m + 1 while SLICES_DECIDED counts only lane 0's three
+slices. Both halves of lane 1 are then shown free by a slice of 30 hits that lane 1 fills
+while its previous slice waits for lane 0, with no FIFO or no-half drop.
 
-The interface says in section Release that all held halves are released when no lane is
-left taking part. The RTL keeps the queued closes of an enabled, aligned lane that has not
-yet joined, and starts again from that lane's join number, so those closes are decided
-later. Both keep every half owned once, and the models follow the RTL.
+The case behind across the wrap is case behind_wrap of run ``rules``, with 8 hits a slice
+so that the other lanes' third slice waits in the FIFO while lane 0 lags. The case lost
+end-of-slice is covered by run ``numbers``, in which one lane leaves out its end-of-slice
+word of slice 60,001, and two other lanes leave out words across the wrap. A word left out
+at the lane reaches the sequencer as a lost word does, and the run checks the missing
+flag, the lanes of the next slice and PARTS_MISSING. A loss at a full FIFO itself, with its
+lane counter, is not run.

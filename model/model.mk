@@ -4,20 +4,21 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_THREADS ?= 2
 
 # runs that must find no error
-MODEL_NAMES ?= slice_protocol slice_pipeline slice_pipeline.start_after_beats
+MODEL_NAMES ?= slice_protocol slice_pipeline
 
 # runs that must find a counterexample, each with a line of its expected error
-MODEL_FAULTS ?= slice_protocol.lost_rule_removed slice_pipeline.lanes_at_decision slice_pipeline.lost_rule_removed
+MODEL_FAULTS ?= slice_protocol.lost_rule_removed slice_pipeline.lanes_at_decision slice_pipeline.lost_rule_removed slice_pipeline.start_before_beats
 
 # constants that a run sets in a copy of its model
-MODEL_SET_slice_pipeline.start_after_beats = START_AFTER_BEATS=true
 MODEL_SET_slice_protocol.lost_rule_removed = FAULT=1
-MODEL_SET_slice_pipeline.lanes_at_decision = START_AFTER_BEATS=true FAULT=1
-MODEL_SET_slice_pipeline.lost_rule_removed = START_AFTER_BEATS=true FAULT=2
+MODEL_SET_slice_pipeline.lanes_at_decision = FAULT=1
+MODEL_SET_slice_pipeline.lost_rule_removed = FAULT=2
+MODEL_SET_slice_pipeline.start_before_beats = START_AFTER_BEATS=false
 
 MODEL_EXPECT_slice_protocol.lost_rule_removed = deadlock
 MODEL_EXPECT_slice_pipeline.lanes_at_decision = a part is decided without its beats
 MODEL_EXPECT_slice_pipeline.lost_rule_removed = the sequencer makes no progress after the lanes stop
+MODEL_EXPECT_slice_pipeline.start_before_beats = the evaluation counts beats of a lane outside the slice
 
 # every cycle of the pipeline model fires a rule, so only a state with no rule at all is a deadlock there
 MODEL_RUMUR_FLAGS_slice_protocol =

@@ -14,8 +14,8 @@ const
   LOSS_LANE: 1;
   COMMITS: false;
 
-  -- false is the RTL, true a start that waits until no abandoned beats are on their way
-  START_AFTER_BEATS: false;
+  -- true is the RTL, whose start waits until no abandoned beats are on their way; false starts at once
+  START_AFTER_BEATS: true;
 
   -- 0 is the design; the fault runs of make model set
   -- 1 to decide with the lanes of the current cycle instead of those fixed by the evaluation

@@ -315,7 +315,8 @@ yet settled.
        so the expected release count is wrong.
      - low
      - Run the early lane two slices behind in time.
-     - test=numbers; the test description in the protocol model is open
+     - test=rules, case behind_wrap (two halves released as behind, slices
+       0 to 2 decided in order), which passes
    * - C13
      - A selected decision waits on ``axis_tready``, a commit waits on the
        evaluation, and a held condition write blocks a later LANE_ENABLE

@@ -399,10 +399,10 @@ the revised arrangement, so no case of its own arose from the build.
        both under their targets, and the row of partitions is wider than
        the outline.
      - medium
-     - Size from the targets and the placed area: 2,972.64 by 1,349.46 um
-       (356 rows of core, 2.20:1).
+     - Size from the targets and the placed area: 2,972.64 by 1,353.24 um
+       (357 rows of core, 2.197:1).
      - The floorplan check's utilization and ratio on the placed design:
-       partition 62.49 %, top 64.40 %, ratio 2.203.
+       partition 62.63 %, top 64.29 %, ratio 2.197.
    * - F4
      - Delay cells were planned on the SRAM address only. The write data and
        bit mask need about 0.91 ns of hold at the slow corner, so 512 data

@@ -23,14 +23,14 @@ less the SRAM area. It must land between 62 and 63 % on the placed design.
 Quantity                                                 Value
 ======================================================== ============
 standard-cell area after synthesis                       185,385 um2
-area after scan, port buffers and placement repair       238,069 um2
+area after scan, port buffers and placement repair       238,583 um2
 free area at 62.5 % utilization                          380,900 um2
 SRAM area (four 416.64 x 118.78 um)                      197,954 um2
 core area needed                                         578,900 um2
 core height (212 rows of 3.78 um)                        801.36 um
 core width (1,505 sites of 0.48 um)                      722.40 um
 core area                                                578,902 um2
-placed utilization                                       62.49 %
+placed utilization                                       62.63 %
 ======================================================== ============
 
 The height comes from the block. Four partitions of about 0.58 mm2 and the top's band, at
@@ -48,16 +48,16 @@ Bands and columns
 Region             Extent (um)                       Contents        Placed
                                                                      utilization
 ================== ================================= =============== ================
-south band         0 to 202.23 in y, 53 rows         lane receiver,  63.9 %
+south band         0 to 202.23 in y, 53 rows         lane receiver,  65.8 %
                                                      FIFO, sorter,
                                                      bank queues
-logic column west  118.78 to 242.40 in x             read capture of 62.1 %
+logic column west  118.78 to 240.96 in x             read capture of 58.8 %
                                                      SRAMs 0 and 1,
                                                      bitmaps
-logic column east  480.22 to 603.36 in x             read capture of 54.6 %
+logic column east  481.66 to 603.36 in x             read capture of 54.6 %
                                                      SRAMs 2 and 3,
                                                      bitmaps
-north band         618.87 to 803.25 in y             bitmaps, port   64.2 %
+north band         618.87 to 803.25 in y             bitmaps, port   64.4 %
                                                      registers
 ================== ================================= =============== ================
 
@@ -74,15 +74,15 @@ SRAMs
 
 The SRAM's pins all lie on one long edge. Turned R90, that edge faces east, and turned MXR90 it
 faces west, so SRAMs 0 and 1 face each other across the west column and SRAMs 2 and 3 across
-the east column. SRAMs 1 and 2 stand back to back at the centre. Each lower left corner is on
-the site grid.
+the east column. SRAMs 1 and 2 stand back to back at the centre, 3.14 um apart, since their
+wells closer than 1.8 um break the kit's rule NW.b1. Each lower left corner is on the site grid.
 
 ============================= ========= ============================ =====================
 Instance                      Turn      Lower left (um)              Regions
 ============================= ========= ============================ =====================
 ``u_bank.u_sram0.u_macro``    R90       (0.00, 202.23)               0 to 3
-``u_bank.u_sram1.u_macro``    MXR90     (242.40, 202.23)             4 to 7
-``u_bank.u_sram2.u_macro``    R90       (361.44, 202.23)             8 to 11
+``u_bank.u_sram1.u_macro``    MXR90     (240.96, 202.23)             4 to 7
+``u_bank.u_sram2.u_macro``    R90       (362.88, 202.23)             8 to 11
 ``u_bank.u_sram3.u_macro``    MXR90     (603.36, 202.23)             12 to 15
 ============================= ========= ============================ =====================
 
@@ -92,7 +92,20 @@ inputs are tied in the wrapper. The clock of each SRAM is taken from a buffer of
 0.4 ns ahead of its read-data capture flops, which gives the input hold part of that margin,
 and hold repair puts delay cells on the rest, next to the pins. The table gives the worst hold
 slack of each input class on the final layout, with extracted parasitics
-(``make lane_partition-sram-hold``).
+(``make lane_partition-sram-hold``, final-7 of the runs table).
+
+=============== ====== =============== ===============
+Input class     Pins   Hold, slow      Hold, fast
+=============== ====== =============== ===============
+``A_ADDR``      32     +0.352 ns       +0.136 ns
+``A_DIN``       120    +0.257 ns       +0.109 ns
+``A_MEN``       4      +0.894 ns       +0.302 ns
+``A_WEN``       4      +0.634 ns       +0.250 ns
+``A_REN``       4      +0.855 ns       +0.335 ns
+=============== ====== =============== ===============
+
+The eight write-data bits of the 128 that the wrapper ties and the 128 bit-mask inputs carry no
+timing path.
 
 Pins
 ----

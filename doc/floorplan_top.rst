@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-The top, ``event_select``, is a rectangle of 2,972.64 by 1,349.46 um (2.20:1). The four lane
+The top, ``event_select``, is a rectangle of 2,972.64 by 1,353.24 um (2.197:1). The four lane
 partitions stand in one row along the south edge, all R0, above a strip of rows for the lane
 port buffers. The top logic fills the band between the partition row and the north edge, where
 the four output buffer SRAMs sit in two pairs on either side of a central pin field. The host
@@ -14,7 +14,7 @@ Outline
 -------
 
 The outline is sized from the frozen netlist of the top (run synth-6 of the runs table, 43,259
-cells) and from the partition's outline. Utilization is the standard-cell area over the core
+cells, and the RTL of the sequencer fixes since) and from the partition's outline. Utilization is the standard-cell area over the core
 area less the macro area, with the partitions counted as macros, and it must land between 64
 and 65 % on the placed design.
 
@@ -23,20 +23,21 @@ Quantity                                                 Value
 ======================================================== ==============
 standard-cell area after synthesis                       769,096 um2
 placed over synthesized area (earlier placements)        1.23
-area after scan, port buffers and placement repair       950,433 um2
+area after scan, port buffers and placement repair       955,919 um2
 partitions (four of 722.40 x 805.14 um)                  2,326,532 um2
 SRAMs (four of 416.64 x 118.78 um)                       197,954 um2
-free area at 64.5 % utilization                          1,473,500 um2
-core area needed                                         3,998,000 um2
-core (2,972.64 um by 356 rows of 3.78 um)                4,000,222 um2
-placed utilization                                       64.40 %
+free area at 64.3 % utilization                          1,486,700 um2
+core area needed                                         4,011,200 um2
+core (2,972.64 um by 357 rows of 3.78 um)                4,011,459 um2
+placed utilization                                       64.29 %
 ======================================================== ==============
 
 The partition row sets the width: four partitions, three gaps of 22.56 um and margins of 7.68 um
 at the west and east edges take 2,972.64 um (6,193 sites). The height then follows from the core
-area, 3,998,000 um2 over 2,972.64 um, or 356 rows. The core is half a row inside the die at the
-north and south edges, as in the partition, which gives 1,349.46 um, a ratio of 2.20:1 and a
-die of 4,011,000 um2.
+area, 4,011,200 um2 over 2,972.64 um, or 357 rows. The core is half a row inside the die at the
+north and south edges, as in the partition, which gives 1,353.24 um, a ratio of 2.197:1 and a
+die of 4,022,712 um2. The first build on the frozen RTL placed at 64.40 % on 356 rows; the
+sequencer fixes took it to 64.96 %, at the edge of the target, and the outline took one more row.
 
 ================================= ============ ==============
 Part, south to north              Height (um)  Top edge (um)
@@ -44,9 +45,9 @@ Part, south to north              Height (um)  Top edge (um)
 margin below the core             1.89         1.89
 strip of lane port rows           20.79        22.68
 partition row                     805.14       827.82
-band of top logic                 400.97       1,228.79
-SRAMs                             118.78       1,347.57
-margin above the core             1.89         1,349.46
+band of top logic                 404.75       1,232.57
+SRAMs                             118.78       1,351.35
+margin above the core             1.89         1,353.24
 ================================= ============ ==============
 
 Partition row
@@ -85,10 +86,10 @@ The two SRAMs of a pair stand 5.76 um apart.
 ============================ ========== ==================
 Instance                     Turn       Lower left (um)
 ============================ ========== ==================
-``u_out.u_buf0.u_macro``     R0         (0.00, 1,228.79)
-``u_out.u_buf1.u_macro``     R0         (422.40, 1,228.79)
-``u_out.u_buf2.u_macro``     R0         (2,133.60, 1,228.79)
-``u_out.u_buf3.u_macro``     R0         (2,556.00, 1,228.79)
+``u_out.u_buf0.u_macro``     R0         (0.00, 1,232.57)
+``u_out.u_buf1.u_macro``     R0         (422.40, 1,232.57)
+``u_out.u_buf2.u_macro``     R0         (2,133.60, 1,232.57)
+``u_out.u_buf3.u_macro``     R0         (2,556.00, 1,232.57)
 ============================ ========== ==================
 
 Pins

@@ -47,3 +47,14 @@ final-top-5,event_select,GDS,0.172,0.000,0.113,1,0,1056594,"tree built without g
 signoff-top-3,event_select,sign-off,0.262,0.000,0.112,,0,1056594,"full sign-off of final-top-5 (24 min): SIGNOFF FAIL on mutants (70 %, at least 85) and record (no row yet); 29 checks pass, drc and lvs included; power 76.2 mW, IR drop 0.208 %, port skew 0.267 ns, clock slew 56 ps"
 signoff-4,lane_partition,sign-off,0.766,0.000,0.089,0,0,252314,"full sign-off on the fixed RTL (commit f840254) with the flow of a94e327: SIGNOFF PASS over 28 checks; placed utilization 63.10 %, 66.9 % after routing; coverage 99.3/96.7 %, mutants 90/95 %; power 9.58 mW, IR 0.032 %"
 signoff-top-4,event_select,sign-off,0.070,0.000,0.104,0,0,1085737,"full sign-off on the fixed RTL with the partition of signoff-4: 29 checks pass, mutants fail at 70 % (pending); placed utilization 64.61 %, 74.2 % after routing; power 77.06 mW, IR 0.207 %; flat timing and own checks pass (runs/signoff_final.rst)"
+place-8,lane_partition,placement,0.00,0.00,,,,,"SRAMs in one row across the middle (R90, MXR90, R90, MXR90), 722.40 x 805.14 um: placed 62.49 %; bands 63.9 and 64.2 %, columns 62.1 and 54.6 %; first global route ends with no edge short of tracks"
+signoff-5,lane_partition,sign-off,0.167,0.000,0.057,0,389,253480,"full sign-off of the first build on the new outline (not recorded): drc NW.b1 at 389 places between the centre SRAMs 0.26 um apart; electrical: scan_in[0] and scan_in[1] without port buffer; record moved with the layout"
+final-6,lane_partition,GDS,0.167,0.000,0.100,0,0,253165,"centre SRAMs at sites 502 and 756, 3.14 um apart: drc, electrical and slack pass"
+place-top-8,event_select,power grid,,,,,,,"2,972.64 um wide, 354 rows: PDN-0179, short rows in the gaps and margins reached by one supply only; rows removed"
+place-top-10,event_select,placement,0.00,0.00,,,,950433,"356 rows (2.20:1): placed 64.40 %; every partition on the top's sites, rows, tracks and straps"
+final-top-6,event_select,GDS,0.005,0.000,0.107,0,0,1080174,"early clk_core branch to the partitions matched at the root: 3,052 clock cells, 437 mm clock wire, flat insertion 4.010 ns; final utilization 73.20 %"
+signoff-top-5,event_select,sign-off,0.092,0.000,0.113,,8192,1080174,"layout checks of final-top-6 before the partition was signed off: drc metal1_pin_Offgrid inside the partitions' SRAMs and an lvs error for the partition, both for want of the partition's own sign-off; slack, clocks, ir, routing pass"
+final-top-8,event_select,route,,,,2,,,"sequencer fixes of c6bd526 placed at 64.96 %, so 357 rows; the route summary check read a stale overflow line and failed a route with no congestion left; it now reads the final report"
+signoff-6,lane_partition,sign-off,0.178,0.000,0.087,0,0,258362,"lane data nets left as placed (the capture table had failed at slow on a 0.56 ns hold cell on the rising-edge flops): structure fails on the scan_in port buffers, which had moved the port; fixed by moving the loads"
+signoff-7,lane_partition,sign-off,0.186,0.000,0.087,0,0,258621,"full sign-off of final-7 on cf7c2b6 with --record: SIGNOFF PASS over 29 checks in 10 min 47 s; placed 62.63 %, routed 67.89 %; 9.60 mW"
+final-top-10,event_select,GDS,0.084,0.000,0.109,0,0,1055320,"RTL of d7c7772 with the scan constraints of 7f10dfc: placed 64.29 %, final 70.97 %; 2,430 clock cells, 367 mm clock wire, flat insertion 3.712 ns; route check 26 passed, none pending"

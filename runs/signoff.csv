@@ -1,19 +1,19 @@
 name,figure,value
 event_select,bench_decision_latency_cycles,20
 event_select,bench_throughput_mhits_per_s,200
-event_select,cell_area_um2,1.08574e+06
-event_select,core_area_um2,3.97122e+06
-event_select,die_area_um2,3.98841e+06
-event_select,excepted_endpoints,140
-event_select,exceptions,11
-event_select,hold_slack_ns,0.104026
+event_select,cell_area_um2,1.05532e+06
+event_select,core_area_um2,4.01146e+06
+event_select,die_area_um2,4.0227e+06
+event_select,excepted_endpoints,14
+event_select,exceptions,7
+event_select,hold_slack_ns,0.109711
 event_select,max_delays_ns,6.6665
 event_select,period_ns,6.6665
-event_select,power_mw,77.0603
-event_select,setup_slack_ns,0.069682
-event_select,synth_cells,43285
-event_select,timed_endpoints,63959
-event_select,wire_length_um,5.24103e+06
+event_select,power_mw,78.4865
+event_select,setup_slack_ns,0.083912
+event_select,synth_cells,43893
+event_select,timed_endpoints,64624
+event_select,wire_length_um,4.8232e+06
 lane_partition,bench_decision_latency_cycles,20
 lane_partition,bench_throughput_mhits_per_s,200
 lane_partition,cell_area_um2,258621

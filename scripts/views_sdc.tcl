@@ -25,6 +25,51 @@ set handle [open $source_sdc r]
 set lines [split [read $handle] "\n"]
 close $handle
 
+# a loop over a list of values is written out once for each value, every variable that its body sets taking the
+# value as a suffix, and arithmetic on the value done here, so that each budget line stands alone
+proc expand_loops {lines} {
+  set result {}
+  set index 0
+  while {$index < [llength $lines]} {
+    set line [lindex $lines $index]
+    incr index
+    if {![regexp {^(\s*)foreach\s+(\w+)\s+\{([^\}]*)\}\s+\{\s*$} $line -> indent variable values]} {
+      lappend result $line
+      continue
+    }
+    set body {}
+    while {$index < [llength $lines] && ![regexp "^${indent}\}\\s*\$" [lindex $lines $index]]} {
+      lappend body [lindex $lines $index]
+      incr index
+    }
+    if {$index >= [llength $lines]} {
+      fail "no end to the loop '[string trim $line]'"
+    }
+    incr index
+    set assigned {}
+    foreach body_line $body {
+      if {[regexp {^\s*set\s+(\w+)\s} $body_line -> name]} {
+        lappend assigned $name
+      }
+    }
+    foreach value $values {
+      foreach body_line $body {
+        set expanded $body_line
+        foreach name $assigned {
+          regsub -all "(\\\$|set\\s+)${name}\\M" $expanded "\\1${name}_$value" expanded
+        }
+        regsub -all "\\\$${variable}\\M" $expanded $value expanded
+        while {[regexp {\[expr \{([^\}]*)\}\]} $expanded whole expression]} {
+          set expanded [string map [list $whole [expr $expression]] $expanded]
+        }
+        lappend result $expanded
+      }
+    }
+  }
+  return $result
+}
+set lines [expand_loops $lines]
+
 # the arrival that the sign-off counted each budget from, where its timing of this very database is at hand: the
 # register that it took as nearest to the mean
 set signoff_arrivals {}

@@ -92,10 +92,15 @@ set sources {}
 foreach line $lines {
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
     set measured [mean_clock_arrival $clock]
-    if {$measured <= 0.0} {
+    if {$measured <= 0.0 && [llength [all_registers -clock [get_clocks $clock]]] > 0} {
       fail "no clock arrival measured for $clock"
     }
-    if {[dict exists $signoff_arrivals $clock]} {
+    if {$measured <= 0.0} {
+      # a clock with no register at this level, such as a lane clock at the top, whose budget counts from its edge
+      # at the port, as the sign-off's helper counts it
+      set mean 0.0
+      dict set sources $clock "no register of the clock at this level, so its edge at the port"
+    } elseif {[dict exists $signoff_arrivals $clock]} {
       set mean [dict get $signoff_arrivals $clock]
       dict set sources $clock "the sign-off's"
     } else {

@@ -132,7 +132,7 @@ foreach sram $srams {
 # clock edge. in scan shift the lane tree comes from the north edge, late against the other registers, and the
 # same delay holds those inputs there. the same cells stand in every column, above the capture flops, so the
 # spread stays small.
-set lane_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+set lane_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
 set lane_delay_first_row 3
 proc row_orient {y} {
   foreach row [[block] getRows] {

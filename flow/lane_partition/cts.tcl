@@ -129,9 +129,9 @@ foreach sram $srams {
 }
 
 # lane data delayed towards the lane clock's insertion, so that each capture flop sees its data close to its
-# clock edge. in scan shift the lane tree comes from the north edge, late against the other registers, and the
-# same delay holds those inputs there. the same cells stand in every column, above the capture flops, so the
-# spread stays small.
+# clock edge. the same cells stand in every column, above the capture flops, so the spread stays small. in the
+# scan modes the lane clock may come up to 0.95 ns later than the clk_core side, and the hold repair adds one more
+# cell on each port net, ahead of the chain, which is why the chain keeps only its short cells.
 set lane_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
 set lane_delay_first_row 3
 proc row_orient {y} {
@@ -167,8 +167,9 @@ foreach port $lane_columns {
 global_connect
 detailed_placement
 
-# the repairs leave the lane data nets as placed. a hold cell that scan shift asks for on one edge's flops would
-# shift that edge's window in the functional mode by its whole delay, and scan shift holds with the chain alone.
+# the repairs leave the lane data nets behind the port buffer as placed. a hold cell that a scan mode asks for on
+# one edge's flops would shift that edge's window in the functional mode by its whole delay, so hold is repaired
+# on the port net alone, ahead of both edges' flops.
 set_dont_touch [get_nets [lsort -unique $lane_nets]]
 
 # port budgets follow the tree, so the constraints are read again with its latency

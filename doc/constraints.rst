@@ -309,7 +309,7 @@ clock mux takes ``scan_clk`` from its ``scan_clk`` pin. The top's scan SDCs ther
 ``scan_clk`` has at the lane clock mux. That is the budget at the ``scan_clk`` pin below plus the partition's own
 wire from that pin to the mux, which takes 0.14 to 0.16 ns at the fast corner in the sign-off layout and 0.30 to
 0.33 ns in the layout with the SRAMs in one row. It is counted as 0.14 to 0.34 ns, so the source latency is 0.49
-to 1.39 ns.
+to 1.09 ns.
 Sign-off reads one Liberty view of the partition for each corner and none for each mode, so these clocks stand in
 for a scan-mode model. Where both levels are read flat, these clocks sit on the lane clock mux's functional input,
 which case analysis deselects, and time nothing.
@@ -334,7 +334,7 @@ the first cell behind each pin:
      - SRAMs in one row (ns)
    * - ``scan_clk``
      - 0.35
-     - 1.05
+     - 0.75
      - 0.852 to 0.987
      - 0.439 to 0.674
    * - ``clk_core``
@@ -343,17 +343,21 @@ the first cell behind each pin:
      - 1.075 to 1.200
      - 1.057 to 1.174
 
-The last two columns give the range over the four placements in the two routed layouts of the top: the one of the
-final sign-off run, and the one after the partition's SRAMs were set in one row. The ``scan_clk`` pins are fed by
+The last two columns give the range over the four placements in two routed layouts of the top: the one signed off
+on the first outline (1.87:1), and the first one with the partition's SRAMs in one row, which the present outline
+keeps. The ``scan_clk`` pins are fed by
 a buffered net from the north pin field, not by a balanced tree, so the four placements differ by up to 0.17 ns,
 and the change of floorplan moved them by 0.4 ns. The ``clk_core`` pins follow the tree's early
-branch and moved by less than 30 ps. The budget widens each range by at least 50 ps and rounds it to 50 ps.
+branch and moved by less than 30 ps. The budget widens each range of the present outline by at least 50 ps and
+rounds it to 50 ps. A first budget that also covered the old outline, up to 1.05 ns at the ``scan_clk`` pin, made
+the lane inputs' scan hold ask for so much delay that their functional setup at the top missed by 20 ps and the
+capture window at the slow corner came to 0.83 ns.
 
 The partition's scan SDCs hold the four bounds and turn them into source latencies. ``scan_clk`` on the
 ``clk_core`` port takes the ``clk_core`` minimum, 1.00 ns. ``scan_lclk`` on the ``scan_clk`` port takes every
-offset between the two pins that the budget allows, from 0.35 - (1.25 - 1.00) = 0.10 ns to 1.05 ns. A hold check
+offset between the two pins that the budget allows, from 0.35 - (1.25 - 1.00) = 0.10 ns to 0.75 ns. A hold check
 from the lane side to the ``clk_core`` side thus sees the lane side up to 0.90 ns early, and one in the other
-direction sees it up to 0.05 ns late, so the partition's hold repair covers both. The port budgets count from
+direction never sees it late, so the partition's hold repair covers both. The port budgets count from
 the mean arrival of ``scan_clk``, whose latency has no spread, so they keep their meaning. Within one clock the
 spread of ``scan_lclk`` cancels, because both ends share its source.
 

@@ -334,7 +334,7 @@ yet settled.
        placements, while the lane-clock to clk_core paths inside the macro
        need hold margin from it.
      - low
-     - The scan_clk latency is budgeted at the fast corner, 0.35 to 1.05 ns
+     - The scan_clk latency is budgeted at the fast corner, 0.35 to 0.75 ns
        at each partition's ``scan_clk`` pin and 1.00 to 1.25 ns at its
        ``clk_core`` pin, the same in all four placements, and the partition's
        scan SDCs repair its hold for every offset that the budget allows

@@ -7,12 +7,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # lane side of each partition
 # the partition's lane clock mux takes scan_clk from its scan_clk pin here, but its timing model counts the lane
 # capture flops and the head of its first chain from the lclk pin, so a clock with scan_clk's edges stands on that
-# pin. its source latency is the fast corner's budget for scan_clk at the partition's scan_clk pin (0.35 to 1.05 ns)
+# pin. its source latency is the fast corner's budget for scan_clk at the partition's scan_clk pin (0.35 to 0.75 ns)
 # plus the 0.14 to 0.34 ns that the partition's own wire takes from that pin to its lane clock mux.
 foreach lane {0 1 2 3} {
     create_clock -name scan_lclk$lane -period 40.0 [get_pins u_lane$lane/lclk]
     set_clock_latency -source -min 0.49 [get_clocks scan_lclk$lane]
-    set_clock_latency -source -max 1.39 [get_clocks scan_lclk$lane]
+    set_clock_latency -source -max 1.09 [get_clocks scan_lclk$lane]
     set_clock_uncertainty -setup 1.2 [get_clocks scan_lclk$lane]
     set_clock_uncertainty -hold 0.05 [get_clocks scan_lclk$lane]
 }

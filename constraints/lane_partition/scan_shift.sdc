@@ -13,7 +13,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks {scan_clk scan_lclk}]
 # between the two sides is repaired for the worst offset, while the port budgets, which count from the clk_core
 # side, see no spread.
 set scan_pin_min 0.35
-set scan_pin_max 1.05
+set scan_pin_max 0.75
 set core_pin_min 1.00
 set core_pin_max 1.25
 set_clock_latency -source $core_pin_min [get_clocks scan_clk]

@@ -58,3 +58,10 @@ final-top-8,event_select,route,,,,2,,,"sequencer fixes of c6bd526 placed at 64.9
 signoff-6,lane_partition,sign-off,0.178,0.000,0.087,0,0,258362,"lane data nets left as placed (the capture table had failed at slow on a 0.56 ns hold cell on the rising-edge flops): structure fails on the scan_in port buffers, which had moved the port; fixed by moving the loads"
 signoff-7,lane_partition,sign-off,0.186,0.000,0.087,0,0,258621,"full sign-off of final-7 on cf7c2b6 with --record: SIGNOFF PASS over 29 checks in 10 min 47 s; placed 62.63 %, routed 67.89 %; 9.60 mW"
 final-top-10,event_select,GDS,0.084,0.000,0.109,0,0,1055320,"RTL of d7c7772 with the scan constraints of 7f10dfc: placed 64.29 %, final 70.97 %; 2,430 clock cells, 367 mm clock wire, flat insertion 3.712 ns; route check 26 passed, none pending"
+signoff-8,lane_partition,sign-off,0.186,0.000,0.087,0,0,258621,"final-7 again with --record after the last sequencer change, which its bench runs through: SIGNOFF PASS, 29 checks"
+release-1,lane_partition,sign-off,0.186,0.000,0.087,0,0,258621,"signoff --release on final-7: SIGNOFF PASS, 30 checks, 13 min; superseded by final-8"
+final-8,lane_partition,GDS,0.600,0.000,0.070,0,0,258864,"lane delay chain without its long cell and scan_clk budget 0.35 to 0.75 ns at the scan_clk pin: one hold cell on each lane port net, capture window 0.360 ns slow; placed 62.63 %, routed 67.95 %"
+final-top-11,event_select,GDS,0.234,0.000,0.104,0,0,1057968,"partition final-8: placed 64.29 %, final 71.15 %; 2,356 clock cells, 364 mm clock wire, flat insertion 3.466 ns; route checks of both levels pass with nothing pending"
+signoff-9,lane_partition,sign-off,0.569,0.000,0.065,0,0,258864,"full sign-off of final-8 with --record: SIGNOFF PASS, 29 checks, 16 min (beside the top's run); 9.59 mW, IR 0.052 %"
+signoff-top-7,event_select,sign-off,0.305,0.000,0.107,,8192,1057968,"final-top-11 with --record beside the partition's runs: drc, lvs and levels found no finished partition run (metal1_pin_Offgrid inside its SRAMs); recorded 39.9 mW without the partitions; 27 checks pass"
+release-2,lane_partition,sign-off,0.569,0.000,0.065,0,0,258864,"signoff --release on final-8: SIGNOFF PASS, 30 checks, 12 min"

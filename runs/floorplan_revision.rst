@@ -97,12 +97,12 @@ flat clk_core insertion, slow           3.707 ns                 3.466 ns
 partitions' latest registers, slow      within 0.05 ns           3.454 to 3.466 ns
 port registers from their mean, slow    0.067 ns                 0.061 ns
 utilization: placed, tree, route, final 64.8, 69.7, 74.2 %       64.29, 68.69, 70.23, 71.15 %
-clock power at the workload (sign-off)  10.06 mW of 77.06 mW     11.12 mW of 78.49 mW
-power of the clock-tree cells alone     9.67 mW                  10.72 mW
+clock power at the workload (sign-off)  10.06 mW of 77.06 mW     10.68 mW of 78.27 mW
+power of the clock-tree cells alone     9.67 mW                  10.28 mW
 ======================================= ======================== ==========================
 
-The clock power rose by a tenth although the tree has a quarter fewer cells, on a band 244 um
-wider; which of the tree's cells and wires take the difference was not analysed. The power of the
+The clock power rose by 6 % although the tree has 29 % fewer cells, on a band 244 um wider;
+which of the tree's cells and wires take the difference was not analysed. The power of the
 tree cells alone is summed by ``scripts/clock_power.py`` from the sign-off's per-instance power
 table of each run.
 

@@ -65,3 +65,4 @@ final-top-11,event_select,GDS,0.234,0.000,0.104,0,0,1057968,"partition final-8: 
 signoff-9,lane_partition,sign-off,0.569,0.000,0.065,0,0,258864,"full sign-off of final-8 with --record: SIGNOFF PASS, 29 checks, 16 min (beside the top's run); 9.59 mW, IR 0.052 %"
 signoff-top-7,event_select,sign-off,0.305,0.000,0.107,,8192,1057968,"final-top-11 with --record beside the partition's runs: drc, lvs and levels found no finished partition run (metal1_pin_Offgrid inside its SRAMs); recorded 39.9 mW without the partitions; 27 checks pass"
 release-2,lane_partition,sign-off,0.569,0.000,0.065,0,0,258864,"signoff --release on final-8: SIGNOFF PASS, 30 checks, 12 min"
+signoff-top-8,event_select,sign-off,0.305,0.000,0.107,0,0,1057968,"final-top-11 alone, after the partition's runs, with --record: SIGNOFF PASS, 30 checks, 26 min; 78.27 mW, clock 10.68 mW, IR 0.171 %; coverage 99.8/98.7 %, mutants 90/95 %"

@@ -24,8 +24,8 @@ signoff-top-7   event_select, SIGNOFF FAIL, 27 checks pass, 48    drc, lvs, leve
                                                                   finished run of the partition
 release-2       lane_partition, --release, SIGNOFF PASS, 30       none
                 checks, 12 min
-signoff-top-8   event_select, SIGNOFF PASS, 30 checks, 26 none, alone after the partition's
-                min                                               runs, with --record
+signoff-top-8   event_select, SIGNOFF PASS, 30 checks, 26 min      none, run alone after the
+                                                                  partition's runs, with --record
 =============== ================================================= =====================================
 
 The partition's bench runs through the top's RTL, so signoff-7 no longer counted for the top

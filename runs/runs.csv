@@ -66,3 +66,4 @@ signoff-9,lane_partition,sign-off,0.569,0.000,0.065,0,0,258864,"full sign-off of
 signoff-top-7,event_select,sign-off,0.305,0.000,0.107,,8192,1057968,"final-top-11 with --record beside the partition's runs: drc, lvs and levels found no finished partition run (metal1_pin_Offgrid inside its SRAMs); recorded 39.9 mW without the partitions; 27 checks pass"
 release-2,lane_partition,sign-off,0.569,0.000,0.065,0,0,258864,"signoff --release on final-8: SIGNOFF PASS, 30 checks, 12 min"
 signoff-top-8,event_select,sign-off,0.305,0.000,0.107,0,0,1057968,"final-top-11 alone, after the partition's runs, with --record: SIGNOFF PASS, 30 checks, 26 min; 78.27 mW, clock 10.68 mW, IR 0.171 %; coverage 99.8/98.7 %, mutants 90/95 %"
+release-top-1,event_select,sign-off,0.305,0.000,0.107,0,0,1057968,"signoff --release on final-top-11 after signoff-top-8: SIGNOFF PASS, 31 checks, record compared, 21 min"

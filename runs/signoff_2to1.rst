@@ -26,6 +26,8 @@ release-2       lane_partition, --release, SIGNOFF PASS, 30       none
                 checks, 12 min
 signoff-top-8   event_select, SIGNOFF PASS, 30 checks, 26 min      none, run alone after the
                                                                   partition's runs, with --record
+release-top-1   event_select, --release, SIGNOFF PASS, 31         none, record compared
+                checks, 21 min
 =============== ================================================= =====================================
 
 The partition's bench runs through the top's RTL, so signoff-7 no longer counted for the top
@@ -47,7 +49,7 @@ inside and found their pins off the 5 nm grid::
 Its figures are those of the final layout, but it recorded a power of 39.9 mW, without the
 partitions' share. signoff-top-8 ran alone, after the partition's runs had ended, on the same
 databases, and its record replaced that one. The top's release run followed on the same
-databases (release-top-1, below).
+databases (release-top-1).
 
 Figures
 -------

@@ -33,6 +33,8 @@ event_select_TOP := event_select
 event_select_FILE_LISTS := rtl/event_select.f rtl/lane_partition.f
 event_select_BLACKBOXES := lane_partition
 event_select_GDS_INPUTS := scripts/merge_top_gds.py $(BUILD)/lane_partition/final.gds
+# the top's tree holds scan_clk at the partitions' clk_core pins to the budget in the partition's scan constraints
+event_select_eco_INPUTS = $(call sdc_file,lane_partition,scan_shift)
 
 # sources named in file lists, comments and options left out
 list_sources = $(foreach list,$(1),$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(list) 2>/dev/null | grep -v '^[[:space:]]*[-+]'))
@@ -85,11 +87,12 @@ layout_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_TOP=$($(1)_TOP) \
 	FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(1)/synth.v \
 	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_LEFS="$(LEFS)" FLOW_GDS="$(GDS)" \
 	FLOW_SDC_FUNC=$(call sdc_file,$(1),func) FLOW_SDC_SCAN_SHIFT=$(call sdc_file,$(1),scan_shift) \
+	FLOW_PARTITION_SCAN_SDC=$(call sdc_file,lane_partition,scan_shift) \
 	FLOW_THREADS=$(THREADS)
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(3) FORCE
-	$$(call stamp,$(FLOW_COMMON) flow/$(1)/setup.tcl $(wildcard flow/$(1)/procs.tcl) flow/$(1)/$(2).tcl $(foreach mode,$(MODES),$$(call sdc_file,$(1),$(mode))) $(3))
+	$$(call stamp,$(FLOW_COMMON) flow/$(1)/setup.tcl $(wildcard flow/$(1)/procs.tcl) flow/$(1)/$(2).tcl $(foreach mode,$(MODES),$$(call sdc_file,$(1),$(mode))) $($(1)_$(2)_INPUTS) $(3))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports

@@ -184,6 +184,15 @@ the north within 300 ps of their mean, while the insertion over both levels stay
 and the skew within 0.8 ns. Each ``lclk<k>`` runs from its pin straight to its partition and meets
 no top cell. ``scan_clk`` reaches both muxes and the ``scan_clk`` pins of the partitions.
 
+In the scan modes ``scan_clk`` takes the early branch to the partitions' ``clk_core`` pins, whose
+length was set for ``clk_core`` alone, while the partitions' scan hold is repaired for the pin
+budget of section Scan clock latency budget of the constraints. The ECO stage therefore judges
+the four pins on the extracted wires of a repaired and rerouted round at the fast corner, and
+puts buffers in front of both muxes' ``scan_clk`` inputs until the earliest pin lies near the
+middle of the range that the budget leaves for it, with the latest at least 30 ps under its
+maximum, or the stage stops. These buffers carry no functional clock, and they delay the top's
+``clk_core`` and ``clk_cfg`` registers alike in the scan modes.
+
 Scan
 ----
 

@@ -162,3 +162,39 @@ proc read_corner_parasitics {spef} {
     read_spef -corner $corner $scaled
   }
 }
+
+# clk_core pin budget of the partition's scan constraints, counted at the fast corner
+proc scan_budget {} {
+  set handle [open $::env(FLOW_PARTITION_SCAN_SDC) r]
+  set budget {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set\s+core_pin_(min|max)\s+([0-9.]+)\s*$} $line -> bound value]} {
+      dict set budget $bound $value
+    }
+  }
+  close $handle
+  if {![dict exists $budget min] || ![dict exists $budget max]} {
+    error "no clk_core pin budget in $::env(FLOW_PARTITION_SCAN_SDC)"
+  }
+  return $budget
+}
+
+# earliest and latest arrival of scan_clk at the partitions' clk_core pins at the fast corner
+proc scan_core_pins {} {
+  set early ""
+  set late ""
+  foreach partition [instances_of_master $::partition_master] {
+    set pin [get_pins [$partition getName]/clk_core]
+    with_output_to_variable text {report_arrival -scene scan_shift_fast -digits 4 $pin}
+    if {![regexp {\(scan_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> pin_early pin_late]} {
+      error "no scan_clk arrival at [get_full_name $pin]"
+    }
+    if {$early eq "" || $pin_early < $early} {
+      set early $pin_early
+    }
+    if {$late eq "" || $pin_late > $late} {
+      set late $pin_late
+    }
+  }
+  return [list $early $late]
+}

@@ -292,6 +292,7 @@ $(foreach level,$(LEVELS),$(eval ci_command_equiv-$(level) = $$(MAKE) --no-print
 	-o $(BUILD)/$(level)/$(call last_stage,$(level)).odb equiv-$(level)))
 ci_command_equiv-selftest = $(MAKE) --no-print-directory equiv-selftest
 ci_command_floorplan-selftest = $(MAKE) --no-print-directory -o $(BUILD)/event_select/place.odb ci-check-floorplan-selftest
+ci_command_antenna-selftest = $(MAKE) --no-print-directory antenna-strict-selftest
 
 # sign-off from a clean build, one level at a time
 $(foreach level,$(LEVELS),$(eval ci_command_build-$(level) = $$(MAKE) --no-print-directory $(level)-final))
@@ -322,7 +323,7 @@ CI_STEPS := function-lane_partition function-event_select \
 	flow-event_select-synth flow-event_select-place flow-event_select \
 	check-route-lane_partition check-route-event_select check-route-selftest \
 	early-lane_partition early-event_select floorplan-lane_partition floorplan-event_select floorplan-selftest \
-	equiv-lane_partition equiv-event_select equiv-selftest
+	equiv-lane_partition equiv-event_select equiv-selftest antenna-selftest
 CI_FLOW_STEPS := flow-lane_partition-place flow-lane_partition views-lane_partition \
 	flow-event_select-synth flow-event_select-place flow-event_select \
 	check-route-lane_partition check-route-event_select
@@ -364,6 +365,30 @@ else
 bench:
 	@echo "bench: no testbench rules (tools/sim.mk) yet" >&2; exit 1
 endif
+
+# the stricter antenna deck on the top's merged GDS. it takes about 35 minutes on one thread, so it runs beside the
+# sign-off and not in CI. its self-test runs both decks on a small case whose diode only Metal2 joins, and the
+# report reader on a clean, a marked and a cut report.
+ANTENNA_GDS ?= $(BUILD)/event_select/final.gds
+ANTENNA_CASE := tests/cases/antenna
+ANTENNA_SELFTEST := $(BUILD)/ci/antenna_selftest
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict:
+	bash scripts/antenna_strict.sh $(ANTENNA_GDS) event_select $(BUILD)/antenna
+
+antenna-strict-selftest:
+	@mkdir -p $(ANTENNA_SELFTEST)
+	python3 scripts/antenna_report.py $(ANTENNA_CASE)/clean.lyrdb
+	! python3 scripts/antenna_report.py $(ANTENNA_CASE)/marker.lyrdb > $(ANTENNA_SELFTEST)/marker.txt
+	grep -q '^FAIL antenna deck: 1 markers' $(ANTENNA_SELFTEST)/marker.txt
+	! python3 scripts/antenna_report.py $(ANTENNA_CASE)/no_metal_rules.lyrdb > $(ANTENNA_SELFTEST)/cut.txt
+	grep -q '^FAIL .* lacks the rules' $(ANTENNA_SELFTEST)/cut.txt
+	python3 scripts/antenna_case.py $(PLATFORM)/gds/sg13g2_stdcell.gds $(ANTENNA_SELFTEST)/case.gds
+	ANTENNA_KEEP_DIODES=1 bash scripts/antenna_strict.sh $(ANTENNA_SELFTEST)/case.gds antenna_case $(ANTENNA_SELFTEST)/kit
+	! bash scripts/antenna_strict.sh $(ANTENNA_SELFTEST)/case.gds antenna_case $(ANTENNA_SELFTEST)/strict \
+	  > $(ANTENNA_SELFTEST)/strict.txt
+	grep -q '^antenna Ant.b_Metal1: ' $(ANTENNA_SELFTEST)/strict.txt
+	@echo "PASS stricter antenna deck: the case passes the kit's deck and fails this one, and the reader fails a marked and a cut report"
 
 # own checks: reset, scan shift, flat timing, clocks, lane capture
 include tools/checks.mk

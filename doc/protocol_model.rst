@@ -532,5 +532,23 @@ so that the other lanes' third slice waits in the FIFO while lane 0 lags. The ca
 end-of-slice is covered by run ``numbers``, in which one lane leaves out its end-of-slice
 word of slice 60,001, and two other lanes leave out words across the wrap. A word left out
 at the lane reaches the sequencer as a lost word does, and the run checks the missing
-flag, the lanes of the next slice and PARTS_MISSING. A loss at a full FIFO itself, with its
-lane counter, is not run.
+flag, the lanes of the next slice and PARTS_MISSING.
+
+A loss at a full FIFO is case fifo_lost_end at the end of run ``numbers``. Lane 0 closes
+slices n and n + 1 while the other lanes hold back their close of n, so its sorter has no
+free half. Seventeen hits of n + 2 fill the FIFO and the sorter's input, and an eighteenth
+is dropped. After eight lane-clock cycles without a word a nineteenth hit fills the FIFO
+again and is followed at once by the end-of-slice words of n + 2 and n + 3 and one more
+hit. The first end-of-slice waits in the register and the second is lost, because the
+entry that the sorter frees by dropping its oldest hit reaches the lane no sooner than the
+third lane-clock cycle after the fill. The hit behind them finds the register occupied and
+is dropped. Once the other lanes close n to n + 6 and lane 0 sends n + 4 to n + 6, the
+case expects lane 0's part of n + 2 with 15 hits and the FIFO overflow and no-half drop
+flags, its part of n + 3 missing, and its part of n + 4 with exactly the hits sent after
+the lost word and the FIFO overflow flag. Lane 0's counters read 2 FIFO drops, 1 lost
+end-of-slice and 3 no-half drops, the other lanes' read zero and PARTS_MISSING reads 1.
+The testbench model follows a lane FIFO only while the sorter certainly waits for a half.
+The interface, section Overflow, does not settle the FIFO overflow flag of a slice whose
+end-of-slice waited with none of its hits dropped, nor that of the slice that takes the
+hits of a lost end-of-slice, so the model leaves both open and the case drops a hit in
+each.

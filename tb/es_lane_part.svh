@@ -4,6 +4,9 @@ class es_lane_part;
   logic [29:0] hits [$];
   bit missing;
   bit slot_overflow;
+  bit fifo_overflow;
+  bit nohalf_drop;
+  bit fifo_flag_open;
   bit lossy;
   realtime close_time;
 
@@ -12,6 +15,9 @@ class es_lane_part;
     this.number = number;
     missing = 0;
     slot_overflow = 0;
+    fifo_overflow = 0;
+    nohalf_drop = 0;
+    fifo_flag_open = 0;
     lossy = 0;
     close_time = 0;
   endfunction

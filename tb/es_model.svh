@@ -15,6 +15,19 @@ class es_model;
   bit slot_flag [LANES];
   realtime guard_until [LANES];
   realtime last_close [LANES];
+  realtime lane_period [LANES];
+
+  // lane FIFO, followed only while the sorter certainly waits for a half; a stored word has its
+  // part, and an end of slice has none
+  bit fifo_tracking [LANES];
+  bit fifo_known [LANES];
+  int fifo_count [LANES];
+  es_lane_part fifo_owner [LANES][$];
+  logic [29:0] fifo_hit [LANES][$];
+  bit fifo_full [LANES];
+  bit hold_valid [LANES];
+  realtime free_earliest [LANES];
+  realtime free_latest [LANES];
 
   // sequencer
   bit core_reset;
@@ -32,7 +45,11 @@ class es_model;
   int region_drops [LANES];
   int slot_drops [LANES];
   int hits_seen [LANES];
+  int fifo_drops [LANES];
+  int nohalf_drops [LANES];
+  int lost_ends [LANES];
   bit lane_counters_exact [LANES];
+  bit fifo_followed [LANES];
 
   // committed condition sets, each active from some time in [set_from, set_latest]
   es_condition_set sets [$];
@@ -57,7 +74,9 @@ class es_model;
       leaving_part[k] = null;
       guard_until[k] = 0;
       last_close[k] = -1.0e9;
+      lane_period[k] = 20.0;
       slot_flag[k] = 0;
+      fifo_clear(k);
     end
     core_reset = 1;
     running = 0;
@@ -87,7 +106,11 @@ class es_model;
       region_drops[k] = 0;
       slot_drops[k] = 0;
       hits_seen[k] = 0;
+      fifo_drops[k] = 0;
+      nohalf_drops[k] = 0;
+      lost_ends[k] = 0;
       lane_counters_exact[k] = 1;
+      fifo_followed[k] = 1;
     end
   endfunction
 
@@ -107,6 +130,150 @@ class es_model;
       open_slots[k][r] = 0;
   endfunction
 
+  // The FIFO holds FIFO_DEPTH words and the sorter one more. While no half is free the sorter reads
+  // and drops the oldest hit once the FIFO is full, and the lane sees that entry free only after
+  // both pointer synchronizers, three or four lane-clock cycles after the word that filled it.
+  function void fifo_clear(int k);
+    fifo_tracking[k] = 0;
+    fifo_known[k] = 1;
+    fifo_count[k] = 0;
+    fifo_owner[k].delete();
+    fifo_hit[k].delete();
+    fifo_full[k] = 0;
+    hold_valid[k] = 0;
+    free_earliest[k] = 0;
+    free_latest[k] = 0;
+  endfunction
+
+  // where a word's fate depends on the phase of the crossing the prediction ends, and until the next
+  // reset the lane is taken to lose no word, as outside a stall
+  function void fifo_unknown(int k);
+    fifo_clear(k);
+    fifo_known[k] = 0;
+    fifo_followed[k] = 0;
+  endfunction
+
+  function void fifo_store(int k, es_lane_part owner, logic [29:0] hit, realtime now);
+    fifo_owner[k].push_back(owner);
+    fifo_hit[k].push_back(hit);
+    fifo_count[k]++;
+    if (fifo_count[k] < FIFO_DEPTH + 1)
+      return;
+    fifo_full[k] = 1;
+    free_earliest[k] = now + 3.0 * lane_period[k];
+    free_latest[k] = now + 4.0 * lane_period[k];
+    head_drop(k);
+  endfunction
+
+  function void head_drop(int k);
+    es_lane_part owner = fifo_owner[k].pop_front();
+    logic [29:0] hit = fifo_hit[k].pop_front();
+    int index [$];
+    fifo_count[k]--;
+    if (owner == null) begin
+      fifo_unknown(k);
+      return;
+    end
+    // a hit that the part does not hold was counted at a full region
+    index = owner.hits.find_first_index(x) with (x === hit);
+    if (index.size() == 0) begin
+      fifo_unknown(k);
+      return;
+    end
+    owner.hits.delete(index[0]);
+    if (owner == open_part[k])
+      open_slots[k][hit[29:26]]--;
+    owner.nohalf_drop = 1;
+    nohalf_drops[k]++;
+
+    // an end of slice at the head would close at once without a half
+    if (fifo_owner[k].size() > 0 && fifo_owner[k][0] == null)
+      fifo_unknown(k);
+  endfunction
+
+  // entries freed before now, each taken by a waiting end of slice, which fills the FIFO again
+  function void fifo_advance(int k, realtime now);
+    while (fifo_tracking[k] && fifo_full[k] && now > free_latest[k] + 0.5 * lane_period[k]) begin
+      if (!hold_valid[k]) begin
+        fifo_full[k] = 0;
+        break;
+      end
+      hold_valid[k] = 0;
+      fifo_owner[k].push_back(null);
+      fifo_hit[k].push_back('0);
+      fifo_count[k]++;
+      free_earliest[k] += 3.0 * lane_period[k];
+      free_latest[k] += 4.0 * lane_period[k];
+      head_drop(k);
+    end
+  endfunction
+
+  function bit fifo_window(int k, realtime now);
+    return fifo_full[k] && now >= free_earliest[k] - 0.5 * lane_period[k];
+  endfunction
+
+  // the sorter waits for a half when the lane's two halves hold closed slices that are not decided
+  function void fifo_stall_check(int k);
+    if (fifo_tracking[k] || !fifo_known[k])
+      return;
+    if (running && takes_part(k) && queue[k].size() >= 2 && open_part[k].hits.size() == 0)
+      fifo_tracking[k] = 1;
+  endfunction
+
+  // a decided part may free its half from now on, and the FIFO then drains
+  function void fifo_stall_end(int k);
+    if (!fifo_tracking[k])
+      return;
+    fifo_advance(k, $realtime);
+    if (hold_valid[k])
+      fifo_unknown(k);
+    else
+      fifo_clear(k);
+  endfunction
+
+  // 1: the word is taken by the FIFO rules and must not reach the part
+  function bit fifo_word(int k, logic [31:0] word);
+    bit is_end = (word[31:30] == WORD_END);
+    if (!is_end)
+      fifo_stall_check(k);
+    if (!fifo_tracking[k])
+      return 0;
+    fifo_advance(k, $realtime);
+
+    if (!is_end) begin
+      if (hold_valid[k] || (fifo_full[k] && !fifo_window(k, $realtime))) begin
+        fifo_drops[k]++;
+        open_part[k].fifo_overflow = 1;
+        return 1;
+      end
+      if (fifo_window(k, $realtime) || int'(word[29:26]) >= REGIONS) begin
+        fifo_unknown(k);
+        return 0;
+      end
+      fifo_store(k, open_part[k], word[29:0], $realtime);
+      return 0;
+    end
+
+    if (fifo_window(k, $realtime) || fifo_count[k] == 0) begin
+      fifo_unknown(k);
+      return 0;
+    end
+    if (fifo_full[k] && hold_valid[k]) begin
+      // the next close takes this slice's hits, and whether that sets its FIFO flag is not specified
+      lost_ends[k]++;
+      open_part[k].fifo_flag_open = 1;
+      return 1;
+    end
+    // a held end of slice with no hit of its slice dropped may or may not flag its slice
+    if (fifo_full[k]) begin
+      hold_valid[k] = 1;
+      open_part[k].fifo_flag_open = 1;
+    end
+    else
+      fifo_store(k, null, '0, $realtime);
+    return 0;
+  endfunction
+
   // lane port, one complete word at its falling-edge sample
   function void lane_word(int k, logic [31:0] word);
     if (core_reset || !enabled[k])
@@ -119,6 +286,8 @@ class es_model;
         hits_seen[k]++;
         if (in_lossy_window())
           open_part[k].lossy = 1;
+        if (fifo_word(k, word))
+          return;
         if (region >= REGIONS) begin
           region_drops[k]++;
           return;
@@ -148,6 +317,8 @@ class es_model;
         end
         else begin
           es_lane_part part = open_part[k];
+          if (fifo_word(k, word))
+            return;
           part.number = word[15:0];
           part.close_time = $realtime;
           part.slot_overflow = slot_flag[k];
@@ -258,6 +429,7 @@ class es_model;
           continue;
         if (queue[k][0].number == expected_number) begin
           part = queue[k].pop_front();
+          fifo_stall_end(k);
           if (part.close_time > slice.last_close_time)
             slice.last_close_time = part.close_time;
         end
@@ -295,6 +467,7 @@ class es_model;
       enabled[k] = 0;
       aligned[k] = 0;
       discarding[k] = 0;
+      fifo_clear(k);
       if (queue[k].size() > 0)
         counters_exact = 0;
       queue[k].delete();
@@ -325,6 +498,7 @@ class es_model;
     aligned[k] = 0;
     queue[k].delete();
     new_open_part(k);
+    fifo_clear(k);
     slot_flag[k] = 0;
     guard_until[k] = $realtime + guard_ns;
   endfunction
@@ -338,6 +512,7 @@ class es_model;
       discarding[k] = 0;
       queue[k].delete();
       open_part[k] = null;
+      fifo_clear(k);
     end
     clear_counters();
   endfunction

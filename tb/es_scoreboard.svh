@@ -200,8 +200,9 @@ class es_scoreboard;
         end
       end
       else begin
-        logic [3:0] expected_flags = {part.missing, 1'b0, part.slot_overflow, 1'b0};
-        if (flags != expected_flags)
+        logic [3:0] expected_flags = {part.missing, part.nohalf_drop, part.slot_overflow, part.fifo_overflow};
+        logic [3:0] checked = {3'b111, !part.fifo_flag_open || part.fifo_overflow};
+        if ((flags & checked) != (expected_flags & checked))
           error($sformatf("slice %0d lane %0d flags %b, expected %b", number, k, flags, expected_flags));
         if (!same_multiset(got[k], part.hits))
           error($sformatf("slice %0d lane %0d hits differ: %0d received, %0d expected", number, k, got[k].size(), part.hits.size()));

@@ -250,6 +250,8 @@ module event_select_tb;
     end
 
     model = new();
+    for (int k = 0; k < LANES; k++)
+      model.lane_period[k] = lane_period[k];
     scoreboard = new(model);
     scoreboard.core_period = period_ns;
     scoreboard.decision_to_header = DECISION_TO_HEADER;
@@ -826,8 +828,8 @@ module event_select_tb;
         bench_error($sformatf("lane %0d idle words %0d, model %0d", k, drops[STAT_IDLE][15:0], model.idle_words[k]));
       if (drops[STAT_FRAME][15:0] != 16'(model.frame_errors[k]))
         bench_error($sformatf("lane %0d frame errors %0d, model %0d", k, drops[STAT_FRAME][15:0], model.frame_errors[k]));
-      if (drops[STAT_LOST_END][15:0] != 16'd0)
-        bench_error($sformatf("lane %0d lost %0d end-of-slice words", k, drops[STAT_LOST_END][15:0]));
+      if (drops[STAT_LOST_END][15:0] != 16'(model.lost_ends[k]))
+        bench_error($sformatf("lane %0d lost %0d end-of-slice words, model %0d", k, drops[STAT_LOST_END][15:0], model.lost_ends[k]));
       if (drops[STAT_REGION][15:0] != 16'(model.region_drops[k]))
         bench_error($sformatf("lane %0d region drops %0d, model %0d", k, drops[STAT_REGION][15:0], model.region_drops[k]));
       if (lossy) begin
@@ -841,9 +843,9 @@ module event_select_tb;
       else begin
         if (drops[STAT_SLOT][15:0] != 16'(model.slot_drops[k]))
           bench_error($sformatf("lane %0d slot drops %0d, model %0d", k, drops[STAT_SLOT][15:0], model.slot_drops[k]));
-        if (drops[STAT_FIFO][15:0] != '0 || drops[STAT_NOHALF][15:0] != '0)
-          bench_error($sformatf("lane %0d dropped hits with no back-pressure (fifo %0d, no-half %0d)", k,
-                                drops[STAT_FIFO][15:0], drops[STAT_NOHALF][15:0]));
+        if (drops[STAT_FIFO][15:0] != 16'(model.fifo_drops[k]) || drops[STAT_NOHALF][15:0] != 16'(model.nohalf_drops[k]))
+          bench_error($sformatf("lane %0d dropped hits (fifo %0d, no-half %0d), model %0d and %0d", k,
+                                drops[STAT_FIFO][15:0], drops[STAT_NOHALF][15:0], model.fifo_drops[k], model.nohalf_drops[k]));
       end
     end
   endtask
@@ -1243,6 +1245,8 @@ module event_select_tb;
     logic [31:0] value;
     bit ok;
     int polls;
+    logic [15:0] number;
+    int start_errors;
     tready_mode = 0;
     bring_up(16'd59999, 3);
 
@@ -1294,6 +1298,12 @@ module event_select_tb;
     drain();
     check_counters();
     check_status();
+
+    // an end of slice held and one lost at a full FIFO
+    start_errors = review_error_count();
+    number = 16'd100;
+    review_fifo_lost_end(number);
+    review_result("fifo_lost_end", start_errors);
   endtask
 
   task automatic run_dead_lane();

@@ -613,14 +613,20 @@ close without a half, two such closes queued             dropped, CLOSES_DROPPED
 
 A flag marks the slice whose hits were lost. Only hits wait for a half.
 While no half is free the sorter stalls on a hit, and it starts to drop
-hits only once the FIFO is full. An end-of-slice word that finds no free
-half closes its slice without a half at once, whether or not the FIFO is
-full. An end-of-slice word is never dropped while the FIFO or its register
-has room, and it always closes its slice.
+hits only once the FIFO is full. Beside the 16 entries of the FIFO the
+sorter holds one word in its input register on clk_core, so the FIFO of a
+stalled lane is full once 17 words wait. An end-of-slice word that finds no
+free half closes its slice without a half at once, whether or not the FIFO
+is full. An end-of-slice word is never dropped while the FIFO or its
+register has room, and it always closes its slice.
 
-A lost end-of-slice keeps slice N open until the lane's next close shows its
-part missing. The other lanes can run out of free halves meanwhile, so their
-next slice can lose hits, which are counted and flagged by the rules above.
+An end-of-slice word that waits in the register flags its slice FIFO
+overflow even when none of the slice's hits were dropped. A lost
+end-of-slice keeps slice N open until the lane's next close shows its part
+missing. That close takes the hits of N with its own, and its slice is
+flagged FIFO overflow even when none of those hits were dropped. The other
+lanes can run out of free halves meanwhile, so their next slice can lose
+hits, which are counted and flagged by the rules above.
 
 Disabling a lane and restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -547,8 +547,23 @@ case expects lane 0's part of n + 2 with 15 hits and the FIFO overflow and no-ha
 flags, its part of n + 3 missing, and its part of n + 4 with exactly the hits sent after
 the lost word and the FIFO overflow flag. Lane 0's counters read 2 FIFO drops, 1 lost
 end-of-slice and 3 no-half drops, the other lanes' read zero and PARTS_MISSING reads 1.
-The testbench model follows a lane FIFO only while the sorter certainly waits for a half.
-The interface, section Overflow, does not settle the FIFO overflow flag of a slice whose
-end-of-slice waited with none of its hits dropped, nor that of the slice that takes the
-hits of a lost end-of-slice, so the model leaves both open and the case drops a hit in
-each.
+
+Both FIFO overflow flags of that case would also follow from a dropped hit, so case
+fifo_held_end, which follows it in run ``numbers``, drops none at the FIFO. Lane 0 again
+closes n and n + 1 and sends seventeen hits of n + 2, but every later word that fills the
+FIFO comes after eight idle lane-clock cycles: the end-of-slice of n + 2, then two hits of
+n + 3, the second followed at once by the end-of-slice words of n + 3 and n + 4. Each fill,
+the held word's included, makes the sorter drop the oldest hit of n + 2, five in all. The
+end-of-slice of n + 3 waits in the register with both its hits stored, and that of n + 4 is
+lost. Lane 0 sends again from n + 5. The case expects lane 0's part of n + 2 with 12 hits
+and the no-half drop flag alone, its part of n + 3 with 2 hits and the FIFO overflow flag,
+its part of n + 4 missing, and its part of n + 5, which holds only hits sent after the
+stall, with 10 hits and the FIFO overflow flag. Lane 0's counters read no FIFO drop, 1
+lost end-of-slice and 5 no-half drops. Both flags are those of the interface, section
+Overflow.
+
+The testbench model follows a lane FIFO only while the sorter certainly waits for a half,
+and it predicts every flag of the parts whose words it follows. Where a word's fate
+depends on the phase of the pointer crossing, the model stops following that lane's FIFO
+until the next reset and leaves the FIFO overflow flag of the lane's open part unchecked.
+Both cases fail when the model stops following lane 0.

@@ -145,12 +145,15 @@ class es_model;
     free_latest[k] = 0;
   endfunction
 
-  // where a word's fate depends on the phase of the crossing the prediction ends, and until the next
-  // reset the lane is taken to lose no word, as outside a stall
+  // where a word's fate depends on the phase of the crossing the prediction ends, the open part's
+  // FIFO flag is left open, and until the next reset the lane is taken to lose no word, as outside
+  // a stall
   function void fifo_unknown(int k);
     fifo_clear(k);
     fifo_known[k] = 0;
     fifo_followed[k] = 0;
+    if (open_part[k] != null)
+      open_part[k].fifo_flag_open = 1;
   endfunction
 
   function void fifo_store(int k, es_lane_part owner, logic [29:0] hit, realtime now);
@@ -258,16 +261,16 @@ class es_model;
       fifo_unknown(k);
       return 0;
     end
+    // a lost end of slice leaves its hits to the next close, and a held one closes its slice,
+    // flagged either way even with no hit dropped
     if (fifo_full[k] && hold_valid[k]) begin
-      // the next close takes this slice's hits, and whether that sets its FIFO flag is not specified
       lost_ends[k]++;
-      open_part[k].fifo_flag_open = 1;
+      open_part[k].fifo_overflow = 1;
       return 1;
     end
-    // a held end of slice with no hit of its slice dropped may or may not flag its slice
     if (fifo_full[k]) begin
       hold_valid[k] = 1;
-      open_part[k].fifo_flag_open = 1;
+      open_part[k].fifo_overflow = 1;
     end
     else
       fifo_store(k, null, '0, $realtime);

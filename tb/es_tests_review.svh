@@ -542,6 +542,67 @@
     number = 16'd3;
   endtask
 
+  // lane counters and STATUS while the lane's sorter waits for a half
+  task automatic review_fifo_stalled(int lane, logic [15:0] first, int lane_values [3]);
+    int lane_counts [3] = '{STAT_FIFO, STAT_LOST_END, STAT_NOHALF};
+    logic [31:0] value;
+    bit ok;
+    wait_lane_idle(lane);
+    #1000;
+
+    reg_read(REG_STATUS, value, ok);
+    if (ok && value[31:16] != first)
+      bench_error($sformatf("STATUS %h while lane %0d waits for a half, expected slice %0d next", value, lane, first));
+    foreach (lane_counts[i]) begin
+      reg_read(12'h040 + 12'(32 * lane + 4 * lane_counts[i]), value, ok);
+      if (ok && value != 32'(lane_values[i]))
+        bench_error($sformatf("lane %0d counter %0d reads %0d at the full FIFO, expected %0d", lane, lane_counts[i], value, lane_values[i]));
+    end
+    if (!model.fifo_followed[lane])
+      bench_error($sformatf("the model cannot predict lane %0d's FIFO", lane));
+  endtask
+
+  // the other lanes close seven slices from first with 10 hits each, the stalled lane sends again
+  // from slice first + resume, and every header flag and count is compared exactly
+  task automatic review_fifo_released(int lane, logic [15:0] first, int resume, logic [3:0] lane_flags [7],
+                                      int lane_hits [7], int lane_values [3]);
+    int lane_counts [3] = '{STAT_FIFO, STAT_LOST_END, STAT_NOHALF};
+    realtime origin = $realtime + 100.0;
+    realtime period = 800.0;
+    for (int i = 0; i < 7; i++)
+      for (int k = 0; k < LANES; k++)
+        if (k != lane || i >= resume)
+          stimulus.queue_slice(k, first + 16'(i), 10, 0, origin + i * period + lane_skew[k]);
+    drain(1000.0);
+
+    for (int i = 0; i < 7; i++) begin
+      logic [15:0] n = first + 16'(i);
+      review_expect_header(n, 1);
+      if (!review_header_flags.exists(n))
+        continue;
+      for (int k = 0; k < LANES; k++) begin
+        logic [3:0] flags = review_header_flags[n][4 * k +: 4];
+        int count = int'(review_header_counts[n][10 * k +: 10]);
+        logic [3:0] expected_flags = (k == lane) ? lane_flags[i] : 4'b0000;
+        int expected_count = (k == lane) ? lane_hits[i] : 10;
+        if (flags != expected_flags || count != expected_count)
+          bench_error($sformatf("slice %0d lane %0d flags %b and %0d hits, expected %b and %0d", n, k, flags, count,
+                                expected_flags, expected_count));
+      end
+    end
+    reg_check(REG_PARTS_MISSING, 32'd1);
+    reg_check(REG_CLOSES_DROPPED, 32'd0);
+    reg_check(REG_HALVES_RELEASED, 32'd0);
+    reg_check(REG_SLICES_DECIDED, 32'd7);
+    for (int k = 0; k < LANES; k++)
+      foreach (lane_counts[i])
+        reg_check(12'h040 + 12'(32 * k + 4 * lane_counts[i]), (k == lane) ? 32'(lane_values[i]) : 32'd0);
+    if (!model.fifo_followed[lane])
+      bench_error($sformatf("the model lost lane %0d's FIFO", lane));
+    check_counters();
+    check_status();
+  endtask
+
   // lane 0 fills its FIFO while both its halves wait for the other lanes' first close, so one end of
   // slice waits for an entry and the next is lost
   task automatic review_fifo_lost_end(inout logic [15:0] number);
@@ -551,12 +612,7 @@
     logic [31:0] hits [20];
     logic [3:0] lane_flags [7] = '{4'b0000, 4'b0000, 4'b0101, 4'b1000, 4'b0001, 4'b0000, 4'b0000};
     int lane_hits [7] = '{6, 6, 15, 0, 10, 10, 10};
-    int lane_counts [3] = '{STAT_FIFO, STAT_LOST_END, STAT_NOHALF};
     int lane_values [3] = '{2, 1, 3};
-    realtime origin;
-    realtime period;
-    logic [31:0] value;
-    bit ok;
 
     review_forget_headers();
     tready_mode = 0;
@@ -565,8 +621,7 @@
     align_all(number);
 
     // two closed slices hold both halves
-    origin = $realtime + 100.0;
-    stimulus.queue_slice(LANE, first, 6, 0, origin);
+    stimulus.queue_slice(LANE, first, 6, 0, $realtime + 100.0);
     stimulus.queue_slice(LANE, first + 16'd1, 6, 0, 0);
 
     // 17 hits fill the FIFO and the sorter's input, so the sorter drops the oldest and the 18th is
@@ -583,55 +638,55 @@
     stimulus.push_word(LANE, stimulus.end_word(first + 16'd2), 2'b11, 0);
     stimulus.push_word(LANE, stimulus.end_word(first + 16'd3), 2'b11, 0);
     stimulus.push_word(LANE, hits[19], 2'b11, 0);
-    wait_lane_idle(LANE);
-    #1000;
+    review_fifo_stalled(LANE, first, lane_values);
 
-    reg_read(REG_STATUS, value, ok);
-    if (ok && value[31:16] != first)
-      bench_error($sformatf("STATUS %h while lane %0d waits for a half, expected slice %0d next", value, LANE, first));
-    foreach (lane_counts[i]) begin
-      reg_read(12'h040 + 12'(32 * LANE + 4 * lane_counts[i]), value, ok);
-      if (ok && value != 32'(lane_values[i]))
-        bench_error($sformatf("lane %0d counter %0d reads %0d at the full FIFO, expected %0d", LANE, lane_counts[i], value, lane_values[i]));
-    end
-    if (!model.fifo_followed[LANE])
-      bench_error($sformatf("the model cannot predict lane %0d's FIFO", LANE));
+    review_fifo_released(LANE, first, 4, lane_flags, lane_hits, lane_values);
+    number = first + 16'd7;
+  endtask
 
-    // the other lanes close every slice, and lane 0 sends again once its halves are free
-    origin = $realtime + 100.0;
-    period = 800.0;
-    for (int i = 0; i < 7; i++)
-      for (int k = 0; k < LANES; k++)
-        if (k != LANE || i >= 4)
-          stimulus.queue_slice(k, first + 16'(i), 10, 0, origin + i * period + lane_skew[k]);
-    drain(1000.0);
+  // as above, but no hit is dropped at the FIFO: the slice whose end of slice waits keeps all its
+  // hits, and the slice that takes the hits of the lost end of slice gets only hits sent later
+  task automatic review_fifo_held_end(inout logic [15:0] number);
+    localparam int LANE = 0;
+    logic [15:0] first = number + 16'd1;
+    logic [3:0] no_regions [$];
+    logic [31:0] hits [19];
+    logic [3:0] lane_flags [7] = '{4'b0000, 4'b0000, 4'b0100, 4'b0001, 4'b1000, 4'b0001, 4'b0000};
+    int lane_hits [7] = '{6, 6, 12, 2, 0, 10, 10};
+    int lane_values [3] = '{0, 1, 5};
 
-    for (int i = 0; i < 7; i++) begin
-      logic [15:0] n = first + 16'(i);
-      review_expect_header(n, 1);
-      if (!review_header_flags.exists(n))
-        continue;
-      for (int k = 0; k < LANES; k++) begin
-        logic [3:0] flags = review_header_flags[n][4 * k +: 4];
-        int count = int'(review_header_counts[n][10 * k +: 10]);
-        logic [3:0] expected_flags = (k == LANE) ? lane_flags[i] : 4'b0000;
-        int expected_count = (k == LANE) ? lane_hits[i] : 10;
-        if (flags != expected_flags || count != expected_count)
-          bench_error($sformatf("slice %0d lane %0d flags %b and %0d hits, expected %b and %0d", n, k, flags, count,
-                                expected_flags, expected_count));
-      end
-    end
-    reg_check(REG_PARTS_MISSING, 32'd1);
-    reg_check(REG_CLOSES_DROPPED, 32'd0);
-    reg_check(REG_HALVES_RELEASED, 32'd0);
-    reg_check(REG_SLICES_DECIDED, 32'd7);
-    for (int k = 0; k < LANES; k++)
-      foreach (lane_counts[i])
-        reg_check(12'h040 + 12'(32 * k + 4 * lane_counts[i]), (k == LANE) ? 32'(lane_values[i]) : 32'd0);
-    if (!model.fifo_followed[LANE])
-      bench_error($sformatf("the model lost lane %0d's FIFO", LANE));
-    check_counters();
-    check_status();
+    review_forget_headers();
+    tready_mode = 0;
+    core_reset_pulse(16);
+    #400;
+    align_all(number);
+
+    // two closed slices hold both halves
+    stimulus.queue_slice(LANE, first, 6, 0, $realtime + 100.0);
+    stimulus.queue_slice(LANE, first + 16'd1, 6, 0, 0);
+
+    // every word that fills the FIFO makes the sorter drop the oldest hit, which is always one of
+    // the 17 of slice first + 2, and eight idle cycles let the freed entry reach the lane
+    foreach (hits[i])
+      hits[i] = stimulus.hit_word(LANE, (i < 17) ? first + 16'd2 : first + 16'd3, i, 0, no_regions);
+    for (int i = 0; i < 17; i++)
+      stimulus.push_word(LANE, hits[i], 2'b11, 0);
+    repeat (8)
+      stimulus.push_word(LANE, '0, 2'b00, 0);
+    stimulus.push_word(LANE, stimulus.end_word(first + 16'd2), 2'b11, 0);
+    repeat (8)
+      stimulus.push_word(LANE, '0, 2'b00, 0);
+    stimulus.push_word(LANE, hits[17], 2'b11, 0);
+    repeat (8)
+      stimulus.push_word(LANE, '0, 2'b00, 0);
+
+    // the second hit of first + 3 fills the FIFO, its end of slice waits and the next is lost
+    stimulus.push_word(LANE, hits[18], 2'b11, 0);
+    stimulus.push_word(LANE, stimulus.end_word(first + 16'd3), 2'b11, 0);
+    stimulus.push_word(LANE, stimulus.end_word(first + 16'd4), 2'b11, 0);
+    review_fifo_stalled(LANE, first, lane_values);
+
+    review_fifo_released(LANE, first, 5, lane_flags, lane_hits, lane_values);
     number = first + 16'd7;
   endtask
 

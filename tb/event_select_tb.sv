@@ -1304,6 +1304,11 @@ module event_select_tb;
     number = 16'd100;
     review_fifo_lost_end(number);
     review_result("fifo_lost_end", start_errors);
+
+    // an end of slice held at a full FIFO with none of its hits dropped
+    start_errors = review_error_count();
+    review_fifo_held_end(number);
+    review_result("fifo_held_end", start_errors);
   endtask
 
   task automatic run_dead_lane();

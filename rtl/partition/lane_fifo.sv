@@ -90,7 +90,7 @@ module lane_fifo
       end
       hold_valid <= hold_load | (hold_valid & write_full);
       if (hold_load) begin
-        hold_overflow <= overflow;
+        hold_overflow <= overflow | write_full;
         hold_number <= word_body[SLICE_NUMBER_WIDTH-1:0];
       end
       overflow <= ~end_accepted & (overflow | drop_hit | lost_end);

@@ -373,10 +373,10 @@ partition's repair. Before this budget, flat scan hold met with 27 ps at the fas
 missed by 0.223 ns (0.149 ns at the slow corner) on the layout with the SRAMs in one row, whose ``scan_clk`` pins
 came 0.4 ns earlier while the partition still assumed both pins at the same time.
 
-The top's flow holds the ``clk_core`` side to the budget (section Clocks of the top's floorplan). Its ECO stage
-measures the four ``clk_core`` pins at the fast corner on extracted wires and delays the scan input of both clock
-muxes until the earliest pin lies near the middle of its range. The ``scan_clk`` pins follow a buffered net, and
-only the flat check holds them to the budget.
+The top's flow holds both sides to the budget (section Clocks of the top's floorplan). Its ECO stage measures
+the four ``clk_core`` pins and the four ``scan_clk`` pins at the fast corner on extracted wires, and delays the
+scan input of both clock muxes or the root of the ``scan_clk`` branch until the earliest pin of each side lies near
+the middle of its range.
 
 Timing views
 ------------

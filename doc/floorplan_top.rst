@@ -182,16 +182,25 @@ in the same way, because the two clocks are timed as a synchronous pair.
 The tree must bring the host-link stages at the west and east ends and the stream registers at
 the north within 300 ps of their mean, while the insertion over both levels stays within 5.1 ns
 and the skew within 0.8 ns. Each ``lclk<k>`` runs from its pin straight to its partition and meets
-no top cell. ``scan_clk`` reaches both muxes and the ``scan_clk`` pins of the partitions.
+no top cell.
 
-In the scan modes ``scan_clk`` takes the early branch to the partitions' ``clk_core`` pins, whose
-length was set for ``clk_core`` alone, while the partitions' scan hold is repaired for the pin
-budget of section Scan clock latency budget of the constraints. The ECO stage therefore judges
-the four pins on the extracted wires of a repaired and rerouted round at the fast corner, and
-puts buffers in front of both muxes' ``scan_clk`` inputs until the earliest pin lies near the
-middle of the range that the budget leaves for it, with the latest at least 30 ps under its
-maximum, or the stage stops. These buffers carry no functional clock, and they delay the top's
+``scan_clk`` reaches both muxes from its input buffer, and the partitions' ``scan_clk`` pins
+through a branch of its own with the four levels of the early branch, two rows above it. Before
+that branch the pins hung on repair buffers that treated the net as data, and their arrival
+moved by 0.4 ns between builds. In the scan modes ``scan_clk`` also takes the early branch to
+the ``clk_core`` pins, whose length was set for ``clk_core`` alone, while the partitions' scan
+hold is repaired for the pin budgets of section Scan clock latency budget of the constraints.
+The ECO stage therefore judges both sets of pins on the extracted wires of a repaired and
+rerouted round at the fast corner. It puts buffers in front of both muxes' ``scan_clk`` inputs,
+or in front of the ``scan_clk`` branch, until the earliest pin of each set lies near the middle
+of the range that its budget leaves for it, and stops when a pin stays outside its budget less
+20 ps. These buffers carry no functional clock, and the clock-mux side delays the top's
 ``clk_core`` and ``clk_cfg`` registers alike in the scan modes.
+
+The lane inputs run from their pins through one input buffer each to the partitions. The ports'
+nets, the buffers and their output nets are kept from repair after the tree is built, because
+hold repair on the estimated wires put delay cells on a few of them, which spread the data
+arrivals of the capture window by up to 0.7 ns at the slow corner.
 
 Scan
 ----

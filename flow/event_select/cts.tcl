@@ -171,6 +171,65 @@ foreach pair {0 1} {
     [$partition findITerm clk_core] connect $leaf_net
   }
 }
+# scan_clk to the partitions: the same four levels from the port's input buffer, two rows above the clk_core
+# branch. placement left the partitions' scan_clk pins on a chain of repair buffers that treats them as data, and
+# their arrival moved by 0.4 ns between builds, while the partitions' scan hold is repaired for a budget. the old
+# chain is taken out, and the branch is kept from later repair.
+set scan_loads [[[[block] findBTerm scan_clk] getNet] getITerms]
+if {[llength $scan_loads] != 1} {
+  error "scan_clk should drive its input buffer alone"
+}
+set scan_input [[lindex $scan_loads 0] getInst]
+set scan_root [[$scan_input findITerm X] getNet]
+set scan_pin_xs {}
+set stale {}
+foreach partition $partitions {
+  set iterm [$partition findITerm scan_clk]
+  set pin [$iterm getBBox]
+  lappend scan_pin_xs [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  lappend stale [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
+# repair buffers and inverters left without a load
+while {[llength $stale]} {
+  set next {}
+  foreach name [lsort -unique $stale] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || $net eq $scan_root || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [[lindex [$net getITerms] 0] getInst]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  set stale $next
+}
+
+set scan_branch_y [expr {$branch_y + 2 * $row_height}]
+lassign [$scan_input getLocation] scan_x scan_y
+set scan_branch_root [branch_buffer scan_branch_root $branch_cell [microns $scan_x] [microns $scan_y] $scan_root]
+set scan_centre [branch_buffer scan_branch_centre $branch_cell [mean $scan_pin_xs] $scan_branch_y $scan_branch_root]
+foreach pair {0 1} {
+  set pair_x [mean [lrange $scan_pin_xs [expr {2 * $pair}] [expr {2 * $pair + 1}]]]
+  set pair_net [branch_buffer scan_branch_pair$pair $branch_cell $pair_x $scan_branch_y $scan_centre]
+  foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set leaf_net [branch_buffer scan_branch_lane$lane $branch_leaf_cell [lindex $scan_pin_xs $lane] $scan_branch_y \
+      $pair_net]
+    [[lindex $partitions $lane] findITerm scan_clk] connect $leaf_net
+  }
+}
+set scan_branch_nets {}
+set scan_branch_cells {}
+foreach name {root centre pair0 pair1 lane0 lane1 lane2 lane3} {
+  lappend scan_branch_nets scan_branch_${name}_out
+  lappend scan_branch_cells scan_branch_$name
+}
 global_connect
 detailed_placement
 
@@ -178,6 +237,28 @@ detailed_placement
 set ::clock_tree_built 1
 read_functional_constraints
 set_propagated_clock [all_clocks]
+set_dont_touch [get_nets $scan_branch_nets]
+set_dont_touch [get_cells $scan_branch_cells]
+
+# the lane inputs run from their pins through one input buffer each to the partitions, whose own delay chains set
+# the capture window. hold repair on the estimated wires put delay cells on a few of them, which spread the window's
+# data arrivals by up to 0.7 ns at the slow corner, while their hold at the partitions' pins keeps 0.6 ns at the
+# fast corner on the final wires. they are kept from repair.
+set lane_nets 0
+set lane_buffers 0
+foreach port [get_ports {lane*_data[*] lane*_frame}] {
+  set net [[[block] findBTerm [get_full_name $port]] getNet]
+  $net setDoNotTouch 1
+  incr lane_nets
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+    incr lane_buffers
+    incr lane_nets
+  }
+}
+puts "lane inputs: $lane_buffers input buffers and $lane_nets nets kept from repair"
 estimate_parasitics -placement
 
 # mean arrival at the partitions' registers, from the pin and the model's tree path

@@ -11,42 +11,59 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # by the timing repair, so the first round's design repair holds every net to 40 % of its slew limit. a second
 # round takes up what the rerouted wires of the first one moved.
 # scan_clk reaches the partitions' clk_core pins through the clock muxes and the tree's early branch, whose length
-# the tree stage matched for clk_core alone, while the partitions' scan hold is repaired for the pin budget of their
-# scan constraints. buffers in front of the muxes' scan_clk inputs, which no functional path passes, delay every
-# clk_core and clk_cfg register alike in the scan modes until the earliest pin lies near the middle of the range
-# that the budget leaves for it. the placement estimates and the wires before the first repair read these pins
-# 0.1 to 0.2 ns late, so the pins are judged on the wires of a repaired and rerouted round.
+# the tree stage matched for clk_core alone, and their scan_clk pins through a branch of its own, while the
+# partitions' scan hold is repaired for the pin budgets of their scan constraints. buffers in front of the muxes'
+# scan_clk inputs, which no functional path passes, or in front of the scan_clk branch, delay each side until its
+# earliest pin lies near the middle of the range that the budget leaves for it. the placement estimates and the
+# wires before the first repair read these pins 0.1 to 0.2 ns late, so the pins are judged on the wires of a
+# repaired and rerouted round.
 set scan_delay_cell sg13g2_buf_2
-set scan_budget_margin 0.03
-proc scan_budget_met {early late} {
+set scan_budget_margin 0.02
+set scan_sides {
+  clk_core {u_clk_core_mux.u_cell/A1 u_clk_cfg_mux.u_cell/A1}
+  scan_clk {scan_branch_root/A}
+}
+proc scan_budget_met {} {
   set budget [scan_budget]
-  return [expr {$early >= [dict get $budget min] + $::scan_budget_margin \
-    && $late <= [dict get $budget max] - $::scan_budget_margin}]
+  set met 1
+  foreach side {clk_core scan_clk} {
+    lassign [scan_pin_arrivals $side] early late
+    puts [format "scan budget: %s pins %.3f to %.3f ns at the fast corner against %.2f to %.2f" $side $early $late \
+      [dict get $budget $side min] [dict get $budget $side max]]
+    if {$early < [dict get $budget $side min] + $::scan_budget_margin
+        || $late > [dict get $budget $side max] - $::scan_budget_margin} {
+      set met 0
+    }
+  }
+  return $met
 }
 proc hold_scan_budget {} {
   set budget [scan_budget]
-  for {set count 0} {1} {incr count} {
-    lassign [scan_core_pins] early late
-    set centre [expr {([dict get $budget min] + [dict get $budget max] - ($late - $early)) / 2.0}]
-    if {$early >= $centre - 0.02} {
-      break
+  foreach {side loads} $::scan_sides {
+    for {set count 0} {1} {incr count} {
+      lassign [scan_pin_arrivals $side] early late
+      set centre [expr {([dict get $budget $side min] + [dict get $budget $side max] - ($late - $early)) / 2.0}]
+      if {$early >= $centre - 0.02} {
+        break
+      }
+      if {$count >= 12} {
+        error "scan_clk stays under the $side pin budget after $count cells"
+      }
+      foreach load $loads {
+        set pin [get_pins $load]
+        set name scan_clk_delay_[string map {. _ / _} $load]_${::round}_$count
+        set buffer [insert_buffer -buffer_cell $::scan_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name $name -net_name $name]
+        set inst [[block] findInst [get_name $buffer]]
+        set load_inst [[block] findInst [get_full_name [$pin instance]]]
+        $inst setLocation {*}[$load_inst getLocation]
+        $inst setPlacementStatus PLACED
+        [[$inst findITerm X] getNet] setSigType CLOCK
+        set_dont_touch $buffer
+      }
     }
-    if {$count >= 12} {
-      error "scan_clk stays under the clk_core pin budget after $count cells"
-    }
-    foreach mux {u_clk_core_mux.u_cell u_clk_cfg_mux.u_cell} {
-      set mux_inst [[block] findInst $mux]
-      set net [[$mux_inst findITerm A1] getNet]
-      set name scan_clk_delay_[lindex [split $mux .] 0]_${::round}_$count
-      set buffer [insert_buffer -buffer_cell $::scan_delay_cell -net [get_nets [$net getName]] \
-        -load_pins [get_pins $mux/A1] -buffer_name $name -net_name $name]
-      set inst [[block] findInst [get_name $buffer]]
-      $inst setLocation {*}[$mux_inst getLocation]
-      $inst setPlacementStatus PLACED
-      [[$inst findITerm X] getNet] setSigType CLOCK
-    }
+    puts [format "scan budget: %d cells in front of the %s side, its pins now %.3f to %.3f ns" $count $side $early $late]
   }
-  puts [format "scan budget: %d cells in front of each clock mux, clk_core pins now %.3f to %.3f ns" $count $early $late]
 }
 
 set hold_margin 0.05
@@ -58,16 +75,14 @@ for {set round 1} {1} {incr round} {
   read_corner_parasitics $flow_build/eco_round$round.spef
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-  lassign [scan_core_pins] scan_early scan_late
-  set scan_met [scan_budget_met $scan_early $scan_late]
-  puts [format "eco round %d: worst setup %.3f ns, worst hold %.3f ns, scan_clk at the clk_core pins %.3f to %.3f ns" \
-    $round $setup $hold $scan_early $scan_late]
+  puts [format "eco round %d: worst setup %.3f ns, worst hold %.3f ns" $round $setup $hold]
+  set scan_met [scan_budget_met]
   if {$round > 1 && $setup >= 0 && $hold >= 0 && $scan_met} {
     break
   }
   if {$round > $eco_rounds} {
     if {!$scan_met} {
-      error "scan_clk reaches the partitions' clk_core pins outside their budget after $eco_rounds rounds"
+      error "scan_clk reaches the partitions' pins outside their budgets after $eco_rounds rounds"
     }
     break
   }

@@ -163,28 +163,31 @@ proc read_corner_parasitics {spef} {
   }
 }
 
-# clk_core pin budget of the partition's scan constraints, counted at the fast corner
+# scan_clk budget at the partitions' scan_clk and clk_core pins from the partition's scan constraints, counted at the
+# fast corner
 proc scan_budget {} {
   set handle [open $::env(FLOW_PARTITION_SCAN_SDC) r]
   set budget {}
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set\s+core_pin_(min|max)\s+([0-9.]+)\s*$} $line -> bound value]} {
-      dict set budget $bound $value
+    if {[regexp {^\s*set\s+(scan|core)_pin_(min|max)\s+([0-9.]+)\s*$} $line -> side bound value]} {
+      dict set budget [dict get {scan scan_clk core clk_core} $side] $bound $value
     }
   }
   close $handle
-  if {![dict exists $budget min] || ![dict exists $budget max]} {
-    error "no clk_core pin budget in $::env(FLOW_PARTITION_SCAN_SDC)"
+  foreach pin {scan_clk clk_core} {
+    if {![dict exists $budget $pin min] || ![dict exists $budget $pin max]} {
+      error "no $pin pin budget in $::env(FLOW_PARTITION_SCAN_SDC)"
+    }
   }
   return $budget
 }
 
-# earliest and latest arrival of scan_clk at the partitions' clk_core pins at the fast corner
-proc scan_core_pins {} {
+# earliest and latest arrival of scan_clk at one pin of every partition at the fast corner
+proc scan_pin_arrivals {pin_name} {
   set early ""
   set late ""
   foreach partition [instances_of_master $::partition_master] {
-    set pin [get_pins [$partition getName]/clk_core]
+    set pin [get_pins [$partition getName]/$pin_name]
     with_output_to_variable text {report_arrival -scene scan_shift_fast -digits 4 $pin}
     if {![regexp {\(scan_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> pin_early pin_late]} {
       error "no scan_clk arrival at [get_full_name $pin]"

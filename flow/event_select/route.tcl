@@ -15,7 +15,11 @@ set diodes 0
 proc add_diode {net x y} {
   global diode_master diodes
   set diode [odb::dbInst_create [block] $diode_master partition_diode_$diodes]
+  # the scan_clk branch is kept from repair, and takes its diodes all the same
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr diodes

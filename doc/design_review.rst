@@ -402,7 +402,8 @@ the revised arrangement, so no case of its own arose from the build.
      - Size from the targets and the placed area: 2,972.64 by 1,353.24 um
        (357 rows of core, 2.197:1).
      - The floorplan check's utilization and ratio on the placed design:
-       partition 62.63 %, top 64.29 %, ratio 2.197.
+       partition 62.63 %, top 64.29 %, ratio 2.197 (62.27 % and
+       64.31 % at release 1.0).
    * - F4
      - Delay cells were planned on the SRAM address only. The write data and
        bit mask need about 0.91 ns of hold at the slow corner, so 512 data

@@ -30,7 +30,7 @@ core area needed                                         578,900 um2
 core height (212 rows of 3.78 um)                        801.36 um
 core width (1,505 sites of 0.48 um)                      722.40 um
 core area                                                578,902 um2
-placed utilization                                       62.63 %
+placed utilization (final-9, release 1.0)                62.27 %
 ======================================================== ============
 
 The height comes from the block. Four partitions of about 0.58 mm2 and the top's band, at

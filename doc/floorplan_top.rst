@@ -29,7 +29,7 @@ SRAMs (four of 416.64 x 118.78 um)                       197,954 um2
 free area at 64.3 % utilization                          1,486,700 um2
 core area needed                                         4,011,200 um2
 core (2,972.64 um by 357 rows of 3.78 um)                4,011,459 um2
-placed utilization                                       64.29 %
+placed utilization (final-top-14, release 1.0)           64.31 %
 ======================================================== ==============
 
 The partition row sets the width: four partitions, three gaps of 22.56 um and margins of 7.68 um

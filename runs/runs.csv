@@ -67,3 +67,12 @@ signoff-top-7,event_select,sign-off,0.305,0.000,0.107,,8192,1057968,"final-top-1
 release-2,lane_partition,sign-off,0.569,0.000,0.065,0,0,258864,"signoff --release on final-8: SIGNOFF PASS, 30 checks, 12 min"
 signoff-top-8,event_select,sign-off,0.305,0.000,0.107,0,0,1057968,"final-top-11 alone, after the partition's runs, with --record: SIGNOFF PASS, 30 checks, 26 min; 78.27 mW, clock 10.68 mW, IR 0.171 %; coverage 99.8/98.7 %, mutants 90/95 %"
 release-top-1,event_select,sign-off,0.305,0.000,0.107,0,0,1057968,"signoff --release on final-top-11 after signoff-top-8: SIGNOFF PASS, 31 checks, record compared, 21 min"
+final-top-12,event_select,GDS,0.305,0.000,0.114,0,0,,"commit ecea99b on partition final-8: ECO stage delays the clock muxes' scan inputs (three sg13g2_buf_2 each); flat clk_core pins 1.035 to 1.150 ns, scan hold +0.086 ns fast; WNS and hold from signoff --only timing"
+synth-7,lane_partition,synthesis,,,,,,383506,"RTL of commit 7f1ae66 (FIFO overflow flag of a held end-of-slice word): 8,810 cells (8,128 without buffers and ties), 2,631 flops; standard cells 185,552 um2"
+final-9,lane_partition,GDS,0.446,0.000,0.073,0,0,260976,"synth-7: placed 62.27 %, routed 68.51 %; WNS and hold from signoff-10"
+final-top-13,event_select,GDS,0.176,0.000,0.110,0,0,1058500,"commit 7f1ae66 on partition final-9, clean make signoff: both sign-offs pass, flat check fails (scan_clk pins 0.829 to 1.199 ns, flat scan hold -0.768 ns slow, -0.100 ns fast)"
+final-top-14,event_select,GDS,0.133,0.000,0.063,0,0,1056991,"commit 6b2053e: scan_clk branch to the partitions, lane inputs kept from repair; placed 64.31 %, routed 71.08 %; scan_clk pins 0.570 to 0.640 ns, clk_core pins 1.055 to 1.173 ns flat"
+signoff-10,lane_partition,sign-off,0.446,0.000,0.073,0,0,260976,"make signoff from a clean checkout of 6b2053e with --record: SIGNOFF PASS, 28 checks, 17 min; 9.80 mW, IR 0.053 %; coverage 100/97.5 %, mutants 93/95 %"
+signoff-top-9,event_select,sign-off,0.133,0.000,0.063,0,0,1056991,"same make signoff, after the partition: SIGNOFF PASS, 29 checks, 27 min; 79.62 mW, clock 11.30 mW, IR 0.156 %; coverage 100/99.0 %, mutants 90/95 %; own checks pass"
+release-3,lane_partition,sign-off,0.446,0.000,0.073,0,0,260976,"signoff --release on final-9 in the same clone: SIGNOFF PASS, 29 checks, record compared, 18 min"
+release-top-2,event_select,sign-off,0.133,0.000,0.063,0,0,1056991,"signoff --release on final-top-14 after signoff-top-9, in the same clone: SIGNOFF PASS, 30 checks, record compared, 22 min"

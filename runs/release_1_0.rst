@@ -19,6 +19,10 @@ release-3                   17.7 min ``signoff run --release``, lane_partition, 
 release-top-2               21.8 min ``signoff run --release``, event_select, SIGNOFF PASS, 30 checks
 =========================== ======== ===============================================================
 
+CI (``.ci/run``, which calls ``make ci``) passed 20 of 20 steps in 14 min 15 s from a fresh
+clone of commit ``94802c1``, which adds only this record, documents and recorded figures to the
+release commit, with an empty HOME.
+
 The clone sits outside the project's folder, where the locked limits are not reachable, so the
 lock check had nothing to compare (N/A) in these runs. ``signoff lock`` in the working checkout
 of the same commit gave LOCK PASS.

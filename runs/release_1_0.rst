@@ -155,5 +155,24 @@ Not run
 -------
 
 The release runs did not compare the locked limits (see above). ``make mutant-proofs`` was run
-proof by proof and left all three undecided (``runs/mutant_survivors.rst``). The clock power's
-rise from 10.06 to 11.30 mW at the top across the clock tree changes was not analysed.
+proof by proof and left all three undecided (``runs/mutant_survivors.rst``).
+
+Clock power
+-----------
+
+The sign-off's per-instance power of the top (``power/instances.tsv``) was summed by cell name for
+release 1.0 and for the last candidate (signoff-top-8). Clock gates take 0.39 mW in both.
+
+=============================== ====================== ======================
+Clock cells                     signoff-top-8          signoff-top-9
+=============================== ====================== ======================
+upper tree buffers (clkbuf)     1,216, 5.15 mW         1,313, 5.15 mW
+leaf buffers (clkbuf_leaf)      1,120, 4.71 mW         1,370, 5.30 mW
+early branch, SRAM buffers,     20, 0.42 mW            36, 0.45 mW
+balance and scan cells
+=============================== ====================== ======================
+
+The rise from 10.68 to 11.30 mW comes from 250 more leaf buffers, which the tree builder made
+for the same top netlist on this placement; why the clustering gave more leaves was not traced.
+The earlier rise from 10.06 to 10.68 mW, while the tree lost 29 % of its cells, is not analysed,
+since the run that measured 10.06 mW kept no per-instance power.

@@ -562,8 +562,18 @@ stall, with 10 hits and the FIFO overflow flag. Lane 0's counters read no FIFO d
 lost end-of-slice and 5 no-half drops. Both flags are those of the interface, section
 Overflow.
 
+Case fifo_emptying, last in run ``numbers``, sends the end-of-slice of an empty slice n + 3
+a few idle lane-clock cycles after that of n + 2 has gone into the register, in four
+scenarios with 0 to 3 idle cycles. Lane 0's clock is restarted at the same phase of
+clk_core in each scenario, so the first scenario in which the part of n + 3 is present is
+the one whose word arrives in the cycle in which the register empties, and that part must
+have the FIFO overflow flag clear, while every earlier scenario loses the word and every
+later one holds it with the flag set.
+
 The testbench model follows a lane FIFO only while the sorter certainly waits for a half,
 and it predicts every flag of the parts whose words it follows. Where a word's fate
 depends on the phase of the pointer crossing, the model stops following that lane's FIFO
 until the next reset and leaves the FIFO overflow flag of the lane's open part unchecked.
-Both cases fail when the model stops following lane 0.
+Cases fifo_lost_end and fifo_held_end fail when the model stops following lane 0. In case
+fifo_emptying it stops by design, so lane 0's parts from n + 2 on are checked by the case
+itself, together with lane 0's count of lost end-of-slice words.

@@ -151,6 +151,29 @@ top's ``fall_frame`` survivor. None of the three has a test that catches it yet.
 the four survivors of ``runs/mutant_survivors.rst``. The lost end-of-slice counter's survivor of
 signoff-9 is now caught by case fifo_lost_end.
 
+After the release
+-----------------
+
+Case fifo_emptying (run ``numbers``) was added after release 1.0. It sweeps the idle cycles
+between a held end-of-slice word and that of an empty slice across the cycle in which the
+register empties, and fails on a copy of the RTL with survivor 26 applied::
+
+   1 idle cycles: slice 126 lane 0 present with FIFO overflow 1, expected present with 0
+
+The sign-off's function checks then ran on the new bench alone (``--only bench,coverage,mutants``,
+runs mutants-1 and mutants-top-1), not a whole sign-off:
+
+=================================== ================ ================
+Check                               lane_partition   event_select
+=================================== ================ ================
+bench                               pass, 57 s       pass, 73 s
+line / branch coverage              100 / 97.5 %     100 / 99.0 %
+mutants, all / control              96.7 / 95 %      90 / 95 %
+=================================== ================ ================
+
+The partition's survivor 26 is caught, and survivors 0 and 97 remain; the top keeps its four. The bench times were
+measured with other runs on the machine.
+
 Not run
 -------
 

@@ -76,3 +76,5 @@ signoff-10,lane_partition,sign-off,0.446,0.000,0.073,0,0,260976,"make signoff fr
 signoff-top-9,event_select,sign-off,0.133,0.000,0.063,0,0,1056991,"same make signoff, after the partition: SIGNOFF PASS, 29 checks, 27 min; 79.62 mW, clock 11.30 mW, IR 0.156 %; coverage 100/99.0 %, mutants 90/95 %; own checks pass"
 release-3,lane_partition,sign-off,0.446,0.000,0.073,0,0,260976,"signoff --release on final-9 in the same clone: SIGNOFF PASS, 29 checks, record compared, 18 min"
 release-top-2,event_select,sign-off,0.133,0.000,0.063,0,0,1056991,"signoff --release on final-top-14 after signoff-top-9, in the same clone: SIGNOFF PASS, 30 checks, record compared, 22 min"
+mutants-1,lane_partition,sign-off,,,,,,,"signoff --only bench,coverage,mutants after case fifo_emptying: 3 checks pass; mutants 96.7/95 %, survivor 26 caught; bench 57 s with other runs on the machine"
+mutants-top-1,event_select,sign-off,,,,,,,"signoff --only bench,coverage,mutants after case fifo_emptying: 3 checks pass; coverage 100/99.0 %, mutants 90/95 %, the same four survivors; bench 73 s"

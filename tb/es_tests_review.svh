@@ -690,6 +690,126 @@
     number = first + 16'd7;
   endtask
 
+  // one scenario of the sweep below: after the fill, end of slice first + 2 waits in the register
+  // and that of the empty slice first + 3 follows after idle cycles, then lane 0 closes first + 4
+  task automatic review_fifo_emptying_step(logic [15:0] first, int idle, output bit present,
+                                           output bit overflow, output bit held);
+    localparam int LANE = 0;
+    localparam int HELD_INDEX = 32;
+    logic [3:0] no_regions [$];
+    realtime restart;
+    realtime period = lane_period[LANE];
+    logic [31:0] value;
+    bit ok;
+
+    review_forget_headers();
+    core_reset_pulse(16);
+    #400;
+    align_all(first - 16'd1);
+    wait_lane_idle(LANE);
+
+    // lane 0 restarts at the same phase of clk_core in every scenario, so the entry that the
+    // sorter frees reaches the lane in the same cycle and only the idle count differs
+    lane_run[LANE] = 0;
+    #(2.0 * period);
+    for (int i = 0; i < 2; i++) begin
+      for (int h = 0; h < 2; h++)
+        stimulus.push_word(LANE, stimulus.hit_word(LANE, first + 16'(i), h, 0, no_regions), 2'b11, 0);
+      stimulus.push_word(LANE, stimulus.end_word(first + 16'(i)), 2'b11, 0);
+    end
+    for (int i = 0; i < 17; i++)
+      stimulus.push_word(LANE, stimulus.hit_word(LANE, first + 16'd2, i, 0, no_regions), 2'b11, 0);
+    repeat (8)
+      stimulus.push_word(LANE, '0, 2'b00, 0);
+    stimulus.push_word(LANE, stimulus.hit_word(LANE, first + 16'd2, 17, 0, no_regions), 2'b11, 0);
+    stimulus.push_word(LANE, stimulus.end_word(first + 16'd2), 2'b11, 0);
+    repeat (idle)
+      stimulus.push_word(LANE, '0, 2'b00, 0);
+    stimulus.push_word(LANE, stimulus.end_word(first + 16'd3), 2'b11, 0);
+    repeat (24)
+      stimulus.push_word(LANE, '0, 2'b00, 0);
+    stimulus.push_word(LANE, stimulus.end_word(first + 16'd4), 2'b11, 0);
+    @(posedge clk_core);
+    #1.0;
+    lane_run[LANE] = 1;
+    restart = $realtime;
+
+    // the model may stop following the FIFO at the end of slice of first + 3, and then neither knows
+    // the later no-half drops of first + 2 nor whether that word was lost, so lane 0's parts from
+    // first + 2 on are taken as lossy and their flags are checked below
+    model.lossy_from = restart + (HELD_INDEX + 0.25) * period;
+    wait_lane_idle(LANE);
+    model.lossy_to = $realtime;
+
+    // the other lanes close first to first + 4
+    for (int i = 0; i < 5; i++)
+      for (int k = 0; k < LANES; k++)
+        if (k != LANE)
+          stimulus.queue_slice(k, first + 16'(i), 2, 0, $realtime + 100.0 + i * 400.0 + lane_skew[k]);
+    drain(1000.0);
+
+    for (int i = 0; i < 5; i++)
+      review_expect_header(first + 16'(i), 1);
+    present = 0;
+    overflow = 0;
+    held = 0;
+    if (review_header_flags.exists(first + 16'd2))
+      held = review_header_flags[first + 16'd2][4 * LANE];
+    if (review_header_flags.exists(first + 16'd3)) begin
+      logic [3:0] flags = review_header_flags[first + 16'd3][4 * LANE +: 4];
+      int count = int'(review_header_counts[first + 16'd3][10 * LANE +: 10]);
+      present = !flags[3];
+      overflow = flags[0];
+      if (count != 0 || flags[2:1] != 2'b00)
+        bench_error($sformatf("slice %0d lane %0d flags %b and %0d hits, but no hit was sent", first + 16'd3, LANE,
+                              flags, count));
+    end
+    reg_read(12'h040 + 12'(32 * LANE + 4 * STAT_LOST_END), value, ok);
+    if (ok && value != 32'(!present))
+      bench_error($sformatf("lane %0d lost %0d end-of-slice words with slice %0d %s", LANE, value, first + 16'd3,
+                            present ? "present" : "missing"));
+    check_status();
+    model.lossy_from = -1;
+    model.lossy_to = -1;
+  endtask
+
+  // the empty slice behind a held end of slice: lost while the register is occupied, loaded into
+  // the register with a clear flag in the cycle in which it empties, and held with the flag set
+  // while the held word refills the FIFO
+  task automatic review_fifo_emptying(inout logic [15:0] number);
+    localparam int STEPS = 4;
+    bit present [STEPS];
+    bit overflow [STEPS];
+    bit held [STEPS];
+    int emptying = -1;
+
+    tready_mode = 0;
+    for (int idle = 0; idle < STEPS; idle++) begin
+      logic [15:0] first = number + 16'(6 * idle + 1);
+      review_fifo_emptying_step(first, idle, present[idle], overflow[idle], held[idle]);
+      $display("fifo_emptying: %0d idle cycles, slice %0d lane 0 %s, FIFO overflow %0d", idle, first + 16'd3,
+               present[idle] ? "present" : "missing", overflow[idle]);
+      if (!held[idle])
+        bench_error($sformatf("%0d idle cycles: end of slice %0d did not wait in the register", idle, first + 16'd2));
+      if (present[idle] && emptying < 0)
+        emptying = idle;
+    end
+
+    if (emptying < 0)
+      bench_error($sformatf("no idle count up to %0d met the cycle in which the register empties", STEPS - 1));
+    for (int idle = 0; idle < STEPS; idle++) begin
+      bit expected_present = emptying >= 0 && idle >= emptying;
+      bit expected_overflow = emptying >= 0 && idle > emptying;
+      if (emptying < 0)
+        continue;
+      if (present[idle] != expected_present || (present[idle] && overflow[idle] != expected_overflow))
+        bench_error($sformatf("%0d idle cycles: slice %0d lane 0 %s with FIFO overflow %0d, expected %s with %0d", idle,
+                              number + 16'(6 * idle + 4), present[idle] ? "present" : "missing", overflow[idle],
+                              expected_present ? "present" : "missing", expected_overflow));
+    end
+    number += 16'(6 * STEPS);
+  endtask
+
   task automatic run_review();
     logic [15:0] number = 16'd5000;
     int start_errors;

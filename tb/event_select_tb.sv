@@ -1309,6 +1309,11 @@ module event_select_tb;
     start_errors = review_error_count();
     review_fifo_held_end(number);
     review_result("fifo_held_end", start_errors);
+
+    // an empty slice's end of slice arriving as the held one leaves the register
+    start_errors = review_error_count();
+    review_fifo_emptying(number);
+    review_result("fifo_emptying", start_errors);
   endtask
 
   task automatic run_dead_lane();

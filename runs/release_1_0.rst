@@ -147,7 +147,8 @@ The first changes the reset bypass of scan mode, which no bench run enters. The 
 the line that the FIFO change added: it flags a held word that is loaded while the register
 empties into a FIFO with room, which needs a second end-of-slice word in exactly the cycle in
 which an entry frees, and no case drives that cycle. The third is the rising-edge twin of the
-top's ``fall_frame`` survivor. None of the three has a test that catches it yet. The top keeps
+top's ``fall_frame`` survivor. None of the three had a test that catches it at the release. The
+second has one since (section After the release). The top keeps
 the four survivors of ``runs/mutant_survivors.rst``. The lost end-of-slice counter's survivor of
 signoff-9 is now caught by case fifo_lost_end.
 
@@ -171,8 +172,8 @@ line / branch coverage              100 / 97.5 %     100 / 99.0 %
 mutants, all / control              96.7 / 95 %      90 / 95 %
 =================================== ================ ================
 
-The partition's survivor 26 is caught, and survivors 0 and 97 remain; the top keeps its four. The bench times were
-measured with other runs on the machine.
+The partition's survivor 26 is caught, and survivors 0 and 97 remain. The top keeps its four.
+The bench times were measured with other runs on the machine.
 
 Not run
 -------

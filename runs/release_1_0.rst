@@ -21,7 +21,8 @@ release-top-2               21.8 min ``signoff run --release``, event_select, SI
 
 CI (``.ci/run``, which calls ``make ci``) passed 20 of 20 steps in 14 min 15 s from a fresh
 clone of commit ``94802c1``, which adds only this record, documents and recorded figures to the
-release commit, with an empty HOME.
+release commit, with an empty HOME. After case fifo_emptying it passed 20 of 20 again in
+12 min 57 s on commit ``ad11e89``.
 
 The clone sits outside the project's folder, where the locked limits are not reachable, so the
 lock check had nothing to compare (N/A) in these runs. ``signoff lock`` in the working checkout

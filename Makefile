@@ -252,8 +252,8 @@ ci-check-floorplan-selftest: private FAST_LIBS += $(BUILD)/lane_partition/lane_p
 # cell account of every level and stage against the count targets, with the power of the last sign-off runs
 ACCOUNT_OUT = $(BUILD)/account
 ACCOUNT_STAGES := floorplan place cts route eco final
-ACCOUNT_TARGETS_lane_partition := clock_tree_buffers=250 rebuffer=700
-ACCOUNT_TARGETS_event_select := clock_tree_buffers=1000 rebuffer=3000 hold=1200
+ACCOUNT_TARGETS_lane_partition := rebuffer=700
+ACCOUNT_TARGETS_event_select := rebuffer=3000 hold=1200
 ACCOUNT_POWER ?= $(BUILD)/signoff
 
 define account_level

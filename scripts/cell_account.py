@@ -144,6 +144,9 @@ def level_tables(level, out, power_result, run_name):
             fail(f"{level} missing or unreadable input {path}")
             return ""
         records[stage] = read_record(path)
+        for key in ("clock_tree_floor", "clock_leaf_floor"):
+            if key not in records[stage]:
+                fail(f"{level} {path} lacks {key}")
     final = records["final"]
     classes = [key[len("cells_"):] for key in final if key.startswith("cells_")
                and not key.startswith("cells_summary")]
@@ -189,7 +192,9 @@ def level_tables(level, out, power_result, run_name):
     line("utilization %", "utilization_pct")
     line("clock wire um", "clock_wire_um", lambda v: f"{int(v):,}")
     line("clock tree buffers", "clock_tree_buffers", lambda v: f"{int(v):,}")
+    line("clock tree buffer floor", "clock_tree_floor", lambda v: f"{int(v):,}")
     line("leaf drivers", "leaf_drivers_clock", lambda v: f"{int(v):,}")
+    line("leaf driver floor", "clock_leaf_floor", lambda v: f"{int(v):,}")
     line("sinks per leaf, mean", "leaf_sinks_mean_clock")
     line("clock gates driving registers", "leaf_drivers_gate", lambda v: f"{int(v):,}")
     line("sinks per gate, mean", "leaf_sinks_mean_gate")

@@ -378,6 +378,76 @@ foreach net [dict keys $clock_nets] {
   }
 }
 
+# floor on the tree buffers under the fanout limit of 8
+proc tree_floor {sinks} {
+  set buffers 0
+  while {$sinks > 8} {
+    set sinks [expr {($sinks + 7) / 8}]
+    incr buffers $sinks
+  }
+  return $buffers
+}
+
+proc tree_cell {inst} {
+  set class [dict get $::class_of $inst]
+  return [expr {[string match clock_* $class] && $class ne "clock_gate_copy"}]
+}
+
+# each clock net of the netlist, with the tree cells on it taken out, counts its register, latch, gate and
+# inverter pins. macro clock pins are left out, as the memories and partitions take tree buffers of their own.
+set clock_floor 0
+set clock_leaf_floor 0
+set floor_nets 0
+set floor_seen [dict create]
+foreach root $roots {
+  set bterm [[block] findBTerm $root]
+  if {$bterm ne "NULL"} {
+    set front [list [$bterm getNet]]
+  } elseif {[[block] findInst $root] ne "NULL"} {
+    set front [lrange [output_nets [[block] findInst $root]] 0 0]
+  } else {
+    continue
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach start $front {
+      set sinks 0
+      set nets [list $start]
+      while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $floor_seen $net]} {
+          continue
+        }
+        dict set floor_seen $net 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          if {[tree_cell $inst]} {
+            lappend nets {*}[output_nets $inst]
+            continue
+          }
+          incr sinks
+          if {[passes_clock $iterm]} {
+            lappend next {*}[output_nets $inst]
+          }
+        }
+      }
+      if {$sinks} {
+        incr floor_nets
+        incr clock_floor [tree_floor $sinks]
+        incr clock_leaf_floor [expr {$sinks > 8 ? ($sinks + 7) / 8 : 0}]
+      }
+    }
+    set front $next
+  }
+}
+
 # repair cells that a path passes through on its way to an endpoint
 set through_classes {hold setup_rebuffer setup_split design_slew design_fanout design_wire design_capacitance
   design_other port_input port_output port_buffer lane_delay}
@@ -653,6 +723,9 @@ foreach class $classes {
   }
 }
 dict set record clock_tree_buffers $clock_total
+dict set record clock_tree_floor $clock_floor
+dict set record clock_leaf_floor $clock_leaf_floor
+dict set record clock_floor_nets $floor_nets
 dict set record netlist_resized $resized
 
 # added and removed since the stage before

@@ -276,7 +276,8 @@ account: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	  $(foreach level,$(LEVELS),$(level)=$(ACCOUNT_POWER)/$(level))
 	@! test -e $(ACCOUNT_OUT)/failed
 
-# the account refuses low targets, a missing database and a cell that no rule knows
+# the account refuses low targets, a missing database, a cell that no rule knows, a repair cell on no net and
+# a final account without its repair table
 ACCOUNT_CASE := tests/cases/cell_account
 ACCOUNT_SELFTEST = $(BUILD)/ci/account_selftest
 account_case = ACCOUNT_LEVEL=lane_partition ACCOUNT_STAGE=final ACCOUNT_OUT=$(ACCOUNT_SELFTEST)/out \
@@ -300,7 +301,21 @@ ci-account-selftest: $(BUILD)/lane_partition/final.odb
 	@BREAK_SOURCE=$< BREAK_DB=$(ACCOUNT_SELFTEST)/broken/lane_partition/final.odb $(PNR_RUN) \
 	  -log $(ACCOUNT_SELFTEST)/break.log $(ACCOUNT_CASE)/stray_cell.tcl > /dev/null
 	@$(call account_case,stray_cell,ACCOUNT_BUILD=$(ACCOUNT_SELFTEST)/broken)
-	@echo "PASS account self-test: low targets, a missing database and a stray cell refused"
+	@BREAK_SOURCE=$< BREAK_DB=$(ACCOUNT_SELFTEST)/broken/lane_partition/final.odb $(PNR_RUN) \
+	  -log $(ACCOUNT_SELFTEST)/break_repair.log $(ACCOUNT_CASE)/floating_repair.tcl > /dev/null
+	@$(call account_case,floating_repair,ACCOUNT_BUILD=$(ACCOUNT_SELFTEST)/broken)
+	@ACCOUNT_BUILD=$(BUILD) ACCOUNT_LEVEL=lane_partition ACCOUNT_STAGE=final ACCOUNT_OUT=$(ACCOUNT_SELFTEST)/out \
+	  ACCOUNT_PENDING=$(ACCOUNT_SELFTEST)/no_pending \
+	  $(PNR_RUN) -log $(ACCOUNT_SELFTEST)/final.log scripts/cell_account.tcl > /dev/null || exit 1
+	@python3 scripts/cell_account.py $(ACCOUNT_SELFTEST)/out lane_partition > $(ACCOUNT_SELFTEST)/tables.log || exit 1
+	@rm $(ACCOUNT_SELFTEST)/out/lane_partition/final_design_nets.tsv
+	@python3 scripts/cell_account.py $(ACCOUNT_SELFTEST)/out lane_partition > $(ACCOUNT_SELFTEST)/no_repair_table.log \
+	  && { echo "FAIL account self-test: no_repair_table passed"; exit 1; }; \
+	  while read -r pattern; do grep -qE "$$pattern" $(ACCOUNT_SELFTEST)/no_repair_table.log \
+	  || { echo "FAIL account self-test: no_repair_table lacks '$$pattern'"; exit 1; }; done \
+	  < $(ACCOUNT_CASE)/no_repair_table.expected
+	@echo "PASS account self-test: low targets, a missing database, a stray cell, a floating repair cell and" \
+	  "a missing repair table refused"
 
 # hold slack of each level on the global routes before detailed routing and on the extracted wires of the eco
 # stage's first round, compared endpoint by endpoint, for the hold margin of the stages before extraction

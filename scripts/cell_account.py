@@ -136,6 +136,52 @@ def rst_table(rows, left=1):
     return "\n".join(lines)
 
 
+def design_repair(level, out, final):
+    path = out / level / "final_design_nets.tsv"
+    keys = ["design_repair_cells", "design_repair_nets", "design_repair_floor", "design_repair_over_nets",
+            "design_repair_over_cells", "design_repair_small_nets", "design_repair_small_cells"]
+    missing = [key for key in keys if key not in final]
+    if not path.is_file() or path.stat().st_size == 0 or missing:
+        fail(f"{level} missing or unreadable input {path}" if not missing else
+             f"{level} final account lacks {' '.join(missing)}")
+        return []
+    with path.open() as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        nets = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in handle]
+
+    rows = [["net", "driver", "repair cells", "other buffers", "sinks", "main load", "floor", "cells / floor",
+             "wire um", "span um"]]
+    for net in nets[:20]:
+        cells = int(net["cells"])
+        floor = int(net["floor"])
+        rows.append([net["net"].replace("\\", ""), net["driver"].replace("\\", ""), f"{cells:,}",
+                     f"{int(net['other_buffers']):,}", f"{int(net['sinks']):,}",
+                     f"{net['main_load']} {int(net['main_load_pins']):,}", f"{floor:,}",
+                     f"{cells / floor:.2f}" if floor else "-", f"{int(net['wire_um']):,}", f"{int(net['span_um']):,}"])
+    lines = [textwrap.fill(
+        "Design repair cells of the final layout by the netlist net that they serve, for the 20 nets with the "
+        "most. The sinks are the netlist pins and ports that the repair tree drives. The floor is the least "
+        "number of buffers with which no driver drives more than 8 pins, ceil((sinks - 8) / 7) for more than 8 "
+        "sinks. Other buffers are the setup, hold and port buffers in the same tree, and the main load is the "
+        "input pin that most of the sinks share. The wire is the routed length of the tree's nets, and the span "
+        "the half perimeter around the driver and the sinks.", 100), "",
+        rst_table(rows, left=2), ""]
+
+    def count(key):
+        return f"{int(final[key]):,}"
+
+    rows = [["design repair", "count"],
+            ["cells", count("design_repair_cells")],
+            ["nets served", count("design_repair_nets")],
+            ["floor of these nets", count("design_repair_floor")],
+            ["nets over their floor by more than 25 %", count("design_repair_over_nets")],
+            ["cells on them", count("design_repair_over_cells")],
+            ["nets of 8 sinks or fewer among them", count("design_repair_small_nets")],
+            ["cells on those", count("design_repair_small_cells")]]
+    lines += [rst_table(rows), ""]
+    return lines
+
+
 def level_tables(level, out, power_result, run_name):
     records = {}
     for stage in STAGES:
@@ -267,7 +313,7 @@ def level_tables(level, out, power_result, run_name):
                     handle.write(f"report_{key} {value:.4f}\n")
 
     parts = [level, "~" * len(level), "", counts_table, "", figures_table, "", distribution, "", hold_table, "",
-             masters_table, ""]
+             masters_table, ""] + design_repair(level, out, final)
     if power_lines:
         parts += power_lines + [""]
     return "\n".join(parts)

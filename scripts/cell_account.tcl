@@ -456,9 +456,11 @@ proc passes_repair {inst} {
     [is_buffer [[$inst getMaster] getName]]}]
 }
 
-proc forward_ends {inst} {
+# loads of a net through its repair cells, with the cells and nets of that tree
+proc repair_tree {net} {
   set ends {}
-  set front [output_nets $inst]
+  set passed {}
+  set front [list $net]
   set seen [dict create]
   while {[llength $front]} {
     set next {}
@@ -468,13 +470,16 @@ proc forward_ends {inst} {
       }
       dict set seen $net 1
       foreach bterm [$net getBTerms] {
-        lappend ends [list port [$bterm getName]]
+        if {[$bterm getIoType] ne "INPUT"} {
+          lappend ends [list port $bterm]
+        }
       }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         if {[passes_repair [$iterm getInst]]} {
+          lappend passed [$iterm getInst]
           lappend next {*}[output_nets [$iterm getInst]]
         } else {
           lappend ends [list pin $iterm]
@@ -483,7 +488,7 @@ proc forward_ends {inst} {
     }
     set front $next
   }
-  return $ends
+  return [list $ends $passed [dict keys $seen]]
 }
 
 # timing endpoints behind a cell: register, latch, macro and clock gate pins and ports, through logic and
@@ -672,6 +677,151 @@ proc top_entries {counts limit} {
   return [lrange [lsort -integer -decreasing -index 0 $list] 0 [expr {$limit - 1}]]
 }
 
+# netlist net behind a repair cell, through the repair cells before it
+proc served_net {inst} {
+  for {set step 0} {$step < 256} {incr step} {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+          return $net
+        }
+      }
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![passes_repair $inst]} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# least buffers for N loads when every driver drives at most 8 pins. b buffers and the driver have 8 (b + 1)
+# pins to drive, the N loads and the b buffer inputs, so b = ceil((N - 8) / 7), and none for 8 loads or fewer.
+proc fanout_floor {sinks} {
+  return [expr {$sinks > 8 ? ($sinks - 8 + 6) / 7 : 0}]
+}
+
+# design repair cells by the netlist net that they serve
+set design_classes {design_slew design_fanout design_capacitance design_wire design_other}
+set served [dict create]
+set design_cells 0
+dict for {inst class} $class_of {
+  if {$class ni $design_classes} {
+    continue
+  }
+  incr design_cells
+  set net [served_net $inst]
+  if {$net eq "NULL"} {
+    fail "design repair cell [$inst getName] serves no driven net"
+    continue
+  }
+  dict lappend served $net $class
+}
+
+set design_rows {}
+set design_floor 0
+set over_nets 0
+set over_cells 0
+set small_nets 0
+set small_cells 0
+dict for {net cell_classes} $served {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set label "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set master [[[$driver getInst] getMaster] getName]
+    lassign [centre [[$driver getInst] getBBox]] x y
+  } else {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        break
+      }
+    }
+    set label "port [$bterm getName]"
+    set master port
+    lassign [centre [$bterm getBBox]] x y
+  }
+  lassign [repair_tree $net] ends passed nets
+  set wire 0
+  foreach tree_net $nets {
+    if {[$tree_net getWire] ne "NULL"} {
+      incr wire [[$tree_net getWire] getLength]
+    } else {
+      set box [$tree_net getTermBBox]
+      incr wire [expr {[$box dx] + [$box dy]}]
+    }
+  }
+  set load_pins [dict create]
+  set xs {}
+  set ys {}
+  foreach end $ends {
+    lassign $end kind object
+    dict incr load_pins [expr {$kind eq "port" ? "port" : [[$object getMTerm] getName]}]
+    lassign [centre [expr {$kind eq "port" ? [$object getBBox] : [[$object getInst] getBBox]}]] end_x end_y
+    lappend xs $end_x
+    lappend ys $end_y
+  }
+  if {![llength $xs]} {
+    set xs [list $x]
+    set ys [list $y]
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+  set span [expr {max($x, $x1) - min($x, $x0) + max($y, $y1) - min($y, $y0)}]
+  set sinks [llength $ends]
+  set floor [fanout_floor $sinks]
+  set net_cells [llength $cell_classes]
+  incr design_floor $floor
+  if {4 * $net_cells > 5 * $floor} {
+    incr over_nets
+    incr over_cells $net_cells
+    if {$floor == 0} {
+      incr small_nets
+      incr small_cells $net_cells
+    }
+  }
+  set row [list [$net getName] $label $master $net_cells]
+  foreach class $design_classes {
+    lappend row [llength [lsearch -all -exact $cell_classes $class]]
+  }
+  if {![dict size $load_pins]} {
+    dict set load_pins none 0
+  }
+  lassign [lindex [top_entries $load_pins 1] 0] main_count main_pin
+  lappend row [expr {[llength $passed] - $net_cells}] $sinks $main_pin $main_count $floor
+  foreach value [list $wire $span $distance $x $y $x0 $y0 $x1 $y1] {
+    lappend row [format %.0f [microns $value]]
+  }
+  lappend design_rows $row
+}
+
+set handle [open $out/${stage}_design_nets.tsv w]
+puts $handle [join {net driver master cells slew fanout capacitance wire design_other other_buffers sinks main_load
+  main_load_pins floor wire_um span_um driver_distance_um driver_x_um driver_y_um sinks_x0_um sinks_y0_um
+  sinks_x1_um sinks_y1_um} "\t"]
+foreach row [lsort -integer -decreasing -index 3 [lsort -index 0 $design_rows]] {
+  puts $handle [join $row "\t"]
+}
+close $handle
+
 # key-value record of the stage
 set record [dict create]
 dict set record level $level
@@ -726,6 +876,13 @@ dict set record clock_tree_buffers $clock_total
 dict set record clock_tree_floor $clock_floor
 dict set record clock_leaf_floor $clock_leaf_floor
 dict set record clock_floor_nets $floor_nets
+dict set record design_repair_cells $design_cells
+dict set record design_repair_nets [dict size $served]
+dict set record design_repair_floor $design_floor
+dict set record design_repair_over_nets $over_nets
+dict set record design_repair_over_cells $over_cells
+dict set record design_repair_small_nets $small_nets
+dict set record design_repair_small_cells $small_cells
 dict set record netlist_resized $resized
 
 # added and removed since the stage before

@@ -1,7 +1,7 @@
 Partition floorplan
 ===================
 
-The lane partition is a rectangle of 722.40 by 805.14 um (1,505 sites by 213 rows), with its core
+The lane partition is a rectangle of 714.72 by 805.14 um (1,489 sites by 213 rows), with its core
 half a row inside the die at the north and south edges, so that the via pads of the edge rails
 stay inside the outline. The four bank SRAMs stand turned in one row across the middle. Hits
 enter at the middle of the south edge and flow north: the lane receiver, FIFO and hit sorter
@@ -15,59 +15,81 @@ ports, so it follows the netlist without instance lists.
 Outline
 -------
 
-The outline is sized from the frozen netlist (run synth-5 of the runs table, 8,889 cells) and
-from the block's ratio of about 2.2:1. Utilization is the standard-cell area over the core area
-less the SRAM area. It must land between 62 and 63 % on the placed design.
-
-======================================================== ============
-Quantity                                                 Value
-======================================================== ============
-standard-cell area after synthesis                       185,385 um2
-area after scan, port buffers and placement repair       238,583 um2
-free area at 62.5 % utilization                          380,900 um2
-SRAM area (four 416.64 x 118.78 um)                      197,954 um2
-core area needed                                         578,900 um2
-core height (212 rows of 3.78 um)                        801.36 um
-core width (1,505 sites of 0.48 um)                      722.40 um
-core area                                                578,902 um2
-placed utilization (final-9, release 1.0)                62.27 %
-======================================================== ============
+The height and the SRAM row come from the block's ratio of about 2.2:1, and the width from the
+placed cell area. Utilization is the standard-cell area over the core area less the SRAM area,
+and it must land between 62 and 63 % on the placed design.
 
 The height comes from the block. Four partitions of about 0.58 mm2 and the top's band, at
 2.2:1, give a block about 1,350 um tall, and the top's band needs about 520 um of it, which
 leaves about 805 um. That is too short for two SRAMs on end (833.28 um), so the four stand in
 one row of 416.64 um across the middle, and 212 rows of core give 388.7 um for the two bands.
-The width then follows from the core area. A die of 722.40 um makes the top's step of
-partition and gap 744.96 um, which is 1,552 sites and 16 of the TopMetal1 strap pitches below,
-so that all four partitions meet the top's sites, tracks and straps in the same way.
+
+The width was first sized from the frozen netlist (run synth-5 of the runs table) at 722.40 um,
+which placed at 62.27 % in release 1.0. The flow of release 1.1 places 2,800 um2 fewer cells
+(shared tie cells of the memories, and design repair in place of the synthesis buffers), and the
+same outline then placed at 61.50 % (build final-18). The width is therefore derived again from
+that placed area.
+
+======================================================== ============
+Quantity                                                 Value
+======================================================== ============
+placed cell area, release 1.1 flow (build final-18)      234,272 um2
+free area at 62.5 % utilization                          374,835 um2
+SRAM area (four 416.64 x 118.78 um)                      197,954 um2
+core area needed                                         572,789 um2
+core height (212 rows of 3.78 um)                        801.36 um
+core width (1,489 sites of 0.48 um)                      714.72 um
+core area                                                572,748 um2
+placed utilization (release 1.2 build)                   62.31 %
+======================================================== ============
+
+The outline loses its 6,100 um2 in width rather than in height, for the reason that the figures
+of release 1.1's placement give (table below). There the bands stood at 70.0 and 69.5 %, eight
+points over the average, and the two columns at 40.4 and 39.1 %, over twenty points under it. A
+lower outline would take the area from the bands alone, which were already the densest regions.
+A narrower one takes it from the columns as well, by bringing the SRAMs of each column 3.84 um
+closer, and it keeps the SRAM row and both band heights. The partition row of the top keeps its
+step of 744.96 um, which is 1,552 sites and 16 of the TopMetal1 strap pitches below, so that all
+four partitions meet the top's sites, tracks and straps in the same way, and the gaps between
+partitions widen from 22.56 to 30.24 um.
 
 Bands and columns
 -----------------
 
-================== ================================= =============== ================
-Region             Extent (um)                       Contents        Placed
-                                                                     utilization
-================== ================================= =============== ================
-south band         0 to 202.23 in y, 53 rows         lane receiver,  65.8 %
+================== ================================= =============== ========== ==========
+Region             Extent (um)                       Contents        Placed,    Placed,
+                                                                     1.1        1.2
+================== ================================= =============== ========== ==========
+south band         0 to 202.23 in y, 53 rows         lane receiver,  70.03 %    62.28 %
                                                      FIFO, sorter,
                                                      bank queues
-logic column west  118.78 to 240.96 in x             read capture of 58.8 %
+logic column west  118.78 to 237.12 in x             read capture of 40.38 %    59.23 %
                                                      SRAMs 0 and 1,
                                                      bitmaps
-logic column east  481.66 to 603.36 in x             read capture of 54.6 %
+logic column east  477.82 to 595.68 in x             read capture of 39.14 %    59.14 %
                                                      SRAMs 2 and 3,
                                                      bitmaps
-north band         618.87 to 803.25 in y             bitmaps, port   64.4 %
+north band         618.87 to 803.25 in y             bitmaps, port   69.47 %    65.34 %
                                                      registers
-================== ================================= =============== ================
+================== ================================= =============== ========== ==========
 
 The columns are placement area at the same density as the rest, not channels. Global
-placement spreads the logic at one target density, so the columns take part of the bitmaps and
-occupancy counters beside the read-data capture flops of their two SRAMs. The figures are the
+placement spreads the logic until no bin exceeds its target density, so the bands fill up to the
+target and the columns take what is left. At the target of 0.70 of release 1.1 that was about
+40 % in the columns, and in the narrower outline one column still placed at 39.7 % at that target.
+The target is therefore set at 0.67, six points over the 61.2 % that global placement sees before
+repair (its log). The columns' fill does not follow the target smoothly. At placement, targets of
+0.64, 0.66, 0.67 and 0.69 kept every region within ten points of the average, while 0.65, 0.68 and
+0.70 left one column at 49, 47 and 40 %. A lower target spreads the registers of each clock gate
+further, which lengthens the leaves of the tree and takes larger leaf drivers. Built in full, the
+partition's clock cells drew 2.33, 2.22 and 1.97 mW at the workload for 0.66, 0.67 and 0.69 (the
+sign-off's power of each build, summed over the tree buffers and clock gates), against the goal
+of 2.3 mW. 0.67 keeps its lowest column
+4.3 points inside the spread, where 0.69 keeps 2.4. The figures are the
 floorplan check's on the placed partition of the final build, which fails a band or column more
 than ten points from the average. The south band's 53 rows (200.34 um) hold the units that the
-placed area of the lane path and the sorter needs at the average density, and the north band
-takes the rest. The SRAMs keep a 5 um keep-out, in which rows are cut.
+placed area of the lane path and the sorter needs, and the north band takes the rest. The SRAMs
+keep a 5 um keep-out, in which rows are cut.
 
 SRAMs
 -----
@@ -81,9 +103,9 @@ wells closer than 1.8 um break the kit's rule NW.b1. Each lower left corner is o
 Instance                      Turn      Lower left (um)              Regions
 ============================= ========= ============================ =====================
 ``u_bank.u_sram0.u_macro``    R90       (0.00, 202.23)               0 to 3
-``u_bank.u_sram1.u_macro``    MXR90     (240.96, 202.23)             4 to 7
-``u_bank.u_sram2.u_macro``    R90       (362.88, 202.23)             8 to 11
-``u_bank.u_sram3.u_macro``    MXR90     (603.36, 202.23)             12 to 15
+``u_bank.u_sram1.u_macro``    MXR90     (237.12, 202.23)             4 to 7
+``u_bank.u_sram2.u_macro``    R90       (359.04, 202.23)             8 to 11
+``u_bank.u_sram3.u_macro``    MXR90     (595.68, 202.23)             12 to 15
 ============================= ========= ============================ =====================
 
 Every address, write-data and enable input of every SRAM must meet the SRAM's hold (about

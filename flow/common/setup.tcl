@@ -19,6 +19,9 @@ foreach lef $::env(FLOW_LEFS) {
 }
 
 set_thread_count $::env(FLOW_THREADS)
+
+# hold uncertainty of every clock in the constraints of both levels
+set hold_uncertainty 0.05
 source $::env(FLOW_TOOL_OPTIONS)
 
 source [file dirname [info script]]/procs.tcl

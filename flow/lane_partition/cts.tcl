@@ -198,7 +198,7 @@ estimate_parasitics -placement
 set hold_margin 0.0
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin $::hold_uncertainty $partition_modes
 detailed_placement
 check_placement
 write_hold_slacks $flow_reports/hold_placement.txt {func fast scan_shift scan_shift_fast} 0.5

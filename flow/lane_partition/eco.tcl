@@ -13,10 +13,10 @@ write_hold_slacks $flow_reports/hold_extracted.txt {func fast scan_shift scan_sh
 
 # hold on the extracted wires, where the estimates before routing missed it, with a margin for the sign-off's
 # extraction
-set hold_margin 0.03
+set hold_margin 0.04
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin $::hold_uncertainty $partition_modes
 detailed_placement
 global_route -end_incremental
 

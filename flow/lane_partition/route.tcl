@@ -20,12 +20,12 @@ set hold_margin 0.04
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin $::hold_uncertainty $partition_modes
 
 # the setup slack beyond the target goes back into smaller cells, for area and power, and hold is repaired again
 # on what that changed
 repair_timing -recover_power 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin $::hold_uncertainty $partition_modes
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -6,7 +6,7 @@ source flow/common/scan.tcl
 set row_height 3.78
 set core_rows 212
 set core_inset [expr {$row_height / 2.0}]
-set die_width 722.40
+set die_width 714.72
 set die_height [expr {$core_rows * $row_height + 2 * $core_inset}]
 
 # bank srams turned in one row across the middle, above a south band of 53 rows; west to east their lower left
@@ -17,9 +17,9 @@ set sram_halo 5.0
 set sram_first_row 53
 set sram_columns {
   {0 R90}
-  {502 MXR90}
-  {756 R90}
-  {1257 MXR90}
+  {494 MXR90}
+  {748 R90}
+  {1241 MXR90}
 }
 
 # rows and tracks
@@ -44,6 +44,9 @@ set north_pin_order {
   stat_idle_words* stat_frame_errors* stat_fifo_drops* stat_lost_eos* stat_region_drops* stat_slot_drops* stat_nohalf_drops*
 }
 
+# timing modes of the flow
+set partition_modes {func scan_shift}
+
 # scan
 set scan_chains 4
 set scan_row_pitch 18.9
@@ -51,7 +54,7 @@ set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 
 # placement
-set place_density 0.70
+set place_density 0.67
 
 # power grid
 set rail_width 0.44

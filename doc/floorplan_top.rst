@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-The top, ``event_select``, is a rectangle of 2,972.64 by 1,353.24 um (2.197:1). The four lane
+The top, ``event_select``, is a rectangle of 2,964.96 by 1,345.68 um (2.203:1). The four lane
 partitions stand in one row along the south edge, all R0, above a strip of rows for the lane
 port buffers. The top logic fills the band between the partition row and the north edge, where
 the four output buffer SRAMs sit in two pairs on either side of a central pin field. The host
@@ -13,31 +13,32 @@ without instance lists.
 Outline
 -------
 
-The outline is sized from the frozen netlist of the top (run synth-6 of the runs table, 43,259
-cells, and the RTL of the sequencer fixes since) and from the partition's outline. Utilization is the standard-cell area over the core
-area less the macro area, with the partitions counted as macros, and it must land between 64
-and 65 % on the placed design.
+The outline follows from the partition's outline and the top's placed cell area. Utilization is
+the standard-cell area over the core area less the macro area, with the partitions counted as
+macros, and it must land between 64 and 65 % on the placed design.
+
+The partition row sets the width: four partitions of 714.72 um, three gaps of 30.24 um and margins
+of 7.68 um at the west and east edges take 2,964.96 um (6,177 sites). The step of partition and
+gap stays 744.96 um (Partition floorplan, section Outline), so the gaps take the 7.68 um by which
+the partition became narrower, and the die loses the same. The height then follows from the free
+area that the top's placed cells need at 64.5 %.
 
 ======================================================== ==============
 Quantity                                                 Value
 ======================================================== ==============
-standard-cell area after synthesis                       769,096 um2
-placed over synthesized area (earlier placements)        1.23
-area after scan, port buffers and placement repair       955,919 um2
-partitions (four of 722.40 x 805.14 um)                  2,326,532 um2
+placed cell area, release 1.1 flow (build final-top-24)  952,752 um2
+free area at 64.5 % utilization                          1,477,135 um2
+partitions (four of 714.72 x 805.14 um)                  2,301,798 um2
 SRAMs (four of 416.64 x 118.78 um)                       197,954 um2
-free area at 64.3 % utilization                          1,486,700 um2
-core area needed                                         4,011,200 um2
-core (2,972.64 um by 357 rows of 3.78 um)                4,011,459 um2
-placed utilization (final-top-14, release 1.0)           64.31 %
+core area needed                                         3,976,887 um2
+core (2,964.96 um by 355 rows of 3.78 um)                3,978,680 um2
+placed utilization (release 1.2 build)                   64.46 %
 ======================================================== ==============
 
-The partition row sets the width: four partitions, three gaps of 22.56 um and margins of 7.68 um
-at the west and east edges take 2,972.64 um (6,193 sites). The height then follows from the core
-area, 4,011,200 um2 over 2,972.64 um, or 357 rows. The core is half a row inside the die at the
-north and south edges, as in the partition, which gives 1,353.24 um, a ratio of 2.197:1 and a
-die of 4,022,712 um2. The first build on the frozen RTL placed at 64.40 % on 356 rows; the
-sequencer fixes took it to 64.96 %, at the edge of the target, and the outline took one more row.
+The core is half a row inside the die at the north and south edges, as in the partition, which
+gives 1,345.68 um, a ratio of 2.203:1 and a die of 3,989,890 um2. The first build of the new
+outline on 354 rows placed at 64.91 %, at the edge of the target, and the outline took one more
+row.
 
 ================================= ============ ==============
 Part, south to north              Height (um)  Top edge (um)
@@ -45,9 +46,9 @@ Part, south to north              Height (um)  Top edge (um)
 margin below the core             1.89         1.89
 strip of lane port rows           20.79        22.68
 partition row                     805.14       827.82
-band of top logic                 404.75       1,232.57
-SRAMs                             118.78       1,351.35
-margin above the core             1.89         1,353.24
+band of top logic                 397.19       1,225.01
+SRAMs                             118.78       1,343.79
+margin above the core             1.89         1,345.68
 ================================= ============ ==============
 
 Partition row
@@ -74,7 +75,7 @@ Rows are cut 4.80 um beside and 3.78 um above and below every macro. That leaves
 margins beside the partitions are removed, because they take no logic and the straps, stepped
 with the partitions, do not reach them all. The strip is closed to placement above its first
 row, and that row to everything but the lane port buffers, so that no logic of the band lands
-below the partitions, where its wires would have to climb through the 22.56 um gaps.
+below the partitions, where its wires would have to climb through the 30.24 um gaps.
 
 SRAMs
 -----
@@ -86,10 +87,10 @@ The two SRAMs of a pair stand 5.76 um apart.
 ============================ ========== ==================
 Instance                     Turn       Lower left (um)
 ============================ ========== ==================
-``u_out.u_buf0.u_macro``     R0         (0.00, 1,232.57)
-``u_out.u_buf1.u_macro``     R0         (422.40, 1,232.57)
-``u_out.u_buf2.u_macro``     R0         (2,133.60, 1,232.57)
-``u_out.u_buf3.u_macro``     R0         (2,556.00, 1,232.57)
+``u_out.u_buf0.u_macro``     R0         (0.00, 1,225.01)
+``u_out.u_buf1.u_macro``     R0         (422.40, 1,225.01)
+``u_out.u_buf2.u_macro``     R0         (2,125.92, 1,225.01)
+``u_out.u_buf3.u_macro``     R0         (2,548.32, 1,225.01)
 ============================ ========== ==================
 
 Pins
@@ -102,17 +103,17 @@ south     ``lclk<k>``, ``lane<k>_data``, ``lane<k>_frame``   Metal2         unde
                                                                             the partition's own pin
                                                                             offsets
 north     ``axil_*``, ``clk_cfg``, ``rst_cfg_n``,            Metal2 and     2.40 um apart, x from
-          ``clk_core``, ``rst_core_n``, ``scan_*``,          Metal4 in      1,127.66 to 1,845.26 um
+          ``clk_core``, ``rst_core_n``, ``scan_*``,          Metal4 in      1,123.92 to 1,841.52 um
           ``axis_*``, in that order                          turn
 west      ``host_link_in[129:0]``                            Metal3 and     1.26 um apart, y from
-                                                             Metal5 in turn 947.42 to 1,109.96 um
+                                                             Metal5 in turn 943.74 to 1,106.28 um
 east      ``host_link_out[129:0]``                           Metal3 and     at the same heights
                                                              Metal5 in turn
 ========= ================================================== ============== ========================
 
 The top's pin of each lane signal is placed straight below the partition's, so the four lanes
 see the same wires. Each bus on the north edge is contiguous and in bit order, and the 300 pins
-fill 720 um of the 1,289.04 um between the SRAM pairs. The host link's pins are centred on the
+fill 720 um of the 1,286.88 um between the SRAM pairs. The host link's pins are centred on the
 band, three bits to a row of cells.
 
 Cells placed by script
@@ -121,7 +122,7 @@ Cells placed by script
 The two register stages of the host link are fixed at the ends of the band, each bit in the row
 of its pins, three bits to a row. The first stage (``u_host_link.west_stage``) stands in columns
 at x = 19.20, 37.92 and 56.64 um, and the second (``u_host_link.link_out``) in three columns
-19.20 um from the east edge, in the 44 rows from y = 946.89 um. The pins are on Metal3 and Metal5,
+19.20 um from the east edge, in the 44 rows from y = 943.11 um. The pins are on Metal3 and Metal5,
 but the wires between the stages are routed like any other signal, on Metal2 to TopMetal1, since
 OpenROAD gives no layer range to a single net.
 

@@ -4,16 +4,16 @@ source flow/common/scan.tcl
 # partitions: one row along the south edge, R0, stepped by a whole number of supply strap pitches
 set partition_master lane_partition
 set partition_margin 7.68
-set partition_gap 22.56
+set partition_gap 30.24
 set strip_rows 6
 set partition_core_inset [expr {3.78 / 2.0}]
 
-# outline: the width follows from the partition row, the height from the top's placed area at 64.5 %. placement
-# has come out at 1.24 times the synthesized cell area (scan flops, port and repair buffers), and its 958,700 um2
-# take about 1,486,000 um2 of core outside the macros, which is 357 rows at this width
+# outline: the width follows from the partition row, the height from the top's placed area at 64.5 %. the flow of
+# release 1.1 placed 952,800 um2, which take about 1,477,000 um2 of core outside the macros, or 355 rows at this
+# width
 set row_height 3.78
-set die_width 2972.64
-set core_rows 357
+set die_width 2964.96
+set core_rows 355
 
 # the core is half a row inside the die at the north and south edges, as in the partition, so that the partitions'
 # rows continue the top's
@@ -52,6 +52,9 @@ set host_link_column_pitch 18.72
 set host_link_edge_space 19.20
 set host_link_first {^u_host_link\.west_stage\\?\[([0-9]+)\\?\]}
 set host_link_second {^u_host_link\.link_out\\?\[([0-9]+)\\?\]}
+
+# timing modes of the flow
+set top_modes {func scan_shift scan_capture}
 
 # scan
 set scan_chains 4

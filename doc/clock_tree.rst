@@ -218,6 +218,70 @@ the build. Each SRAM then hangs on a buf_8 on the nearest ungated ``clk_core`` n
 0.4 to 0.6 ns ahead of its read-data register, and the partitions on the early branch of section
 Clocks of the top-level floorplan.
 
+Host link
+---------
+
+The host link's ports are budgeted from the mean clock arrival of ``clk_core``'s registers:
+``host_link_in`` arrives 0 to 3.7 ns after it, and ``host_link_out`` must be stable 0 ns before it
+and valid 3.3 ns before the next edge. The hold check at an input counts from the reference
+register's early arrival and closes at the first stage's late arrival. With the 5 % derate on
+the tree these differ by about a tenth of the insertion even for two registers at the mean, that
+is 0.09 ns at the fast corner in the functional mode and 0.15 ns in the scan modes, where
+``scan_clk`` reaches the muxes 0.75 ns late to meet the partitions' budgets. The hold uncertainty
+of 0.05 ns comes on top, against the input buffer's 0.04 ns and the flop's hold time of -0.09 ns.
+At the outputs the same derate is taken from the second stage's clock-to-output and port buffer,
+about 0.21 ns, less the part of the tree that both share.
+
+Release 1.1 put 231 hold cells on output ports, most of them on ``host_link_out``, and sized the
+130 input buffers of ``host_link_in`` up to delay cells (Cell account of release 1.1). On a
+rebuild of that commit the first stage was clocked 0.02 ns ahead of the mean and the second
+0.04 ns ahead of it at the fast corner, and the outputs' slack without their hold cells was about
+0.07 ns, under the margin of 0.08 ns that the route stage repairs to.
+
+The tree stage therefore clocks the first stage (``u_host_link.west_stage``) 0.12 ns ahead of
+that mean and the second (``u_host_link.link_out``) at least 0 ns behind it, at the fast corner
+(``host_link_lead`` and ``host_link_lag``). Both offsets lie inside the window of 0.3 ns around
+the port registers' mean of section Clock structure of the specification, which the slow corner
+binds, where the offsets are about 2.4 times larger.
+
+- The first stage leaves the net before the build and gets a tree of its own: 17 leaves of buf_2
+  for 7 or 8 registers in bit order, three upper buf_4 and a root buf_8. The root hangs on the
+  ungated ``clk_core`` tree net within 500 um whose arrival, with the new tree's own delay, puts
+  the stage nearest below its target, and delay cells in front of the root close the rest.
+- The second stage stays on the tree, where the builder clocks it near the mean. Delay cells in
+  front of it on each of its leaf nets would move it back a step at a time.
+- The ports' nets and buffers are kept from the hold repair of the tree and route stages, whose
+  estimated wires read these slacks up to 0.04 ns short of the extracted ones, and the eco stage
+  repairs them on the extracted wires to its margin.
+
+Configuration clock
+-------------------
+
+Most paths from ``clk_cfg`` into ``clk_core`` are register copies of the configuration into the
+engine with no logic between, and their hold at the fast corner is what the offset between the
+two trees serves. The offset is therefore set at the fast corner: ``clk_cfg``'s mean arrival lies
+0.08 ns behind ``clk_core``'s, within 0.02 ns or at the nearer of the last two buffer steps
+(``cfg_offset``). In release 1.1 it was set to 0.10 ns at the slow corner, which came out at 0.01
+to 0.03 ns at the fast corner on the routed builds of the new outline, where the copies took
+to 441 and 529 hold cells (final-top-25 and final-top-26).
+
+In the scan modes ``scan_clk`` reaches both trees through the muxes' scan inputs. Their delay
+cells, which bring the partitions' ``clk_core`` pins into their budget, now form one chain in front
+of both muxes. With a chain for each mux, the two chains of 0.7 ns had no common path, and the 5 %
+derate on each took the copies' hold in the scan modes below the functional one.
+
+Scan clock input
+----------------
+
+The input buffer of ``scan_clk`` drives the partitions' scan branch and the wires to both clock
+muxes. Placed as a data port's buffer (buf_1), it gave the net 0.44 ns of slew at the fast corner
+and held the partitions' ``scan_clk`` pins at 0.73 to 0.82 ns, over their budget of 0.75 ns, until
+the eco stage's design repair to 40 % of the slew limit resized it (final-top-29). That repair
+added 549 buffers at the top in release 1.1 (Cell account of release 1.1), and a lighter one left
+the pins over their budget. The input buffer is now a buf_8 fixed at the tree stage, the delay up to the
+muxes is made by the scan delay cells, and the eco stage's design repair holds nets to 60 % of the
+slew limit.
+
 Results
 -------
 

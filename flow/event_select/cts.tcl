@@ -19,6 +19,32 @@ foreach partition $partitions {
   [$partition findITerm clk_core] disconnect
 }
 
+# the host link's first stage leaves it as well, and gets a tree of its own below
+set core_mux u_clk_core_mux.u_cell
+set core_root [[[[block] findInst $core_mux] findITerm X] getNet]
+set host_link_registers [dict create]
+foreach side {west east} pattern [list $host_link_first $host_link_second] {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[regexp $pattern [$inst getName] -> bit] && [$inst findITerm CLK] ne "NULL"} {
+      lappend found [list $bit $inst]
+    }
+  }
+  if {[llength $found] != $host_link_width} {
+    error "found [llength $found] host link registers for $pattern, expected $host_link_width"
+  }
+  set found [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+  foreach inst $found {
+    if {[[$inst findITerm CLK] getNet] ne $core_root} {
+      error "[$inst getName] is not clocked by the clk_core mux"
+    }
+  }
+  dict set host_link_registers $side $found
+}
+foreach inst [dict get $host_link_registers west] {
+  [$inst findITerm CLK] disconnect
+}
+
 # trees of clk_core and clk_cfg from their clock muxes, which scan_clk also passes through, clustered for slew and
 # skew alone. the muxes are not copied into the trees, because a copy fed from the port side would escape the
 # balancing of the roots below.
@@ -64,7 +90,6 @@ proc read_data_register {sram} {
 # the sram takes about 0.1 ns of the lead.
 set sram_lead 0.4
 set sram_window 0.2
-set core_mux u_clk_core_mux.u_cell
 estimate_parasitics -placement
 set ungated {}
 set front [list [[[[block] findInst $core_mux] findITerm X] getNet]]
@@ -137,12 +162,6 @@ foreach sram $srams {
     [pin_arrival [timing_pin $sram A_CLK] clk_core slow] [pin_arrival [timing_pin $capture CLK] clk_core slow]]
 }
 
-# early branch to the partitions: a buffer at the mux, one at the middle of the partition row, one for each pair and
-# one above each partition's pin, at the same offset in all four, so the partitions see the same branch
-set core_root [[[[block] findInst $core_mux] findITerm X] getNet]
-set branch_cell sg13g2_buf_16
-set branch_leaf_cell sg13g2_buf_8
-set branch_rise 3
 proc branch_buffer {name master x y input} {
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create [block] ${name}_out]
@@ -153,6 +172,225 @@ proc branch_buffer {name master x y input} {
   $inst setPlacementStatus PLACED
   return $net
 }
+
+# a delay cell in front of the given loads of a net, beside the net's driver
+proc delay_loads {net loads cell name} {
+  set location [[[$net getFirstOutput] getInst] getLocation]
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
+    -buffer_name $name -net_name $name]
+  set inst [[block] findInst [get_name $buffer]]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  detailed_placement
+  estimate_parasitics -placement
+  return $inst
+}
+
+# host link stages. the port budgets count from the mean arrival of clk_core's registers, and both ports keep
+# their hold without delay cells once the west stage, which captures host_link_in, is clocked host_link_lead ahead of
+# that mean and the east stage, which drives host_link_out, host_link_lag behind it, at the fast corner (Clock tree,
+# section Host link). the west stage gets a tree of its own, hung on the nearest register tree net that is early
+# enough, with delay cells in front of its root for the rest. the east stage stays on the register tree, and delay
+# cells in front of it on each of its leaf nets move it back.
+set host_link_lead 0.12
+set host_link_lag 0.02
+set host_link_tolerance 0.02
+set host_link_reach 500.0
+set host_link_leaf_cell sg13g2_buf_2
+set host_link_upper_cell sg13g2_buf_4
+set host_link_root_cell sg13g2_buf_8
+set host_link_delay_cell sg13g2_buf_2
+
+proc fast_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene fast -digits 4 $pin}
+  if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no clk_core arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# mean arrival at the fast corner, midway between early and late, of the top's clk_core registers and of one stage
+proc core_mean_fast {} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks clk_core] -rise_clock [get_clocks clk_core] -clock_pins -edge_triggered] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend values [fast_arrival $pin]
+    }
+  }
+  return [mean $values]
+}
+proc stage_offset {registers} {
+  return [expr {[mean [lmap inst $registers {fast_arrival [timing_pin $inst CLK]}]] - [core_mean_fast]}]
+}
+
+# a buffer at the centre of its loads, driving their clock or buffer inputs
+proc host_link_level {name master loads} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [block] ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach load $loads {
+    set pin [expr {[$load findITerm CLK] ne "NULL" ? [$load findITerm CLK] : [$load findITerm A]}]
+    $pin connect $net
+  }
+  lassign [centre_of $loads] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# groups of at most size items, in order and as even as they come
+proc even_groups {items size} {
+  set count [expr {int(ceil([llength $items] / double($size)))}]
+  set groups {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend groups [lrange $items [expr {$index * [llength $items] / $count}] \
+      [expr {($index + 1) * [llength $items] / $count - 1}]]
+  }
+  return $groups
+}
+
+# west tree: leaves of 7 or 8 registers in bit order, an upper buffer for up to 8 leaves, one root
+set west_registers [dict get $host_link_registers west]
+set leaves {}
+foreach group [even_groups $west_registers 8] {
+  lappend leaves [host_link_level clock_branch_host_leaf[llength $leaves] $host_link_leaf_cell $group]
+}
+set uppers {}
+foreach group [even_groups $leaves 8] {
+  lappend uppers [host_link_level clock_branch_host_upper[llength $uppers] $host_link_upper_cell $group]
+}
+set west_root [host_link_level clock_branch_host_root $host_link_root_cell $uppers]
+detailed_placement
+estimate_parasitics -placement
+
+# ungated clk_core tree nets with a free load, the srams' own nets left out, and their arrival at the fast corner
+set core_root [[[[block] findInst $core_mux] findITerm X] getNet]
+set hang_nets {}
+set front [list $core_root]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set driver [$net getFirstOutput]
+    if {[llength [$net getITerms]] <= $cts_cluster_size && $net ne $core_root &&
+        ![string match sram_clock_buffer_* [[$driver getInst] getName]]} {
+      lappend hang_nets [list $net [fast_arrival [timing_pin [$driver getInst] [[$driver getMTerm] getName]]] \
+        {*}[[$driver getInst] getLocation]]
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" $master]} {
+        lappend next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  set front $next
+}
+puts "host link clock: [llength $hang_nets] ungated clk_core nets with a free load"
+
+# the root hangs on the nearest of them first, which gives the west tree's delay, and then on the latest net within
+# reach that is early enough
+set root_input [$west_root findITerm A]
+set centre [centre_of $west_registers]
+set by_distance [lsort -real -index 0 [lmap entry $hang_nets {
+  lassign $entry net arrival x y
+  list [manhattan $centre [list $x $y]] $net $arrival
+}]]
+lassign [lindex $by_distance 0] distance net arrival
+$root_input connect $net
+estimate_parasitics -placement
+set core_mean [core_mean_fast]
+set tree_delay [expr {[stage_offset $west_registers] + $core_mean - $arrival}]
+set wanted [expr {$core_mean - $host_link_lead - $tree_delay}]
+for {set attempt 0} {1} {incr attempt} {
+  set chosen ""
+  foreach entry $by_distance {
+    lassign $entry distance net arrival
+    if {[microns $distance] <= $host_link_reach && $arrival <= $wanted &&
+        ($chosen eq "" || $arrival > $chosen_arrival + $host_link_tolerance)} {
+      set chosen $net
+      set chosen_arrival $arrival
+    }
+  }
+  if {$chosen eq ""} {
+    error [format "no ungated clk_core net within %.0f um is %.3f ns early enough for the west host link stage" \
+      $host_link_reach $wanted]
+  }
+  $root_input disconnect
+  $root_input connect $chosen
+  $west_root setLocation {*}[[[$chosen getFirstOutput] getInst] getLocation]
+  detailed_placement
+  estimate_parasitics -placement
+  # the root's new place changes the tree's delay: a stage still late takes an earlier net
+  set late [expr {[stage_offset $west_registers] + $host_link_lead}]
+  if {$late <= $host_link_tolerance || $attempt >= 3} {
+    break
+  }
+  set wanted [expr {$chosen_arrival - $late}]
+}
+set offset [stage_offset $west_registers]
+for {set count 0} {$offset < -$host_link_lead - $host_link_tolerance} {incr count} {
+  if {$count >= 12} {
+    error [format "the west host link stage stays %.3f ns from the mean after %d delay cells" $offset $count]
+  }
+  set cell [delay_loads [$root_input getNet] [timing_pin $west_root A] $host_link_delay_cell \
+    clock_branch_host_delay_$count]
+  set last $offset
+  set offset [stage_offset $west_registers]
+  # a step past the target stays only if it came nearer
+  if {$offset > -$host_link_lead && abs($offset + $host_link_lead) > abs($last + $host_link_lead)} {
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    set offset [stage_offset $west_registers]
+    break
+  }
+}
+puts [format "host link clock: west stage on %s with %d delay cells, %.3f ns from the mean at the fast corner" \
+  [[$root_input getNet] getName] $count $offset]
+
+# east stage: one delay cell in front of its registers on each of their leaf nets, a step at a time
+set east_registers [dict get $host_link_registers east]
+for {set count 0} {[set offset [stage_offset $east_registers]] < $host_link_lag - $host_link_tolerance} {incr count} {
+  if {$count >= 4} {
+    error [format "the east host link stage stays %.3f ns from the mean after %d steps" $offset $count]
+  }
+  set leaf_loads [dict create]
+  foreach inst $east_registers {
+    dict lappend leaf_loads [[$inst findITerm CLK] getNet] [get_full_name [timing_pin $inst CLK]]
+  }
+  set index 0
+  dict for {net pins} $leaf_loads {
+    set location [[[$net getFirstOutput] getInst] getLocation]
+    set name host_link_balance_${count}_$index
+    set buffer [insert_buffer -buffer_cell $host_link_delay_cell -net [get_nets [$net getName]] \
+      -load_pins [get_pins $pins] -buffer_name $name -net_name $name]
+    set inst [[block] findInst [get_name $buffer]]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "host link clock: east stage behind %d delay steps, %.3f ns from the mean at the fast corner" \
+  $count $offset]
+
+# early branch to the partitions: a buffer at the mux, one at the middle of the partition row, one for each pair and
+# one above each partition's pin, at the same offset in all four, so the partitions see the same branch
+set branch_cell sg13g2_buf_16
+set branch_leaf_cell sg13g2_buf_8
+set branch_rise 3
 set pin_xs {}
 foreach partition $partitions {
   set pin [[$partition findITerm clk_core] getBBox]
@@ -182,6 +420,13 @@ if {[llength $scan_loads] != 1} {
 }
 set scan_input [[lindex $scan_loads 0] getInst]
 set scan_root [[$scan_input findITerm X] getNet]
+
+# the port's input buffer drives the branch and the wires to both clock muxes. sized as a data port's buffer it
+# gave scan_clk 0.44 ns of slew at the fast corner and held the partitions' scan_clk pins over their budget until a
+# design repair to 40 % of the slew limit resized it, so it is a clock buffer here and kept from repair.
+set scan_input_cell sg13g2_buf_8
+$scan_input swapMaster [[ord::get_db] findMaster $scan_input_cell]
+$scan_input setDoNotTouch 1
 set scan_pin_xs {}
 set stale {}
 foreach partition $partitions {
@@ -280,20 +525,6 @@ proc partition_mean {corner} {
   return [mean $means]
 }
 
-# a delay cell in front of the given loads of a net, beside the net's driver
-proc delay_loads {net loads cell name} {
-  set location [[[$net getFirstOutput] getInst] getLocation]
-  set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
-    -buffer_name $name -net_name $name]
-  set inst [[block] findInst [get_name $buffer]]
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  [[$inst findITerm X] getNet] setSigType CLOCK
-  detailed_placement
-  estimate_parasitics -placement
-  return $inst
-}
-
 # the top's own tree and the early branch both hang on the mux, and the earlier of the two is delayed at its root
 # until the means of their registers lie within the tolerance, or within one cell once the order turns
 set balance_cell sg13g2_buf_4
@@ -327,26 +558,27 @@ while {$branch_count < 40} {
 }
 
 # clk_cfg and clk_core are one synchronous pair, so the root of the earlier tree is delayed until clk_cfg's mean
-# arrival lies the offset behind clk_core's, within the tolerance or one buffer once the order turns. most paths
-# from clk_cfg into clk_core are register copies of the configuration into the engine, with no logic between, and
-# with the means level they took some 800 hold cells. the paths the other way are status reads through the
-# AXI4-Lite read mux, with hold to spare, and setup keeps about 0.8 ns both ways.
-set cfg_offset 0.10
+# arrival lies the offset behind clk_core's at the fast corner, within the tolerance, or at the nearer of the last
+# two steps once the order turns. most paths from clk_cfg into clk_core are register copies of the configuration
+# into the engine, with no logic between, whose hold at the fast corner the offset keeps (Clock tree, section
+# Configuration clock). the paths the other way are status reads through the AXI4-Lite read mux, with hold to
+# spare, and setup keeps about 0.8 ns both ways.
+set cfg_offset 0.08
+set cfg_tolerance 0.02
 set roots [dict create]
 foreach clock {clk_core clk_cfg} mux {u_clk_core_mux.u_cell u_clk_cfg_mux.u_cell} {
   dict set roots $clock [[[[block] findInst $mux] findITerm X] getNet]
 }
+proc cfg_offset_error {} {
+  set core_mean [mean [dict values [register_arrivals clk_core fast]]]
+  set cfg_mean [mean [dict values [register_arrivals clk_cfg fast]]]
+  puts [format "balance: clk_core mean %.3f ns, clk_cfg mean %.3f ns at the fast corner" $core_mean $cfg_mean]
+  return [expr {$cfg_mean - $core_mean - $::cfg_offset}]
+}
 set balance_count 0
-while {$balance_count < 40} {
-  set core_mean [mean [dict values [register_arrivals clk_core slow]]]
-  set cfg_mean [mean [dict values [register_arrivals clk_cfg slow]]]
-  puts [format "balance: clk_core mean %.3f ns, clk_cfg mean %.3f ns, %d cells" $core_mean $cfg_mean $balance_count]
-  set early [expr {$core_mean + $cfg_offset < $cfg_mean ? "clk_core" : "clk_cfg"}]
-  if {abs($core_mean + $cfg_offset - $cfg_mean) < $balance_tolerance ||
-      ($balance_count > 0 && $early ne $last_early)} {
-    break
-  }
-  set last_early $early
+set offset_error [cfg_offset_error]
+while {abs($offset_error) >= $cfg_tolerance && $balance_count < 40} {
+  set early [expr {$offset_error > 0 ? "clk_core" : "clk_cfg"}]
   set root [dict get $roots $early]
   set location [[[$root getFirstOutput] getInst] getLocation]
   set buffer [insert_buffer -buffer_cell $balance_cell -net [get_nets [$root getName]] \
@@ -359,7 +591,31 @@ while {$balance_count < 40} {
   incr balance_count
   detailed_placement
   estimate_parasitics -placement
+  set last_error $offset_error
+  set offset_error [cfg_offset_error]
+  if {($offset_error > 0) != ($last_error > 0)} {
+    # the last step went past the offset: it stays only if it came nearer
+    if {abs($offset_error) > abs($last_error)} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      dict set roots $early $input
+      incr balance_count -1
+      estimate_parasitics -placement
+      set offset_error [cfg_offset_error]
+    }
+    break
+  }
 }
+puts [format "balance: %d cells, clk_cfg %.3f ns from its offset behind clk_core at the fast corner" $balance_count \
+  $offset_error]
 
 # every mode at both corners. hold is repaired where it fails on the placement estimate, and the margin for the
 # wires to come is added on the global routes, where its size was measured.
@@ -370,13 +626,20 @@ estimate_parasitics -placement
 # inputs from the mean arrival at the top's registers, which the muxes' scan delay moves too. the placement
 # estimate reads these pins late, so this takes fewer cells than the extracted wires ask for, and the ECO stage
 # adds the rest.
+# the host link's ports keep their hold by the stages' clock offsets, which the estimated wires of this stage and
+# the global routes read up to 0.04 ns smaller than the extracted wires do, so their nets and port buffers are
+# left to the eco stage's repair
+foreach object [host_link_port_objects] {
+  $object setDoNotTouch 1
+}
+
 set ::round cts
 hold_scan_budget
 estimate_parasitics -placement
 set hold_margin 0.0
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes
 detailed_placement
 check_placement
 write_hold_slacks $flow_reports/hold_placement.txt \

@@ -203,6 +203,9 @@ proc scan_pin_arrivals {pin_name} {
 }
 
 set ::scan_delay_cell sg13g2_buf_2
+# a delay cell takes the first steps where a pin lies far under its budget, about 0.2 ns at the fast corner each
+set ::scan_coarse_cell sg13g2_dlygate4sd3_1
+set ::scan_coarse_gap 0.3
 set ::scan_budget_margin 0.02
 # the session that inserts the delay cells reads the pins about 0.04 ns earlier than the next round does on their
 # routed wires, so the cells stop that much short of the middle of the budget
@@ -231,25 +234,61 @@ proc hold_scan_budget {} {
     for {set count 0} {1} {incr count} {
       lassign [scan_pin_arrivals $side] early late
       set centre [expr {([dict get $budget $side min] + [dict get $budget $side max] - ($late - $early)) / 2.0}]
-      if {$early >= $centre - $::scan_budget_short} {
+      set floor [expr {max($centre - $::scan_budget_short, [dict get $budget $side min] + $::scan_budget_margin)}]
+      if {$early >= $floor} {
         break
       }
       if {$count >= 12} {
         error "scan_clk stays under the $side pin budget after $count cells"
       }
-      foreach load $loads {
-        set pin [get_pins $load]
-        set name scan_clk_delay_[string map {. _ / _} $load]_${::round}_$count
-        set buffer [insert_buffer -buffer_cell $::scan_delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-          -buffer_name $name -net_name $name]
-        set inst [[block] findInst [get_name $buffer]]
-        set load_inst [[block] findInst [get_full_name [$pin instance]]]
-        $inst setLocation {*}[$load_inst getLocation]
-        $inst setPlacementStatus PLACED
-        [[$inst findITerm X] getNet] setSigType CLOCK
-        set_dont_touch $buffer
+      set cell [expr {$floor - $early > $::scan_coarse_gap ? $::scan_coarse_cell : $::scan_delay_cell}]
+      # one cell in front of all loads of a side, so that both clock muxes share the delay and its variation
+      set pins [get_pins $loads]
+      set nets [lsort -unique [lmap pin $pins {get_full_name [get_nets -of_objects $pin]}]]
+      if {[llength $nets] != 1} {
+        error "the $side side's loads $loads lie on [llength $nets] nets"
       }
+      set load_insts [lmap pin $pins {[block] findInst [get_full_name [$pin instance]]}]
+      # the scan_clk branch is kept from repair, but not from its budget
+      set kept [lmap inst $load_insts {$inst isDoNotTouch}]
+      foreach inst $load_insts {
+        $inst setDoNotTouch 0
+      }
+      set name scan_clk_delay_${side}_${::round}_$count
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets $nets] -load_pins $pins -buffer_name $name \
+        -net_name $name]
+      foreach inst $load_insts flag $kept {
+        $inst setDoNotTouch $flag
+      }
+      set inst [[block] findInst [get_name $buffer]]
+      lassign [centre_of $load_insts] x y
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      $inst setPlacementStatus PLACED
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      set_dont_touch $buffer
     }
     puts [format "scan budget: %d cells in front of the %s side, its pins now %.3f to %.3f ns" $count $side $early $late]
   }
+}
+
+# nets and buffers between the host link's ports and its two stages
+proc host_link_port_objects {} {
+  set objects {}
+  foreach bterm [[block] getBTerms] {
+    if {![string match host_link_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    lappend objects $net
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      lappend objects $buffer
+      foreach pin [$buffer getITerms] {
+        if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && [$pin getSigType] eq "SIGNAL"} {
+          lappend objects [$pin getNet]
+        }
+      }
+    }
+  }
+  return $objects
 }

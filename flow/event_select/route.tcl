@@ -25,7 +25,7 @@ set hold_margin 0.08
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

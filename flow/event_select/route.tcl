@@ -6,6 +6,40 @@ set ::clock_tree_built 1
 read_top_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# antenna diodes beside every north-edge input of the partitions. the repair below reads the gates behind a
+# partition's pins from its abstract and passed every net, but the sign-off's rule, which follows each pin's own
+# path through the layers, found two of these nets over the ratio on the Metal4 that reached the pin (258.6 and
+# 201.7 against 200). the loads that the partitions drive keep to the repair alone, which the sign-off passed, and
+# the south-edge lane inputs run 23 um in the closed strip.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach partition [instances_of_master $partition_master] {
+  set north [[$partition getBBox] yMax]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMax] != $north} {
+      continue
+    }
+    set diode [odb::dbInst_create [block] $diode_master partition_diode_$diodes]
+    # the scan_clk branch is kept from repair, and takes its diodes all the same
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
+    $diode setLocation [$pin xMin] [expr {$north + [database_units $macro_halo_y]}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "antennas: $diodes diodes at the partitions' north-edge inputs"
+global_connect
+detailed_placement
+check_placement
+
 # global route. the band's data runs west to east, and Metal3 and Metal5, its only horizontal signal layers, also
 # lose tracks to the via stacks under every TopMetal1 strap. by the north pin field the configuration registers,
 # the output builder and the clk_cfg tree pack the band to over 80 %, and there even adjustments of 0.05 left

@@ -233,10 +233,11 @@ At the outputs the same derate is taken from the second stage's clock-to-output 
 about 0.21 ns, less the part of the tree that both share.
 
 Release 1.1 put 231 hold cells on output ports, most of them on ``host_link_out``, and sized the
-130 input buffers of ``host_link_in`` up to delay cells (Cell account of release 1.1). On a
-rebuild of that commit the first stage was clocked 0.02 ns ahead of the mean and the second
-0.04 ns ahead of it at the fast corner, and the outputs' slack without their hold cells was about
-0.07 ns, under the margin of 0.08 ns that the route stage repairs to.
+130 input buffers of ``host_link_in`` up to delay cells (Cell account of release 1.1). Its tree
+clocked the first stage 0.035 ns and the second 0.016 ns ahead of the mean at the fast corner
+(final-top-24, rebuilt from its commit to the same figures). An input with a plain buffer then
+missed hold by about 0.03 ns in the scan modes, and the outputs' slack of about 0.07 ns in the
+functional mode lay under the margin of 0.08 ns that the route stage repairs to.
 
 The tree stage therefore clocks the first stage (``u_host_link.west_stage``) 0.12 ns ahead of
 that mean and the second (``u_host_link.link_out``) at least 0 ns behind it, at the fast corner
@@ -261,9 +262,9 @@ Most paths from ``clk_cfg`` into ``clk_core`` are register copies of the configu
 engine with no logic between, and their hold at the fast corner is what the offset between the
 two trees serves. The offset is therefore set at the fast corner: ``clk_cfg``'s mean arrival lies
 0.08 ns behind ``clk_core``'s, within 0.02 ns or at the nearer of the last two buffer steps
-(``cfg_offset``). In release 1.1 it was set to 0.10 ns at the slow corner, which came out at 0.01
-to 0.03 ns at the fast corner on the routed builds of the new outline, where the copies took
-to 441 and 529 hold cells (final-top-25 and final-top-26).
+(``cfg_offset``). In release 1.1 it was set to 0.10 ns at the slow corner, which came out at 0.025 ns
+at the fast corner on final-top-24 and 0.01 to 0.03 ns on the first builds of the new outline,
+where the copies took 485, 441 and 529 hold cells (final-top-24 to final-top-26).
 
 In the scan modes ``scan_clk`` reaches both trees through the muxes' scan inputs. Their delay
 cells, which bring the partitions' ``clk_core`` pins into their budget, now form one chain in front
@@ -285,35 +286,40 @@ slew limit.
 Results
 -------
 
-The 1.0 figures are those of the final layout in the Cell account of release 1.0, and the 1.1
-figures those of the release 1.1 build (runs final-18 and final-top-24). Tree buffers and leaf
-drivers include the SRAM buffers, and at the top the tree buffers also include the branch,
-balance and scan delay cells. Levels count cells from the root to a register's clock pin.
+The 1.0 figures are those of the final layout in the Cell account of release 1.0, the 1.1
+figures those of the release 1.1 build (runs final-18 and final-top-24), and the 1.2 figures those
+of the release 1.2 build (Cell account of release 1.2). Tree buffers and leaf drivers include the
+SRAM buffers, and at the top the tree buffers also include the branch, balance, scan delay and
+host-link cells. Levels count cells from the root to a register's clock pin.
 
-=================== ===================== =====================
-``lane_partition``  1.0                   1.1
-=================== ===================== =====================
-tree buffers        576                   511
-leaf drivers        433                   407
-upper buffers       143                   104
-mean sinks per leaf 6.09                  6.48
-clock wire          183,908 um            131,694 um
-levels              6 to 7 (clk_core),    6 to 7 (clk_core),
-                    7 to 8 (lclk)         5 to 6 (lclk)
-=================== ===================== =====================
+=================== ===================== ===================== =====================
+``lane_partition``  1.0                   1.1                   1.2
+=================== ===================== ===================== =====================
+tree buffers        576                   511                   524
+leaf drivers        433                   407                   423
+upper buffers       143                   104                   101
+mean sinks per leaf 6.09                  6.48                  6.23
+clock wire          183,908 um            131,694 um            172,111 um
+levels              6 to 7 (clk_core),    6 to 7 (clk_core),    5 to 6 (clk_core),
+                    7 to 8 (lclk)         5 to 6 (lclk)         5 to 6 (lclk)
+=================== ===================== ===================== =====================
 
-=================== ===================== =====================
-``event_select``    1.0                   1.1
-=================== ===================== =====================
-tree buffers        2,719                 1,718
-leaf drivers        1,464                 1,315
-upper buffers       1,223                 362
-mean sinks per leaf 6.14                  6.80
-clock wire          370,078 um            334,705 um
-levels              16 to 20 (clk_core),  8 to 9 (clk_core),
-                    17 to 18 (clk_cfg)    9 to 10 (clk_cfg)
-=================== ===================== =====================
+=================== ===================== ===================== =====================
+``event_select``    1.0                   1.1                   1.2
+=================== ===================== ===================== =====================
+tree buffers        2,719                 1,718                 1,726
+leaf drivers        1,464                 1,315                 1,331
+upper buffers       1,223                 362                   395
+mean sinks per leaf 6.14                  6.80                  6.72
+clock wire          370,078 um            334,705 um            337,147 um
+levels              16 to 20 (clk_core),  8 to 9 (clk_core),    7 to 10 (clk_core),
+                    17 to 18 (clk_cfg)    9 to 10 (clk_cfg)     12 (clk_cfg)
+=================== ===================== ===================== =====================
 
-Both levels stay above the floor of the fanout limit (363 and 1,095 buffers), the partition by
-148 and the top by 623. At the top the rest are mostly the 362 upper buffers, of which the floor
-needs about 150, and the leaves of the gates with few registers.
+Both levels stay above the floor of the fanout limit (363 and 1,095 buffers), in release 1.2 the
+partition by 161 and the top by 631. At the top the rest are mostly the upper buffers, of which
+the floor needs about 150, and the leaves of the gates with few registers. The partition's clock
+wire grew by a third in release 1.2, because its lower target density of placement spreads the
+registers of each gate further (Partition floorplan, section Bands and columns), and its leaf
+drivers grew with it: 167 buf_8 and 167 buf_4 against 106 and 118. The top's clk_cfg tree has
+12 levels against 9 to 10, from the balance buffers that now set its offset at the fast corner.

@@ -40,10 +40,10 @@ core area needed                                         572,789 um2
 core height (212 rows of 3.78 um)                        801.36 um
 core width (1,489 sites of 0.48 um)                      714.72 um
 core area                                                572,748 um2
-placed utilization (release 1.2 build)                   62.31 %
+placed utilization (release 1.2 build)                   62.28 %
 ======================================================== ============
 
-The outline loses its 6,100 um2 in width rather than in height, for the reason that the figures
+The outline loses its 6,150 um2 in width rather than in height, for the reason that the figures
 of release 1.1's placement give (table below). There the bands stood at 70.0 and 69.5 %, eight
 points over the average, and the two columns at 40.4 and 39.1 %, over twenty points under it. A
 lower outline would take the area from the bands alone, which were already the densest regions.
@@ -60,16 +60,16 @@ Bands and columns
 Region             Extent (um)                       Contents        Placed,    Placed,
                                                                      1.1        1.2
 ================== ================================= =============== ========== ==========
-south band         0 to 202.23 in y, 53 rows         lane receiver,  70.03 %    62.28 %
+south band         0 to 202.23 in y, 53 rows         lane receiver,  70.03 %    62.86 %
                                                      FIFO, sorter,
                                                      bank queues
-logic column west  118.78 to 237.12 in x             read capture of 40.38 %    59.23 %
+logic column west  118.78 to 237.12 in x             read capture of 40.38 %    59.27 %
                                                      SRAMs 0 and 1,
                                                      bitmaps
-logic column east  477.82 to 595.68 in x             read capture of 39.14 %    59.14 %
+logic column east  477.82 to 595.68 in x             read capture of 39.14 %    56.64 %
                                                      SRAMs 2 and 3,
                                                      bitmaps
-north band         618.87 to 803.25 in y             bitmaps, port   69.47 %    65.34 %
+north band         618.87 to 803.25 in y             bitmaps, port   69.47 %    65.55 %
                                                      registers
 ================== ================================= =============== ========== ==========
 
@@ -79,14 +79,13 @@ target and the columns take what is left. At the target of 0.70 of release 1.1 t
 40 % in the columns, and in the narrower outline one column still placed at 39.7 % at that target.
 The target is therefore set at 0.67, six points over the 61.2 % that global placement sees before
 repair (its log). The columns' fill does not follow the target smoothly. At placement, targets of
-0.64, 0.66, 0.67 and 0.69 kept every region within ten points of the average, while 0.65, 0.68 and
-0.70 left one column at 49, 47 and 40 %. A lower target spreads the registers of each clock gate
-further, which lengthens the leaves of the tree and takes larger leaf drivers. Built in full, the
-partition's clock cells drew 2.33, 2.22 and 1.97 mW at the workload for 0.66, 0.67 and 0.69 (the
-sign-off's power of each build, summed over the tree buffers and clock gates), against the goal
-of 2.3 mW. 0.67 keeps its lowest column
-4.3 points inside the spread, where 0.69 keeps 2.4. The figures are the
-floorplan check's on the placed partition of the final build, which fails a band or column more
+0.63, 0.64, 0.66, 0.67 and 0.69 kept every region within ten points of the average, while 0.65,
+0.68 and 0.70 left one column at 49, 47 and 40 %. A lower target also spreads the registers of
+each clock gate further, which lengthens the tree's leaves and takes larger leaf drivers. Built in
+full, the partition's clock cells drew 2.33, 2.22 and 1.97 mW at the workload for 0.66, 0.67 and
+0.69 (the sign-off's power of each build, summed over the tree buffers and clock gates), against
+the goal of 2.3 mW. 0.67 keeps its lowest column 4.3 points inside the spread, where 0.69 keeps
+2.4. The figures of the table are the floorplan check's on the placed partition of the final build, which fails a band or column more
 than ten points from the average. The south band's 53 rows (200.34 um) hold the units that the
 placed area of the lane path and the sorter needs, and the north band takes the rest. The SRAMs
 keep a 5 um keep-out, in which rows are cut.

@@ -32,7 +32,7 @@ partitions (four of 714.72 x 805.14 um)                  2,301,798 um2
 SRAMs (four of 416.64 x 118.78 um)                       197,954 um2
 core area needed                                         3,976,887 um2
 core (2,964.96 um by 355 rows of 3.78 um)                3,978,680 um2
-placed utilization (release 1.2 build)                   64.46 %
+placed utilization (release 1.2 build)                   64.43 %
 ======================================================== ==============
 
 The core is half a row inside the die at the north and south edges, as in the partition, which

@@ -118,3 +118,29 @@ signoff-14,lane_partition,sign-off,0.179,0.000,0.039,0,0,250338,"release 1.1 mak
 signoff-top-12,event_select,sign-off,0.085,0.000,0.099,0,0,999036,"same make signoff after the partition: SIGNOFF OPEN, 29 checks pass, the cell-area goal open (999,036 against 996,000 um2), 30 min; 70.41 mW, clock 6.16 mW, IR 0.146 %; coverage 100/99.0 %, mutants 90/95 %; own checks and account pass"
 release-5,lane_partition,sign-off,0.179,0.000,0.039,0,0,250338,"signoff --release on final-18 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 20 min"
 release-top-3,event_select,sign-off,0.085,0.000,0.099,0,0,999036,"signoff --release on final-top-24 after signoff-top-12, in the clone beside the locked files: SIGNOFF FAIL on the cell-area goal alone (release bars allow nothing open), 30 checks pass, lock and record compared, 27 min"
+final-19,lane_partition,GDS,,,,0,,251648,"release 1.2 outline: 714.72 um wide (1,489 sites), SRAMs 1 to 3 at sites 494, 748 and 1,241, target density 0.64; placed 62.27 % with columns 59.72 and 61.10 %, bands 64.27 and 62.15 %; 569 hold cells, leaves sized up (buf_8 183 against 115), routed 67.14 %"
+final-20,lane_partition,GDS,,,,0,,251227,"same at target density 0.66, after placement trials at 0.63 to 0.70 (0.65, 0.68 and 0.70 left a column at 49, 47 and 40 %); placed 62.31 %, columns 59.23 and 59.14 %, bands 62.28 and 65.34 %; 547 hold cells"
+final-21,lane_partition,GDS,,,,0,,253268,"final-19 with the tree's skew bounded at 0.11 ns: 401 tree cells and 606 hold cells, not taken"
+final-22,lane_partition,GDS,,,,0,,251478,"target density 0.69: 637 hold cells; power 8.79 mW (signoff --only power)"
+final-23,lane_partition,GDS,,,,0,,250509,"final-20 with a leaf slew aim of 0.20 ns: one clock pin at 160 ps at the typical corner (signoff --only clocks), not taken"
+final-24,lane_partition,GDS,,,,0,,251195,"final-20 with hold repaired to its margin without the tool's padding, eco margin 0.04 ns; 475 hold cells"
+final-25,lane_partition,GDS,,,,0,,250471,"same flow at target density 0.67; placed 62.28 %, columns 59.27 and 56.64 %, bands 62.86 and 65.55 %; 425 hold cells; clock cells 2.22 mW (signoff --only power); the candidate, rebuilt with 8 threads to the same figures"
+final-26,lane_partition,GDS,,,,0,,249598,"same flow at target density 0.69: 378 hold cells, clock cells 1.97 mW, lowest column 2.4 points inside the spread; not taken"
+final-top-25,event_select,GDS,0.031,0.000,0.091,0,0,999294,"release 1.2 outline on final-19 with the flow of 1.1: 2,964.96 um wide, 354 rows, placed 64.91 %; 1,082 hold cells, 441 on the configuration copies and 237 on the host link's first stage; eco setup 0.031 ns under the 0.05 ns that a release keeps"
+final-top-26,event_select,GDS,0.026,0.000,0.089,0,0,1002467,"355 rows; host link's first stage on a tree of its own 0.10 ns ahead of the mean and second stage 0.05 ns behind at the fast corner: no host-link hold cell, but port registers 0.319 ns from their mean at the slow corner; configuration copies 529 hold cells with clk_cfg 0.011 ns behind clk_core at the fast corner"
+final-top-27,event_select,GDS,0.095,0.000,0.071,0,0,998018,"lead 0.06 and lag 0.02 ns, clk_cfg balanced 0.06 ns behind clk_core at the fast corner, eco setup margin 0.06 ns; the route stage's margin of 0.08 ns put 203 and 110 hold cells on the host link's ports"
+final-top-28,event_select,GDS,0.096,0.000,0.071,0,0,996726,"host link's port nets kept from the route stage's hold repair: 855 hold cells, the first stage's 130 from the tree stage's repair in the scan modes"
+final-top-29,event_select,tree,,,,,,,"scan_clk input buffer a buf_8 and eco design repair to 60 % of the slew limit: stopped, scan_clk under the clk_core pin budget after 12 buf_2 delay cells; a second try with coarse delay cells stopped in the eco stage, whose stop asked for 20 ps more than the budget routine delivered"
+final-top-30,event_select,GDS,0.088,0.000,0.077,0,0,994050,"budget routine's stop made to agree, clk_cfg 0.08 ns behind at the fast corner: design repair 7,907 cells (8,815 before), but a delay chain for each clock mux left the configuration copies 626 hold cells in the scan modes"
+final-top-31,event_select,GDS,0.087,0.000,0.069,0,0,993135,"one scan delay chain for both muxes, lead 0.10 ns: 1,030 hold cells, 418 of them the tool's padding of ends that met the eco margin"
+final-top-32,event_select,GDS,0.072,0.000,0.055,0,0,987598,"hold repaired to its margin without padding, eco margin 0.04 ns: 534 hold cells, 130 on the first stage, which landed 0.074 ns ahead"
+final-top-33,event_select,GDS,0.107,0.000,0.067,0,0,990945,"lead 0.12 ns with the nearer of two delay steps: no hold cell on the host link, port registers 0.244 ns from their mean at the slow corner"
+final-top-34,event_select,GDS,0.235,0.000,0.064,0,0,987426,"same flow on final-25: 52,751 cells, 284 hold cells, placed 64.43 %, routed 66.77 %; signoff --only slack,clocks,electrical passes (setup +0.300, hold +0.067 ns); the release candidate"
+signoff-15,lane_partition,sign-off,0.234,0.000,0.046,0,0,251227,"full sign-off of final-20: 28 checks pass, goals fail on clock power 2.313 mW against 2.3 mW, record differs from release 1.1's figures as expected for a new outline"
+signoff-16,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --only slack,clocks,electrical,power on final-25: pass; power 9.05 mW, clock 2.20 mW"
+signoff-top-13,event_select,sign-off,0.300,0.000,0.067,0,0,987426,"signoff --only slack,clocks,electrical on final-top-34: pass"
+final-top-35,event_select,GDS,0.101,0.000,0.066,0,0,987774,"release candidate with a diode beside each of the 68 north-edge partition inputs (the first make signoff of final-top-34 failed its antenna check on seq_copy_valid[0] and [1], 258.6 and 201.7 against 200); 52,872 cells, 331 hold cells, placed 64.43 %, routed 66.79 %; rebuilt to the same figures by the release make signoff"
+final-27,lane_partition,GDS,,,,0,0,250471,"release make signoff from a fresh clone of 26660d9: the same figures as final-25"
+signoff-17,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"release 1.2 make signoff with --record: SIGNOFF PASS, 29 checks, 18 min; 9.05 mW, clock 2.20 mW, IR 0.055 %; coverage 100/97.5 %, mutants 96.7/95 %"
+signoff-top-14,event_select,sign-off,0.225,0.000,0.085,0,0,987774,"same make signoff after the partition: SIGNOFF PASS, 30 checks, 35 min; 70.59 mW, clock 6.32 mW, IR 0.165 %; coverage 100/99.0 %, mutants 90/95 %; own checks pass with flat hold +0.028 ns in func at fast; account passes; 70 min 49 s in all"
+release-6,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --release on final-27 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 18.7 min"

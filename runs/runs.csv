@@ -144,3 +144,4 @@ final-27,lane_partition,GDS,,,,0,0,250471,"release make signoff from a fresh clo
 signoff-17,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"release 1.2 make signoff with --record: SIGNOFF PASS, 29 checks, 18 min; 9.05 mW, clock 2.20 mW, IR 0.055 %; coverage 100/97.5 %, mutants 96.7/95 %"
 signoff-top-14,event_select,sign-off,0.225,0.000,0.085,0,0,987774,"same make signoff after the partition: SIGNOFF PASS, 30 checks, 35 min; 70.59 mW, clock 6.32 mW, IR 0.165 %; coverage 100/99.0 %, mutants 90/95 %; own checks pass with flat hold +0.028 ns in func at fast; account passes; 70 min 49 s in all"
 release-6,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --release on final-27 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 18.7 min"
+release-top-4,event_select,sign-off,0.225,0.000,0.085,0,0,987774,"signoff --release on final-top-35 after signoff-top-14, in the clone beside the locked files: SIGNOFF PASS, 31 checks, lock and record compared, 27.9 min"

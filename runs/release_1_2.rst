@@ -376,7 +376,8 @@ and 0.022 ns at the fast one (limit 0.1 ns), and the capture table and integrati
 generated again from the release build. The stricter antenna deck (``make antenna-strict``) found
 no marker on the top's GDS in 40 minutes. CI (``.ci/run``, which calls ``make ci``, with an empty
 HOME) passed 21 of 21 steps in 17 min 22 s from a fresh clone of the release commit, sharing the
-machine with the ``make signoff`` run.
+machine with the ``make signoff`` run, and in 12 min 14 s alone from a fresh clone of the commit
+that records the release.
 
 Open
 ----

@@ -35,6 +35,10 @@ event_select_BLACKBOXES := lane_partition
 event_select_GDS_INPUTS := scripts/merge_top_gds.py $(BUILD)/lane_partition/final.gds
 # the top's tree holds scan_clk at the partitions' clk_core pins to the budget in the partition's scan constraints
 event_select_eco_INPUTS = $(call sdc_file,lane_partition,scan_shift)
+# and balances its tree against the partitions' register means, which stand beside their timing models
+event_select_cts_INPUTS = $(PARTITION_CLOCKS)
+event_select_route_INPUTS = $(PARTITION_CLOCKS)
+event_select_eco_INPUTS += $(PARTITION_CLOCKS)
 
 # sources named in file lists, comments and options left out
 list_sources = $(foreach list,$(1),$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(list) 2>/dev/null | grep -v '^[[:space:]]*[-+]'))
@@ -87,7 +91,7 @@ layout_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_TOP=$($(1)_TOP) \
 	FLOW_BUILD=$(BUILD)/$(1) FLOW_NETLIST=$(BUILD)/synth/$(1)/synth.v \
 	FLOW_SLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" FLOW_LEFS="$(LEFS)" FLOW_GDS="$(GDS)" \
 	FLOW_SDC_FUNC=$(call sdc_file,$(1),func) FLOW_SDC_SCAN_SHIFT=$(call sdc_file,$(1),scan_shift) \
-	FLOW_PARTITION_SCAN_SDC=$(call sdc_file,lane_partition,scan_shift) \
+	FLOW_PARTITION_SCAN_SDC=$(call sdc_file,lane_partition,scan_shift) FLOW_PARTITION_CLOCKS="$(PARTITION_CLOCKS)" \
 	FLOW_TOOL_OPTIONS=$(PNR_OPTIONS) FLOW_THREADS=$(THREADS)
 
 define layout_stage
@@ -156,8 +160,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 # partition views for the top: abstract, and a timing model per corner, each corner in a session of its own
 TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 PARTITION_VIEW_SOURCE ?= final
+PARTITION_CLOCKS := $(foreach corner,slow typ fast,$(BUILD)/lane_partition/lane_partition_$(corner).clock)
 PARTITION_VIEWS := $(BUILD)/lane_partition/lane_partition.lef \
-	$(foreach corner,slow typ fast,$(BUILD)/lane_partition/lane_partition_$(corner).lib)
+	$(foreach corner,slow typ fast,$(BUILD)/lane_partition/lane_partition_$(corner).lib) $(PARTITION_CLOCKS)
 view_libs_slow = $(SLOW_LIBS)
 view_libs_typ = $(TYP_LIBS)
 view_libs_fast = $(FAST_LIBS)
@@ -172,6 +177,10 @@ $(BUILD)/lane_partition/lane_partition.lef: $(BUILD)/lane_partition/views.stamp
 $(BUILD)/lane_partition/lane_partition_%.lib: $(BUILD)/lane_partition/views.stamp
 	$(call layout_env,lane_partition,abstract) FLOW_VIEW=$* FLOW_VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) FLOW_VIEW_LIBS="$(view_libs_$*)" \
 	  $(PNR_RUN) -log $(BUILD)/lane_partition/logs/abstract_$*.log flow/lane_partition/abstract.tcl > /dev/null
+
+# the registers' clock figures are written in the same session as the corner's model
+$(BUILD)/lane_partition/lane_partition_%.clock: $(BUILD)/lane_partition/lane_partition_%.lib
+	@test -s $@ || { echo "FAIL $@ was not written beside $<"; exit 1; }
 
 .PHONY: lane_partition-views
 lane_partition-views: $(PARTITION_VIEWS)

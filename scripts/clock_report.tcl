@@ -69,14 +69,16 @@ if {[get_clocks -quiet $core_clock] ne ""} {
   dict for {pin latency} $latencies {
     dict lappend levels [flat_level [get_pins $pin]] $latency
   }
-  puts $handle [format "%-10s %8s %8s %8s" level registers min_ns max_ns]
+  puts $handle [format "%-10s %8s %8s %8s %8s" level registers min_ns mean_ns max_ns]
   foreach level [concat top $flat_instances] {
     if {![dict exists $levels $level]} {
       puts "FAIL no $core_clock register in $level"
       exit 1
     }
-    lassign [spread [dict get $levels $level]] low high
-    puts $handle [format "%-10s %8d %8.3f %8.3f" $level [llength [dict get $levels $level]] $low $high]
+    set values [dict get $levels $level]
+    lassign [spread $values] low high
+    puts $handle [format "%-10s %8d %8.3f %8.3f %8.3f" $level [llength $values] $low \
+      [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] $high]
   }
   lassign [spread [dict values $latencies]] low high
   judge ${core_clock}_insertion $high $insertion_limit

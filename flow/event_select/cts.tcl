@@ -174,6 +174,22 @@ proc branch_buffer {name master x y input} {
 }
 
 # a delay cell in front of the given loads of a net, beside the net's driver
+# a delay cell taken out again, its loads back on its input net, which is returned
+proc remove_delay_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  return $input
+}
+
 proc delay_loads {net loads cell name} {
   set location [[[$net getFirstOutput] getInst] getLocation]
   set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
@@ -340,17 +356,7 @@ for {set count 0} {$offset < -$host_link_lead - $host_link_tolerance} {incr coun
   set offset [stage_offset $west_registers]
   # a step past the target stays only if it came nearer
   if {$offset > -$host_link_lead && abs($offset + $host_link_lead) > abs($last + $host_link_lead)} {
-    set input [[$cell findITerm A] getNet]
-    set output [[$cell findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
+    remove_delay_cell $cell
     set offset [stage_offset $west_registers]
     break
   }
@@ -513,20 +519,11 @@ foreach port [get_ports {lane*_data[*] lane*_frame}] {
 puts "lane inputs: $lane_buffers input buffers and $lane_nets nets kept from repair"
 estimate_parasitics -placement
 
-# mean arrival at the partitions' registers, from the pin and the model's tree path
-proc partition_mean {corner} {
-  set means {}
-  foreach partition [instances_of_master $::partition_master] {
-    set pin [get_pins [$partition getName]/clk_core]
-    set slew [get_property $pin slew_max]
-    set inside [expr {([model_tree_path $corner min $slew] + [model_tree_path $corner max $slew]) / 2.0}]
-    lappend means [expr {[pin_arrival $pin clk_core $corner] + $inside}]
-  }
-  return [mean $means]
-}
-
 # the top's own tree and the early branch both hang on the mux, and the earlier of the two is delayed at its root
-# until the means of their registers lie within the tolerance, or within one cell once the order turns
+# until the means of their registers lie within the tolerance, or at the nearer of the last two steps once the order
+# turns. the partitions' mean is their registers' mean from the figures beside the model, not the middle of the
+# model's earliest and latest paths, which an sram's early clock pin pulls 0.25 ns early at the slow corner
+# (Top-level floorplan, section Clocks)
 set balance_cell sg13g2_buf_4
 set balance_tolerance 0.05
 set branch_input [get_full_name [timing_pin [[block] findInst clock_branch_root] A]]
@@ -536,10 +533,26 @@ while {$branch_count < 40} {
   set part_mean [partition_mean slow]
   puts [format "branch: top registers %.3f ns, partition registers %.3f ns, %d cells" $top_mean $part_mean $branch_count]
   set early [expr {$part_mean < $top_mean ? "partitions" : "top"}]
-  if {abs($top_mean - $part_mean) < $balance_tolerance || ($branch_count > 0 && $early ne $last_branch_early)} {
+  set branch_error [expr {$top_mean - $part_mean}]
+  if {abs($branch_error) < $balance_tolerance} {
+    break
+  }
+  if {$branch_count > 0 && $early ne $last_branch_early} {
+    # the last cell went past the balance: it stays only if it came nearer
+    if {abs($branch_error) > abs($last_branch_error)} {
+      remove_delay_cell $inst
+      if {$last_branch_early eq "partitions"} {
+        set branch_input $last_branch_input
+      }
+      incr branch_count -1
+      puts [format "branch: the last cell taken out again, %.3f ns nearer without it" \
+        [expr {abs($branch_error) - abs($last_branch_error)}]]
+    }
     break
   }
   set last_branch_early $early
+  set last_branch_error $branch_error
+  set last_branch_input $branch_input
   set loads {}
   foreach iterm [$core_root getITerms] {
     if {![$iterm isInputSignal]} {
@@ -596,17 +609,7 @@ while {abs($offset_error) >= $cfg_tolerance && $balance_count < 40} {
   if {($offset_error > 0) != ($last_error > 0)} {
     # the last step went past the offset: it stays only if it came nearer
     if {abs($offset_error) > abs($last_error)} {
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      dict set roots $early $input
+      dict set roots $early [remove_delay_cell $inst]
       incr balance_count -1
       estimate_parasitics -placement
       set offset_error [cfg_offset_error]

@@ -50,6 +50,46 @@ proc model_tree_path {corner kind slew} {
   return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
 }
 
+# the partition's clock figures at one corner, written beside its timing model
+proc partition_clock {corner key} {
+  global partition_clock_figures
+  if {![info exists partition_clock_figures($corner)]} {
+    set file [lsearch -inline $::env(FLOW_PARTITION_CLOCKS) "*_$corner.clock"]
+    if {$file eq ""} {
+      error "no partition clock figures for the $corner corner in FLOW_PARTITION_CLOCKS"
+    }
+    set handle [open $file r]
+    set figures [dict create]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^([a-z_]+) (-?[0-9.]+)$} $line -> name value]} {
+        dict set figures $name $value
+      } elseif {$line ne "" && ![string match "#*" $line]} {
+        error "unread line in $file: $line"
+      }
+    }
+    close $handle
+    set partition_clock_figures($corner) $figures
+  }
+  if {![dict exists $partition_clock_figures($corner) $key]} {
+    error "no $key in the partition clock figures of the $corner corner"
+  }
+  return [dict get $partition_clock_figures($corner) $key]
+}
+
+# mean arrival at one partition's registers: its pin, the model's latest tree path at the pin's slew, less the
+# registers' mean distance before the latest
+proc partition_register_mean {partition corner} {
+  set pin [get_pins [$partition getName]/clk_core]
+  set slew [get_property $pin slew_max]
+  set latest [model_tree_path $corner max $slew]
+  return [expr {[pin_arrival $pin clk_core $corner] + $latest - [partition_clock $corner mean_before_latest]}]
+}
+
+# mean arrival at the registers of all partitions
+proc partition_mean {corner} {
+  return [mean [lmap partition [instances_of_master $::partition_master] {partition_register_mean $partition $corner}]]
+}
+
 # clock pins of the registers on the host-link and stream ports
 proc port_register_pins {} {
   set pins [dict create]
@@ -99,9 +139,12 @@ proc report_clock_figures {stage} {
         set arrival [pin_arrival $pin clk_core $corner]
         set slew [get_property $pin slew_max]
         lappend latest [expr {$arrival + [model_tree_path $corner max $slew]}]
-        puts $handle [format "clocks %s %s clk_core %s pin %.3f slew %.3f latest register %.3f" \
-          $stage $corner [$partition getName] $arrival $slew [lindex $latest end]]
+        puts $handle [format "clocks %s %s clk_core %s pin %.3f slew %.3f mean register %.3f latest register %.3f" \
+          $stage $corner [$partition getName] $arrival $slew [partition_register_mean $partition $corner] \
+          [lindex $latest end]]
       }
+      puts $handle [format "clocks %s %s clk_core register means: top %.3f, partitions %.3f" \
+        $stage $corner [mean $values] [partition_mean $corner]]
       set flat_high [tcl::mathfunc::max $high {*}$latest]
       puts $handle [format "clocks %s %s clk_core flat insertion %.3f, partitions' latest %.3f to %.3f against the top's %.3f to %.3f" \
         $stage $corner $flat_high [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest] $low $high]

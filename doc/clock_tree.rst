@@ -255,6 +255,17 @@ binds, where the offsets are about 2.4 times larger.
   estimated wires read these slacks up to 0.04 ns short of the extracted ones, and the eco stage
   repairs them on the extracted wires to its margin.
 
+The offsets count from the mean of the top's own registers, which is the reference of the top's
+sign-off. Flat timing over both levels counts the same budgets from the mean over all registers,
+the partitions' 8,000 included, so the plan holds flat only while the two levels' means agree. In
+release 1.2 they did not: the top balanced its tree against the middle of the partition model's
+earliest and latest tree paths (Top-level floorplan, section Clocks), the partitions' registers
+came 0.07 ns after the top's at the fast corner, and the second stage's output hold, no less than
+the top's worst hold of +0.085 ns in the top's sign-off, was +0.028 ns flat. Release 1.2.1 balances
+the levels on the partitions' register mean, and the flat means now lie 0.014 ns apart at the fast
+corner (0.950 and 0.964 ns) and 0.058 ns at the slow corner. The offsets and the tree of the host
+link are unchanged; flat hold in the functional mode at the fast corner is +0.049 ns.
+
 Configuration clock
 -------------------
 
@@ -287,8 +298,9 @@ Results
 -------
 
 The 1.0 figures are those of the final layout in the Cell account of release 1.0, the 1.1
-figures those of the release 1.1 build (runs final-18 and final-top-24), and the 1.2 figures those
-of the release 1.2 build (Cell account of release 1.2). Tree buffers and leaf drivers include the
+figures those of the release 1.1 build (runs final-18 and final-top-24), the 1.2 figures those
+of the release 1.2 build (Cell account of release 1.2), and the 1.2.1 figures those of the
+release 1.2.1 build (Cell account of release 1.2.1), whose partition is that of release 1.2. Tree buffers and leaf drivers include the
 SRAM buffers, and at the top the tree buffers also include the branch, balance, scan delay and
 host-link cells. Levels count cells from the root to a register's clock pin.
 
@@ -304,17 +316,17 @@ levels              6 to 7 (clk_core),    6 to 7 (clk_core),    5 to 6 (clk_core
                     7 to 8 (lclk)         5 to 6 (lclk)         5 to 6 (lclk)
 =================== ===================== ===================== =====================
 
-=================== ===================== ===================== =====================
-``event_select``    1.0                   1.1                   1.2
-=================== ===================== ===================== =====================
-tree buffers        2,719                 1,718                 1,726
-leaf drivers        1,464                 1,315                 1,331
-upper buffers       1,223                 362                   395
-mean sinks per leaf 6.14                  6.80                  6.72
-clock wire          370,078 um            334,705 um            337,147 um
-levels              16 to 20 (clk_core),  8 to 9 (clk_core),    7 to 10 (clk_core),
-                    17 to 18 (clk_cfg)    9 to 10 (clk_cfg)     12 (clk_cfg)
-=================== ===================== ===================== =====================
+=================== ===================== ===================== ===================== =====================
+``event_select``    1.0                   1.1                   1.2                   1.2.1
+=================== ===================== ===================== ===================== =====================
+tree buffers        2,719                 1,718                 1,726                 1,728
+leaf drivers        1,464                 1,315                 1,331                 1,331
+upper buffers       1,223                 362                   395                   397
+mean sinks per leaf 6.14                  6.80                  6.72                  6.72
+clock wire          370,078 um            334,705 um            337,147 um            337,202 um
+levels              16 to 20 (clk_core),  8 to 9 (clk_core),    7 to 10 (clk_core),   8 to 11 (clk_core),
+                    17 to 18 (clk_cfg)    9 to 10 (clk_cfg)     12 (clk_cfg)          13 (clk_cfg)
+=================== ===================== ===================== ===================== =====================
 
 Both levels stay above the floor of the fanout limit (363 and 1,095 buffers), in release 1.2 the
 partition by 161 and the top by 631. At the top the rest are mostly the upper buffers, of which
@@ -323,3 +335,6 @@ wire grew by a third in release 1.2, because its lower target density of placeme
 registers of each gate further (Partition floorplan, section Bands and columns), and its leaf
 drivers grew with it: 167 buf_8 and 167 buf_4 against 106 and 118. The top's clk_cfg tree has
 12 levels against 9 to 10, from the balance buffers that now set its offset at the fast corner.
+In release 1.2.1 the top's own tree has one more buffer at its root, where the branch to the
+partitions is balanced against their register mean (Top-level floorplan, section Clocks), and
+clk_cfg one more with it.

@@ -168,26 +168,28 @@ Clocks
 
 ``clk_core`` enters on the north pin field and passes the clock mux ``u_clk_core_mux``. Its output
 feeds two branches. The top's own tree reaches the top's registers and, through one buffer each,
-the output buffer SRAMs. It is built with the partitions' ``clk_core`` pins and the SRAMs taken
-off the net, so the builder clusters the leaves for slew and skew alone. The early branch reaches
-the four partitions' ``clk_core`` pins through four levels of buffers: one beside the mux, one
-above the middle of the partition row, one for each pair of partitions and one above each
-partition's pin, at the same offset in all four, so the four pins see the same branch. The
-partitions' internal insertion (about 1.2 ns at the slow corner) is then matched at the root: the
-mean arrival at the top's registers is compared with the mean at the partitions' registers, and the
-earlier branch is delayed by buffers at its root until the two lie within 50 ps, or at the nearer
-of the last two buffer steps once the order turns. The partitions' mean is the pin's arrival plus the model's latest tree
-path at the pin's slew, less the distance of the registers' mean before their latest, which the
-partition's view step writes beside each corner's timing model (``lane_partition_<corner>.clock``:
-0.087 ns at the slow corner and 0.047 ns at the fast corner in release 1.2). Up to release 1.2 the
-middle of the model's earliest and latest paths stood in for the mean; the earliest path is an
-SRAM's clock pin, about 0.7 ns before the registers' mean at the slow corner. In the flat clock
-report of release 1.2 the partitions' registers therefore came 0.18 ns after the top's at the slow
-corner (means of 2.33 and 2.15 ns) and 0.07 ns after them at the fast corner, which took the skew
-over both levels from 0.329 ns (release 1.1) to 0.691 ns and put the flat reference of the port
-budgets, the mean over both levels, behind the top's own.
-``clk_cfg`` has its own mux, ``u_clk_cfg_mux``, and the earlier of the two clock roots is delayed
-in the same way, because the two clocks are timed as a synchronous pair.
+the output buffer SRAMs. It is built with the partitions' ``clk_core`` pins and the SRAMs taken off
+the net, so the builder clusters the leaves for slew and skew alone. The early branch reaches the
+four partitions' ``clk_core`` pins through four levels of buffers: one beside the mux, one above
+the middle of the partition row, one for each pair of partitions and one above each partition's
+pin, at the same offset in all four, so the four pins see the same branch. The partitions' internal
+insertion (about 1.2 ns at the slow corner) is then matched at the root: the mean arrival at the
+top's registers is compared with the mean at the partitions' registers, and the earlier branch is
+delayed by buffers at its root until the two lie within 50 ps, or at the nearer of the last two
+buffer steps once the order turns. The partitions' mean is the pin's arrival plus the model's
+latest tree path at the pin's slew, less the distance of the registers' mean before their latest,
+which the partition's view step writes beside each corner's timing model
+(``lane_partition_<corner>.clock``: 0.087 ns at the slow corner and 0.047 ns at the fast corner for
+the partition of releases 1.2 and 1.2.1). Up to release 1.2 the middle of the model's earliest and
+latest paths stood in for the mean; the earliest path is an SRAM's clock pin, about 0.6 ns before
+the registers' mean at the slow corner, and the middle fell 0.25 ns early. In the flat clock report
+of release 1.2 the partitions' registers therefore came 0.18 ns after the top's at the slow corner
+(means of 2.33 and 2.15 ns) and 0.07 ns after them at the fast corner, which added to the skew over
+both levels (0.691 ns) and put the flat reference of the port budgets, the mean over both levels,
+behind the top's own. In release 1.2.1 the flat means lie 0.058 ns apart at the slow corner and
+0.014 ns at the fast corner, and the skew is 0.561 ns (Clock tree, section Host link). ``clk_cfg``
+has its own mux, ``u_clk_cfg_mux``, and the earlier of the two clock roots is delayed in the same
+way, because the two clocks are timed as a synchronous pair.
 
 The tree must bring the host-link stages at the west and east ends and the stream registers at
 the north within 300 ps of their mean, while the insertion over both levels stays within 5.1 ns

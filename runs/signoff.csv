@@ -1,19 +1,19 @@
 name,figure,value
 event_select,bench_decision_latency_cycles,20
 event_select,bench_throughput_mhits_per_s,200
-event_select,cell_area_um2,987774
+event_select,cell_area_um2,988570
 event_select,core_area_um2,3.97868e+06
 event_select,die_area_um2,3.98989e+06
 event_select,excepted_endpoints,14
 event_select,exceptions,7
-event_select,hold_slack_ns,0.085167
+event_select,hold_slack_ns,0.048754
 event_select,max_delays_ns,6.6665
 event_select,period_ns,6.6665
-event_select,power_mw,70.5886
-event_select,setup_slack_ns,0.224683
+event_select,power_mw,70.5877
+event_select,setup_slack_ns,0.251797
 event_select,synth_cells,43893
 event_select,timed_endpoints,64624
-event_select,wire_length_um,4.72549e+06
+event_select,wire_length_um,4.72638e+06
 lane_partition,bench_decision_latency_cycles,20
 lane_partition,bench_throughput_mhits_per_s,200
 lane_partition,cell_area_um2,250471

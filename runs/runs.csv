@@ -145,3 +145,13 @@ signoff-17,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"release 1.2 mak
 signoff-top-14,event_select,sign-off,0.225,0.000,0.085,0,0,987774,"same make signoff after the partition: SIGNOFF PASS, 30 checks, 35 min; 70.59 mW, clock 6.32 mW, IR 0.165 %; coverage 100/99.0 %, mutants 90/95 %; own checks pass with flat hold +0.028 ns in func at fast; account passes; 70 min 49 s in all"
 release-6,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --release on final-27 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 18.7 min"
 release-top-4,event_select,sign-off,0.225,0.000,0.085,0,0,987774,"signoff --release on final-top-35 after signoff-top-14, in the clone beside the locked files: SIGNOFF PASS, 31 checks, lock and record compared, 27.9 min"
+final-top-36,event_select,GDS,0.177,0.000,0.059,0,,989579,"branch balanced against the partitions' register mean from the figures beside their timing model (release 1.2 took the middle of the model's earliest and latest tree paths, whose earliest is an SRAM clock pin); the fourth root buffer went 0.076 ns past the balance at the slow corner against 0.053 ns short at the third and stayed; after routing the top's registers came 0.151 ns after the partitions' at slow; 414 hold cells; superseded by final-top-37; DRC report not kept; WNS and hold are the eco stage's own figures"
+final-top-37,event_select,GDS,0.088,0.000,0.045,0,0,988570,"final-top-36 with the branch balance keeping the nearer of its last two steps (three buffers): register means top / partitions 2.338 / 2.321 ns at slow and 0.973 / 0.971 ns at fast (eco stage); 52,884 cells, 320 hold cells, routed 66.84 %; WNS and hold are the eco stage's own figures"
+signoff-18,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"the partition of release 1.2 again, beside signoff-top-15: SIGNOFF PASS, 30 checks, 19.6 min"
+signoff-top-15,event_select,sign-off,0.252,0.000,0.049,0,8192,988570,"on final-top-37, started at the same time as signoff-18, which emptied the partition's sign-off folder: SIGNOFF FAIL on levels (no run of its own has judged the partition's GDS), lvs (nothing shows the partition clean), drc (8,192 metal1_pin off-grid markers inside the partitions' SRAMs, which a judged partition keeps closed) and record (power 34.38 mW against 70.59, the partitions' own power left out); timing, clocks, power grid and the rest passed; own checks on its netlists and parasitics pass with flat hold +0.049 ns in every mode at fast and flat skew 0.561 ns at slow; the levels run in sequence in make signoff"
+final-28,lane_partition,GDS,,,,0,0,250471,"release 1.2.1 make signoff from a fresh clone of 1d060c0: the same database as final-27"
+final-top-38,event_select,GDS,0.088,0.000,0.045,0,0,988570,"release 1.2.1 make signoff from a fresh clone of 1d060c0: the same database as final-top-37"
+signoff-19,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"release 1.2.1 make signoff with --record: SIGNOFF PASS, 29 checks, 14 min; 9.05 mW, clock 2.20 mW, IR 0.055 %; coverage 100/97.5 %, mutants 96.7/95 %"
+signoff-top-16,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"same make signoff after the partition: SIGNOFF PASS, 30 checks, 26 min; 70.59 mW, clock 6.31 mW, IR 0.166 %; coverage 100/99.0 %, mutants 90/95 %; own checks pass with flat hold +0.049 ns in every mode at fast; account passes; 48 min 23 s in all"
+release-7,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --release on final-28 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 18.0 min"
+release-top-5,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"signoff --release on final-top-38 after signoff-top-16, in the clone beside the locked files: SIGNOFF PASS, 31 checks, lock and record compared, 22.4 min"

@@ -30,6 +30,9 @@ release-top-5               22.4 min ``signoff run --release``, event_select, SI
 antenna-strict              30 min   the stricter antenna deck on the top's GDS, no marker over 31
                                      rules
 make views                  3 min    52 views; model comparison 0.056 / 0.022 ns at slow / fast
+CI                          11.5 min ``.ci/run`` with no home folder, from a fresh clone of
+                                     ``1c2bb2a`` (the commit that records the release): 21 of 21
+                                     steps pass
 =========================== ======== ===============================================================
 
 Cause

@@ -414,3 +414,76 @@ the revised arrangement, so no case of its own arose from the build.
      - Hold by SRAM input class at both corners on the final layouts
        (``make <level>-sram-hold``), listed in the run record, and hold in
        sign-off at both levels.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 adds veto conditions and the counter SLICES_VETOED as a functional ECO on the
+signed-off top of release 1.2.1 (specification, section Veto conditions). Its plan was reviewed
+from the requirements, the plan, the released project and the sign-off command's notes, by
+reading and arithmetic and without runs. The five cases below held, and the plan was changed
+for each. The figures of the patch in the table are counted from its RTL. The checks in the last
+column belong to the ECO's own sign-off configuration, and their results go into the run record
+Release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan asked for new testbench runs that reach the wrap of the 32-bit counter by
+       forcing it or by a long count. The testbench already has the twelve runs that the design check allows,
+       may not force signals inside the design, and takes 70 s. A wrap takes 2^32 slices, so no
+       short run can catch a mutant in the counter's upper bits.
+     - high
+     - The veto cases go into named existing runs without making them slower. The wrap follows
+       from the counter's form, a plain increment like the other slice counters, and surviving
+       mutants in its upper bits are listed with that reason.
+     - The design, bench, coverage and mutant checks of the ECO's configuration, and the run
+       times in the run record Release 1.3.
+   * - E2
+     - The patch adds 130 flops, 48 on clk_cfg and 82 on clk_core. Stitched into the nearest
+       chain, the clk_cfg flops land in clk_core segments, where each needs new lockup latches,
+       and the four top chains lose the balance within one flop that the floorplan check
+       requires.
+     - high
+     - Each new flop joins the chain order of its own domain, beside a flop on its clock leaf,
+       and the three cuts between the top's chains move so that the chains stay within one
+       flop. No domain change or lockup latch is added.
+     - The scan shift simulation through every chain of the ECO's netlist, the chain rule of
+       the floorplan check, and hold in ``scan_shift`` at the fast corner.
+   * - E3
+     - Touched paths repaired by upsizing base cells move those cells in legalization, which
+       fails the frozen placement check. A new leaf buffer that takes over sinks of the base
+       fails the frozen clock-tree check.
+     - high
+     - Touched paths are repaired with new cells, and the base cells stay locked. A base cell
+       is resized only where nothing else serves, and is then named as a frozen exception. New
+       leaf buffers drive only new registers.
+     - The frozen check of the ECO's configuration, with its counts of cells moved and
+       resized.
+   * - E4
+     - A goal on the added cells taken from the patch's synthesis alone fails by construction
+       once hold, clock-tree and repair cells are added, and power goals raised by the ECO
+       run's own measured power cannot fail. The 130 new scan flops alone take at least
+       8,255 um2 (63.5 um2 each), more than the 7,430 um2 left under the top's cell-area goal.
+     - medium
+     - The ECO's goals are fixed as numbers before the first layout of the patch. The added
+       cells stay within the patch's synthesized cells plus stated allowances, and the area,
+       power and clock power goals rise only by the patch's synthesized area and estimated
+       power.
+     - The goals check of the ECO's configuration, with the derivation of each goal in the run
+       record Release 1.3.
+   * - E5
+     - CI would run only the lock, design and bench checks on the changed RTL, which leaves it
+       without coverage, mutants or an equivalence proof of the ECO's netlist, although CI
+       takes about 12 minutes against its aim of 30.
+     - medium
+     - CI runs the lock, design, bench, coverage and mutant checks on the ECO's configuration,
+       the ECO stage, and the equivalence proof of the ECO's netlist against the patched RTL.
+     - CI's log on the release commit of release 1.3.

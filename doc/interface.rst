@@ -336,6 +336,9 @@ accesses are answered OKAY (00).
 Register map
 ~~~~~~~~~~~~
 
+Release 1.3 keeps the map of release 1.2.1 with three changes: the ID value,
+the veto bit of COND_CTRL and the counter SLICES_VETOED.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 18 10 14 40
@@ -348,8 +351,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4553_0001
-     - block identifier
+     - 0x4553_0001 (1.2.1), 0x4553_0002 (1.3)
+     - block identifier, which tells the releases apart
    * - 0x004
      - PARAMS
      - RO
@@ -399,6 +402,12 @@ Register map
      - RO
      - 0
      - closes without a half dropped at the queue
+   * - 0x034
+     - SLICES_VETOED
+     - RO
+     - 0
+     - slices rejected by a veto (section Conditions), 32 bits, wrapping.
+       Release 1.3 only, unmapped in release 1.2.1.
    * - 0x040 + 0x20 k + 4 i
      - LANE<k>_COUNT<i>
      - RO
@@ -419,16 +428,18 @@ Register map
      - COND_CTRL<c>
      - RW, shadow
      - 0
-     - [11:0] threshold, [31] enable
+     - [11:0] threshold, [30] veto, [31] enable. In release 1.2.1 bit 30
+       reads 0 and ignores writes.
    * - 0x10C + 0x10 c
      - reserved
      - RO
      - 0
      - Reads 0 with OKAY. A write is answered SLVERR.
 
-The other addresses are unmapped: 0x014 to 0x01C, 0x034 to 0x03C, 0x05C +
-0x20 k, 0x0BC to 0x0FC, and 0x280 to 0xFFC. The counters at 0x020 to 0x030
-and the lane counters are cleared by the core reset, and the lane counters
+The other addresses are unmapped: 0x014 to 0x01C, 0x034 to 0x03C (0x038 to
+0x03C in release 1.3), 0x05C + 0x20 k, 0x0BC to 0x0FC, and 0x280 to 0xFFC.
+The counters at 0x020 to 0x030 (0x020 to 0x034 in release 1.3) and the lane
+counters are cleared by the core reset, and the lane counters
 also by their lane's reset. The RW registers are cleared by the
 configuration reset only, so they keep their values through a core reset.
 
@@ -442,8 +453,9 @@ For each slice the engine counts, for each region of each lane taking part,
 the channels that have at least one hit in the slice. The count of
 condition c is the sum of the region counts that its mask selects, which
 never exceeds 2,048 and is held in 12 bits. The result of condition c is
-its enable and (count >= threshold). The slice is selected when any result
-is 1. A threshold of 0 with the enable set therefore selects every slice.
+its enable and (count >= threshold). In release 1.2.1 the slice is selected
+when any result is 1. A threshold of 0 with the enable set therefore selects
+every slice. Release 1.3 adds the veto of section Veto conditions.
 
 The engine uses the active set of masks, thresholds and enables. Writes to
 COND_MASK_LO, COND_MASK_HI and COND_CTRL go to the shadow set, and reads of
@@ -468,6 +480,36 @@ wait for ``axis_tready``. The waiting slice keeps the results that it
 registered with the old set.
 
 Lane enables are not shadowed. A write to LANE_ENABLE applies at once.
+
+Veto conditions
+~~~~~~~~~~~~~~~
+
+In release 1.3 each condition has a veto bit, COND_CTRL bit 30. The result
+of a condition is the same as in release 1.2.1, and the header reports the
+results of all conditions as before. A slice is selected when at least one
+condition with the veto bit 0 has result 1 and no condition with the veto
+bit 1 has result 1. With every veto bit 0 the selection is that of release
+1.2.1.
+
+=========================================  =========================================
+Results of 1 in the slice                  Outcome
+=========================================  =========================================
+none                                       rejected
+only conditions with veto 0                selected
+only conditions with veto 1                rejected
+conditions with veto 0 and with veto 1     rejected, counted in SLICES_VETOED
+=========================================  =========================================
+
+SLICES_VETOED counts a vetoed slice on the same terms as SLICES_DECIDED,
+which counts it too. In a selected slice every condition with the veto bit 1
+has result 0 in the header. A condition with the veto bit, the enable and a
+threshold of 0 rejects every slice.
+
+The veto bit belongs to the shadow set. A write to COND_CTRL with strobe
+bit 3 set writes it together with the enable, and a read returns its shadow
+value. A commit copies it with the rest of the set, and the sets switch by
+the rules above, so each slice is decided with the veto bits of the set
+that gave its thresholds. The configuration reset clears it in both sets.
 
 Slice sequencing
 ----------------

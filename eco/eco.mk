@@ -182,3 +182,29 @@ eco-views: $(ECO_BUILD)/eco_veto.odb
 	ln -s $(abspath $(BUILD))/signoff/lane_partition $(ECO_VIEWS_FROM)/signoff/lane_partition
 	ln -s $(abspath $(BUILD))/signoff/event_select_eco $(ECO_VIEWS_FROM)/signoff/event_select
 	$(MAKE) --no-print-directory VIEWS_FROM=$(ECO_VIEWS_FROM) VIEWS_RUN_NAME=$(notdir $(abspath $(BUILD))) views
+
+# cell account of the eco: the base's stages and the eco stage, read through a folder of links laid out as a build
+ECO_ACCOUNT_BUILD := $(BUILD)/eco/account_build
+ECO_ACCOUNT_STAGES := $(ACCOUNT_STAGES) eco_veto
+
+.PHONY: eco-account
+eco-account: $(ECO_BUILD)/eco_veto.odb
+	rm -rf $(ECO_ACCOUNT_BUILD) $(ACCOUNT_OUT)/event_select_eco && mkdir -p $(ECO_ACCOUNT_BUILD)/event_select_eco \
+	  $(ECO_ACCOUNT_BUILD)/synth/event_select_eco $(ACCOUNT_OUT)/event_select_eco
+	for stage in $(ACCOUNT_STAGES); do ln -s $(abspath $(BUILD))/event_select/$$stage.odb $(ECO_ACCOUNT_BUILD)/event_select_eco/; done
+	ln -s $(abspath $(ECO_BUILD))/eco_veto.odb $(ECO_ACCOUNT_BUILD)/event_select_eco/eco_veto.odb
+	ln -s $(abspath $(BUILD))/synth/event_select/synth.v $(ECO_ACCOUNT_BUILD)/synth/event_select_eco/synth.v
+	@for stage in $(ECO_ACCOUNT_STAGES); do \
+	  ACCOUNT_BUILD=$(ECO_ACCOUNT_BUILD) ACCOUNT_LEVEL=event_select_eco ACCOUNT_STAGE=$$stage ACCOUNT_OUT=$(ACCOUNT_OUT) \
+	  ACCOUNT_EXTRA_STAGES=eco_veto ACCOUNT_TARGET_STAGE=eco_veto ACCOUNT_TARGETS="$(ACCOUNT_TARGETS_event_select)" \
+	  $(PNR_RUN) -log $(ACCOUNT_OUT)/event_select_eco/$$stage.log scripts/cell_account.tcl > /dev/null; status=$$?; \
+	  grep -E '^(FAIL|PENDING|PASS)' $(ACCOUNT_OUT)/event_select_eco/$$stage.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	ACCOUNT_ECO_STAGES=event_select_eco:eco_veto ACCOUNT_POWER_RUN=$(notdir $(ACCOUNT_POWER)) python3 scripts/cell_account.py \
+	  $(ACCOUNT_OUT) event_select_eco=$(ACCOUNT_POWER)/event_select_eco
+
+ci_command_account-eco = $(MAKE) --no-print-directory -o $(ECO_BUILD)/eco_veto.odb eco-account
+ci_needs_account-eco := signoff-event_select_eco
+SIGNOFF_STEPS += account-eco
+$(eval $(call ci_step,account-eco))

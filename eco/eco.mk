@@ -142,12 +142,14 @@ ci_needs_signoff-event_select_eco := build-event_select_eco signoff-lane_partiti
 ci_command_signoff-event_select_eco = signoff run signoff/event_select_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/event_select_eco
 ECO_SIGNOFF_STEPS := build-event_select_eco signoff-event_select_eco
 SIGNOFF_STEPS := $(filter-out checks account,$(SIGNOFF_STEPS)) $(ECO_SIGNOFF_STEPS) checks account
-ECO_CLEAN := $(BUILD)/eco $(BUILD)/synth/event_select_eco $(ECO_CORRECTION) $(ECO_BUILD) $(BUILD)/signoff/event_select_eco
+ECO_CLEAN := $(BUILD)/eco $(BUILD)/synth/event_select_eco $(ECO_CORRECTION) $(ECO_BUILD) $(BUILD)/signoff/event_select_eco \
+	$(BUILD)/checks_eco $(BUILD)/account_eco
 
 $(foreach step,$(ECO_CI_STEPS) $(ECO_SIGNOFF_STEPS),$(eval $(call ci_step,$(step))))
 
 # with the steps side by side (SIGNOFF_JOBS=2), each top's run waits for the partition's, which its levels check reads
 ci-step-signoff-event_select: ci-step-signoff-lane_partition
+ci-step-checks: ci-step-signoff-lane_partition ci-step-signoff-event_select
 
 # the own checks on the eco's database: reset on the patched rtl and netlist, scan shift through every chain, flat
 # timing, clocks and the capture table from its sign-off run
@@ -185,24 +187,25 @@ eco-views: $(ECO_BUILD)/eco_veto.odb
 
 # cell account of the eco: the base's stages and the eco stage, read through a folder of links laid out as a build
 ECO_ACCOUNT_BUILD := $(BUILD)/eco/account_build
+ECO_ACCOUNT_OUT := $(BUILD)/account_eco
 ECO_ACCOUNT_STAGES := $(ACCOUNT_STAGES) eco_veto
 
 .PHONY: eco-account
 eco-account: $(ECO_BUILD)/eco_veto.odb
-	rm -rf $(ECO_ACCOUNT_BUILD) $(ACCOUNT_OUT)/event_select_eco && mkdir -p $(ECO_ACCOUNT_BUILD)/event_select_eco \
-	  $(ECO_ACCOUNT_BUILD)/synth/event_select_eco $(ACCOUNT_OUT)/event_select_eco
+	rm -rf $(ECO_ACCOUNT_BUILD) $(ECO_ACCOUNT_OUT) && mkdir -p $(ECO_ACCOUNT_BUILD)/event_select_eco \
+	  $(ECO_ACCOUNT_BUILD)/synth/event_select_eco $(ECO_ACCOUNT_OUT)/event_select_eco
 	for stage in $(ACCOUNT_STAGES); do ln -s $(abspath $(BUILD))/event_select/$$stage.odb $(ECO_ACCOUNT_BUILD)/event_select_eco/; done
 	ln -s $(abspath $(ECO_BUILD))/eco_veto.odb $(ECO_ACCOUNT_BUILD)/event_select_eco/eco_veto.odb
 	ln -s $(abspath $(BUILD))/synth/event_select/synth.v $(ECO_ACCOUNT_BUILD)/synth/event_select_eco/synth.v
 	@for stage in $(ECO_ACCOUNT_STAGES); do \
-	  ACCOUNT_BUILD=$(ECO_ACCOUNT_BUILD) ACCOUNT_LEVEL=event_select_eco ACCOUNT_STAGE=$$stage ACCOUNT_OUT=$(ACCOUNT_OUT) \
+	  ACCOUNT_BUILD=$(ECO_ACCOUNT_BUILD) ACCOUNT_LEVEL=event_select_eco ACCOUNT_STAGE=$$stage ACCOUNT_OUT=$(ECO_ACCOUNT_OUT) \
 	  ACCOUNT_EXTRA_STAGES=eco_veto ACCOUNT_TARGET_STAGE=eco_veto ACCOUNT_TARGETS="$(ACCOUNT_TARGETS_event_select)" \
-	  $(PNR_RUN) -log $(ACCOUNT_OUT)/event_select_eco/$$stage.log scripts/cell_account.tcl > /dev/null; status=$$?; \
-	  grep -E '^(FAIL|PENDING|PASS)' $(ACCOUNT_OUT)/event_select_eco/$$stage.log; \
+	  $(PNR_RUN) -log $(ECO_ACCOUNT_OUT)/event_select_eco/$$stage.log scripts/cell_account.tcl > /dev/null; status=$$?; \
+	  grep -E '^(FAIL|PENDING|PASS)' $(ECO_ACCOUNT_OUT)/event_select_eco/$$stage.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 	ACCOUNT_ECO_STAGES=event_select_eco:eco_veto ACCOUNT_POWER_RUN=$(notdir $(ACCOUNT_POWER)) python3 scripts/cell_account.py \
-	  $(ACCOUNT_OUT) event_select_eco=$(ACCOUNT_POWER)/event_select_eco
+	  $(ECO_ACCOUNT_OUT) event_select_eco=$(ACCOUNT_POWER)/event_select_eco
 
 ci_command_account-eco = $(MAKE) --no-print-directory -o $(ECO_BUILD)/eco_veto.odb eco-account
 ci_needs_account-eco := signoff-event_select_eco

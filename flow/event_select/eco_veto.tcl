@@ -493,24 +493,29 @@ dict for {name entry} $new_flops {
   set domain [clock_domain [$sibling findITerm CLK]]
   set home [location $sibling]
   set chosen ""
-  set nearest $leaf_search
   set width [[$flop getMaster] getWidth]
-  dict for {leaf_name net} [dict get $leaves $domain] {
-    set taken [expr {[sinks $net] + ([dict exists $planned $leaf_name] ? [dict get $planned $leaf_name] : 0)}]
-    if {$taken >= $leaf_fanout} {
-      continue
+  foreach search [list $leaf_search [expr {3 * $leaf_search}]] {
+    if {$chosen ne ""} {
+      break
     }
-    set driver [[$net getFirstOutput] getInst]
-    set far [distance [location $driver] $home]
-    if {$far >= $nearest} {
-      continue
-    }
-    # only where a free site lies close to the leaf's driver, so that the leaf's wire stays short
-    lassign [$driver getLocation] x y
-    set site [find_site $width $x $y]
-    if {$site ne "" && [microns [lindex $site end]] <= 2 * $leaf_reach / 3} {
-      set chosen $net
-      set nearest $far
+    set nearest $search
+    dict for {leaf_name net} [dict get $leaves $domain] {
+      set taken [expr {[sinks $net] + ([dict exists $planned $leaf_name] ? [dict get $planned $leaf_name] : 0)}]
+      if {$taken >= $leaf_fanout} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set far [distance [location $driver] $home]
+      if {$far >= $nearest} {
+        continue
+      }
+      # only where a free site lies close to the leaf's driver, so that the leaf's wire stays short
+      lassign [$driver getLocation] x y
+      set site [find_site $width $x $y]
+      if {$site ne "" && [microns [lindex $site end]] <= 2 * $leaf_reach / 3} {
+        set chosen $net
+        set nearest $far
+      }
     }
   }
   if {$chosen ne ""} {
@@ -572,15 +577,17 @@ foreach inst [concat [dict values $new_gates] [lmap entry [dict values $new_flop
 }
 puts "eco loads: $moved_loads new inputs moved to buffered copies with room"
 
-# clock: a leaf of the sibling's gate or domain with room under the fanout limit and near the register, else a new
-# leaf buffer near it, under the nearest parent with room, that drives only new registers
-
+# clock of each new register, from its sibling's gate or domain: the leaf beside which it was placed, else a leaf
+# with room under the fanout limit near it, else a new leaf buffer of its own. new leaf buffers drive only new
+# registers, and no base sink changes its driver.
 set tree_changes {}
 set tree_cells {}
 set clock_places {}
 set new_leaves [dict create]
+set far_leaves [dict create]
 dict for {domain nets} $leaves {
   dict set new_leaves $domain {}
+  dict set far_leaves $domain {}
 }
 set base_nets [dict create]
 foreach net [[block] getNets] {
@@ -609,7 +616,7 @@ dict for {name entry} $new_flops {
     }
   }
   if {$best eq ""} {
-    # a new leaf of this domain near the register, else a new one under the nearest parent with room
+    # a new leaf of this domain near the register
     set best_distance $leaf_reach
     foreach leaf [dict get $new_leaves $domain] {
       set driver [[$leaf getFirstOutput] getInst]
@@ -657,19 +664,40 @@ dict for {name entry} $new_flops {
     }
   }
   if {$best eq ""} {
-    # no room in the domain's tree near the register: the nearest leaf of the domain with room takes it
+    # a register far from every room in its domain's tree shares a far leaf buffer with new registers near it
+    foreach entry [dict get $far_leaves $domain] {
+      lassign $entry net first
+      if {[sinks $net] < $leaf_fanout && [distance [location $first] $here] <= $leaf_reach} {
+        set best $net
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    # else the nearest leaf with room takes a new buffer beside its driver, whose own net alone runs to the
+    # register: the base leaf keeps its length and gains one load
     set nearest 1e9
+    set leaf ""
     dict for {leaf_name net} [dict get $leaves $domain] {
       set far [distance [location [[$net getFirstOutput] getInst]] $here]
       if {[sinks $net] < $leaf_fanout && $far < $nearest} {
-        set best $net
+        set leaf $net
         set nearest $far
       }
     }
-    if {$best eq ""} {
+    if {$leaf eq ""} {
       error "no leaf with room for $name"
     }
-    lappend tree_changes [$best getName]
+    set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_4] "clkbuf_eco_veto_[llength $tree_cells]"]
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+    take_site $buffer $x $y
+    reconnect $buffer A $leaf
+    set best [odb::dbNet_create [block] "clknet_eco_veto_[llength $tree_cells]"]
+    reconnect $buffer X $best
+    $best setSigType CLOCK
+    lappend tree_cells [$buffer getName]
+    lappend tree_changes [$leaf getName]
+    dict lappend far_leaves $domain [list $best $flop]
   } elseif {[dict exists $base_nets [$best getName]]} {
     lappend tree_changes [$best getName]
   }

@@ -109,7 +109,7 @@ $(eval $(call equiv_level,event_select_eco))
 ci-check-route-event_select_eco: $(ECO_BUILD)/eco_veto.odb
 	@mkdir -p $(BUILD)/ci/check_route/event_select_eco
 	@$(call layout_env,event_select,check) CHECK_DB=$< CHECK_DRC_REPORT=$(ECO_BUILD)/reports/eco_drc.rpt \
-	  CHECK_OUT=$(BUILD)/ci/check_route/event_select_eco $(PNR_RUN) -log $(BUILD)/ci/check_route/event_select_eco/check.log \
+	  CHECK_NAME=event_select_eco CHECK_OUT=$(BUILD)/ci/check_route/event_select_eco $(PNR_RUN) -log $(BUILD)/ci/check_route/event_select_eco/check.log \
 	  scripts/check_route.tcl > /dev/null \
 	  || { grep -E '^(FAIL|PENDING)' $(BUILD)/ci/check_route/event_select_eco/check.log || tail -20 $(BUILD)/ci/check_route/event_select_eco/check.log; exit 1; }
 	@grep -E '^(PENDING|PASS route check)' $(BUILD)/ci/check_route/event_select_eco/check.log

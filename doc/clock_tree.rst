@@ -316,17 +316,17 @@ levels              6 to 7 (clk_core),    6 to 7 (clk_core),    5 to 6 (clk_core
                     7 to 8 (lclk)         5 to 6 (lclk)         5 to 6 (lclk)
 =================== ===================== ===================== =====================
 
-=================== ===================== ===================== ===================== =====================
-``event_select``    1.0                   1.1                   1.2                   1.2.1
-=================== ===================== ===================== ===================== =====================
-tree buffers        2,719                 1,718                 1,726                 1,728
-leaf drivers        1,464                 1,315                 1,331                 1,331
-upper buffers       1,223                 362                   395                   397
-mean sinks per leaf 6.14                  6.80                  6.72                  6.72
-clock wire          370,078 um            334,705 um            337,147 um            337,202 um
-levels              16 to 20 (clk_core),  8 to 9 (clk_core),    7 to 10 (clk_core),   8 to 11 (clk_core),
-                    17 to 18 (clk_cfg)    9 to 10 (clk_cfg)     12 (clk_cfg)          13 (clk_cfg)
-=================== ===================== ===================== ===================== =====================
+=================== ===================== ===================== ===================== ===================== =====================
+``event_select``    1.0                   1.1                   1.2                   1.2.1                 1.3
+=================== ===================== ===================== ===================== ===================== =====================
+tree buffers        2,719                 1,718                 1,726                 1,728                 1,748
+leaf drivers        1,464                 1,315                 1,331                 1,331                 1,349
+upper buffers       1,223                 362                   395                   397                   399
+mean sinks per leaf 6.14                  6.80                  6.72                  6.72                  6.73
+clock wire          370,078 um            334,705 um            337,147 um            337,202 um            341,823 um
+levels              16 to 20 (clk_core),  8 to 9 (clk_core),    7 to 10 (clk_core),   8 to 11 (clk_core),   8 to 11 (clk_core),
+                    17 to 18 (clk_cfg)    9 to 10 (clk_cfg)     12 (clk_cfg)          13 (clk_cfg)          13 to 14 (clk_cfg)
+=================== ===================== ===================== ===================== ===================== =====================
 
 Both levels stay above the floor of the fanout limit (363 and 1,095 buffers), in release 1.2 the
 partition by 161 and the top by 631. At the top the rest are mostly the upper buffers, of which
@@ -338,3 +338,13 @@ drivers grew with it: 167 buf_8 and 167 buf_4 against 106 and 118. The top's clk
 In release 1.2.1 the top's own tree has one more buffer at its root, where the branch to the
 partitions is balanced against their register mean (Top-level floorplan, section Clocks), and
 clk_cfg one more with it.
+
+Release 1.3 leaves the top's tree as release 1.2.1 built it and hangs the ECO's 130 new registers
+on it (run record Release 1.3, section How the ECO is built). Each new register stands beside a
+leaf of its own gate or domain that has room under the fanout limit, takes a leaf with room near
+it, or a new leaf buffer of its own: under a parent with room, or beside the nearest leaf with room,
+whose own wire then runs to the register. No base register changes its leaf, and no branch is
+added above the leaves' parents, since a new load there delays every register of the gate (the
+threshold gate's 312 registers came 0.19 ns later at the fast corner in a trial). The 20 new
+buffers, two of them in front of leaves for balance, and the 82 base nets that gained sinks are the
+ECO's frozen exceptions.

@@ -155,3 +155,15 @@ signoff-19,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"release 1.2.1 m
 signoff-top-16,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"same make signoff after the partition: SIGNOFF PASS, 30 checks, 26 min; 70.59 mW, clock 6.31 mW, IR 0.166 %; coverage 100/99.0 %, mutants 90/95 %; own checks pass with flat hold +0.049 ns in every mode at fast; account passes; 48 min 23 s in all"
 release-7,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --release on final-28 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 18.0 min"
 release-top-5,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"signoff --release on final-top-38 after signoff-top-16, in the clone beside the locked files: SIGNOFF PASS, 31 checks, lock and record compared, 22.4 min"
+eco-veto-t1,event_select,detailed route,,,,0,24966,,"eco trial on the release 1.2.1 build: the read multiplexer's cone copied whole (2,154 gates, 1,910 base cells removed); 24,966 violations after detailed routing over the configuration registers; replaced by the read path's correction"
+eco-veto-t2,event_select,sign-off,0.192,0.000,0.062,0,0,1008600,"eco trial: gates reused by match against the base's synthesized netlist; signoff equiv and rtl: 41 registers' next states differ; the match now reads the routed netlist; clock-pin slew 272 ps at 26 pins"
+eco-veto-t3,event_select,equivalence,,,,0,0,,"eco trial: new registers hung on leaves of another gate, their domain traced through clock gates to the root; eqcheck NOT-EQUIVALENT with clock suspects; the domain is now the gate or root above the register"
+eco-veto-t4,event_select,GDS,-0.031,,0.046,0,0,,"eco trial: new branches copied up the sibling's branch to the threshold gate's output; its 312 registers 0.19 ns later at fast and about 300 hold cells at their inputs; registers now stand beside leaves with room"
+eco-veto-t5,event_select,sign-off,0.225,0.000,0.063,0,0,,"eco trial: far registers hung on the nearest leaf with room; clock-pin slew 252.7 ps at 83 pins; far registers now take a buffer of their own beside the leaf's driver"
+final-29,lane_partition,GDS,,,,0,0,250471,"release 1.3 make signoff from a fresh clone of 48bfaba: the same database as final-28"
+final-top-39,event_select,GDS,0.088,0.000,0.045,0,0,988570,"release 1.3 make signoff from a fresh clone of 48bfaba: the base top, final.def identical to final-top-38's"
+eco-veto-1,event_select_eco,GDS,0.094,0.000,0.044,0,0,1005678,"release 1.3 eco stage on final-top-39: 130 registers, 496 gates planned, 1,020 cells added, 11 removed, none moved, 20 clock buffers, two rounds; flow extraction"
+signoff-20,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"release 1.3 make signoff with --record: SIGNOFF PASS, 29 checks, 19 min"
+signoff-top-17,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"release 1.3 make signoff: the base top, SIGNOFF PASS, 30 checks, 60 min beside the eco's run; the figures of signoff-top-16"
+signoff-eco-1,event_select_eco,sign-off,0.181,0.000,0.050,0,0,1005678,"release 1.3 make signoff with --record: SIGNOFF PASS, 31 checks with frozen, 64 min; 71.33 mW, clock 6.51 mW, IR 0.166 %; mutants 86.7/95 %; 1,018 added, 11 removed, 0 moved or resized, 3,818 nets rerouted; own checks and account pass"
+release-8,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --release on final-29 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 41.3 min beside the tops' runs"

@@ -14,6 +14,21 @@ event_select,setup_slack_ns,0.251797
 event_select,synth_cells,43893
 event_select,timed_endpoints,64624
 event_select,wire_length_um,4.72638e+06
+event_select_eco,bench_decision_latency_cycles,20
+event_select_eco,bench_throughput_mhits_per_s,200
+event_select_eco,cell_area_um2,1.00568e+06
+event_select_eco,core_area_um2,3.97868e+06
+event_select_eco,die_area_um2,3.98989e+06
+event_select_eco,excepted_endpoints,14
+event_select_eco,exceptions,7
+event_select_eco,hold_slack_ns,0.050379
+event_select_eco,max_delays_ns,6.6665
+event_select_eco,period_ns,6.6665
+event_select_eco,power_mw,71.3263
+event_select_eco,setup_slack_ns,0.181386
+event_select_eco,synth_cells,44498
+event_select_eco,timed_endpoints,65454
+event_select_eco,wire_length_um,4.95864e+06
 lane_partition,bench_decision_latency_cycles,20
 lane_partition,bench_throughput_mhits_per_s,200
 lane_partition,cell_area_um2,250471

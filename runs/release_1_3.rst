@@ -14,7 +14,8 @@ the base configurations still judge them. It is commit ``48bfaba``.
 an empty build folder in 84 min 43 s: SIGNOFF PASS for the partition (signoff-20), the base top
 (signoff-top-17) and the ECO's configuration (signoff-eco-1, its frozen check included), and the
 own checks and the cell account passed on both tops. ``signoff run --release`` then passed on the
-partition in a clone beside the locked files (release-8); release-eco-1 is the ECO's.
+partition and on the ECO's configuration in a clone beside the locked files (release-8 and
+release-eco-1).
 
 =========================== ======== ===============================================================
 Step                        Time     Result
@@ -35,7 +36,8 @@ checks, checks-eco          174 s,   reset, scan shift through all 20 chains, fl
 account, account-eco        8 s, 7 s cell account of both levels and of the ECO, every target met
 release-8                   41.3 min ``signoff run --release``, lane_partition, SIGNOFF PASS, 30
                                      checks, lock and record compared
-release-eco-1               (below)  ``signoff run --release`` on the ECO's configuration
+release-eco-1               37.5 min ``signoff run --release``, event_select_eco, SIGNOFF PASS, 32
+                                     checks, lock, record, levels, frozen and goals compared
 antenna-strict              64 min   the stricter antenna deck on the ECO's GDS, no marker over 31
                                      rules
 make eco-views              6.3 min  52 views with the top from the ECO's database; model comparison
@@ -44,6 +46,10 @@ make eco-views              6.3 min  52 views with the top from the ECO's databa
 CI                          52.9 min ``.ci/run`` with no home folder, from a fresh clone of
                                      ``48bfaba``: 24 of 25 steps; the ECO's route check failed on
                                      its reading of scan hold (section Open)
+CI                          26.1 min ``.ci/run`` with no home folder, from a fresh clone of
+                                     ``9ff3d43``, which names the ECO's route check and lists
+                                     that reading: 25 of 25 steps, the ECO's route check with 4
+                                     pending items
 =========================== ======== ===============================================================
 
 The two tops' sign-off ran side by side (``SIGNOFF_JOBS=2``), each after the partition's run,

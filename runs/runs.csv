@@ -167,3 +167,4 @@ signoff-20,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"release 1.3 mak
 signoff-top-17,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"release 1.3 make signoff: the base top, SIGNOFF PASS, 30 checks, 60 min beside the eco's run; the figures of signoff-top-16"
 signoff-eco-1,event_select_eco,sign-off,0.181,0.000,0.050,0,0,1005678,"release 1.3 make signoff with --record: SIGNOFF PASS, 31 checks with frozen, 64 min; 71.33 mW, clock 6.51 mW, IR 0.166 %; mutants 86.7/95 %; 1,018 added, 11 removed, 0 moved or resized, 3,818 nets rerouted; own checks and account pass"
 release-8,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --release on final-29 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 41.3 min beside the tops' runs"
+release-eco-1,event_select_eco,sign-off,0.181,0.000,0.050,0,0,1005678,"signoff --release on eco-veto-1 after signoff-eco-1, in the clone beside the locked files: SIGNOFF PASS, 32 checks, lock, record, levels, frozen and goals compared, 37.5 min"

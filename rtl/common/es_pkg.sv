@@ -52,7 +52,7 @@ package es_pkg;
   // configuration
   localparam int AXIL_ADDRESS_WIDTH = 12;
   localparam int AXIL_DATA_WIDTH = 32;
-  localparam logic [31:0] BLOCK_ID = 32'h4553_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h4553_0002;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 

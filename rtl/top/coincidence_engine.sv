@@ -10,12 +10,14 @@ module coincidence_engine
   input  logic [CONDITIONS-1:0][MASK_WIDTH-1:0]       active_mask,
   input  logic [CONDITIONS-1:0][THRESHOLD_WIDTH-1:0]  active_threshold,
   input  logic [CONDITIONS-1:0]                       active_enable,
+  input  logic [CONDITIONS-1:0]                       active_veto,
   input  logic                                        active_update,
   input  logic                                        evaluate,
   input  logic                                        idle,
   output logic [LANES-1:0]                            lane_accumulated,
   output logic                                        decision_valid,
   output logic                                        decision_selected,
+  output logic                                        decision_vetoed,
   output logic [CONDITIONS-1:0]                       decision_results
 );
 
@@ -216,6 +218,7 @@ module coincidence_engine
   // local copy of thresholds and enables
   logic [CONDITIONS-1:0][THRESHOLD_WIDTH-1:0] threshold_local;
   logic [CONDITIONS-1:0]                      enable_local;
+  logic [CONDITIONS-1:0]                      veto_local;
   logic                                       threshold_clk;
 
   clock_gate u_threshold_gate (
@@ -229,13 +232,17 @@ module coincidence_engine
   always_ff @(posedge threshold_clk) begin
     threshold_local <= active_threshold;
     enable_local <= active_enable;
+    veto_local <= active_veto;
   end
 
   // stage 4: compare
+  logic [CONDITIONS-1:0] veto_4;
 
+  // the veto bits are taken with the compare, because a commit can load the local copy between compare and decision
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_4 <= '0;
+      veto_4 <= '0;
       valid_4 <= 1'b0;
     end else begin
       valid_4 <= evaluate;
@@ -243,20 +250,29 @@ module coincidence_engine
         for (int c = 0; c < CONDITIONS; c++) begin
           result_4[c] <= enable_local[c] & (accumulator[c] >= threshold_local[c]);
         end
+        veto_4 <= veto_local;
       end
     end
   end
 
-  // stage 5: decision register
+  // stage 5: decision register, with the veto beside the or of the results
+  logic passed_4;
+  logic vetoed_4;
+
+  assign passed_4 = |(result_4 & ~veto_4);
+  assign vetoed_4 = |(result_4 & veto_4);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
       decision_selected <= 1'b0;
+      decision_vetoed <= 1'b0;
       decision_results <= '0;
     end else begin
       decision_valid <= valid_4;
       if (valid_4) begin
-        decision_selected <= |result_4;
+        decision_selected <= passed_4 & ~vetoed_4;
+        decision_vetoed <= passed_4 & vetoed_4;
         decision_results <= result_4;
       end
     end

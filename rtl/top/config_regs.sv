@@ -28,6 +28,7 @@ module config_regs
   output logic [CONDITIONS-1:0][MASK_WIDTH-1:0]       active_mask,
   output logic [CONDITIONS-1:0][THRESHOLD_WIDTH-1:0]  active_threshold,
   output logic [CONDITIONS-1:0]                       active_enable,
+  output logic [CONDITIONS-1:0]                       active_veto,
   output logic                                        active_update,
   output logic                                        commit_pending,
   input  logic                                        commit_grant,
@@ -40,6 +41,7 @@ module config_regs
   input  logic [31:0]                                 halves_released,
   input  logic [31:0]                                 parts_missing,
   input  logic [31:0]                                 closes_dropped,
+  input  logic [31:0]                                 slices_vetoed,
   input  logic [LANES-1:0][6:0][STAT_WIDTH-1:0]       lane_counters
 );
 
@@ -168,6 +170,7 @@ module config_regs
   logic [CONDITIONS-1:0][MASK_WIDTH-1:0]      shadow_mask;
   logic [CONDITIONS-1:0][THRESHOLD_WIDTH-1:0] shadow_threshold;
   logic [CONDITIONS-1:0]                      shadow_enable;
+  logic [CONDITIONS-1:0]                      shadow_veto;
 
   // mask bits of regions at or above REGIONS are not stored
   logic [MASK_WIDTH-1:0] region_exists;
@@ -183,10 +186,12 @@ module config_regs
     logic [MASK_WIDTH-1:0]      mask;
     logic [THRESHOLD_WIDTH-1:0] threshold;
     logic                       enable;
+    logic                       veto;
     logic                       active_clk;
     logic [MASK_WIDTH-1:0]      active_mask_held;
     logic [THRESHOLD_WIDTH-1:0] active_threshold_held;
     logic                       active_enable_held;
+    logic                       active_veto_held;
 
     assign write_here = write_execute & ~aw_unaligned & write_is_condition & (write_condition == 5'(c));
 
@@ -239,14 +244,17 @@ module config_regs
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         enable <= 1'b0;
+        veto <= 1'b0;
       end else if (write_here && write_field == 2'd2 && w_strobe[3]) begin
         enable <= w_data[31];
+        veto <= w_data[30];
       end
     end
 
     assign shadow_mask[c] = mask;
     assign shadow_threshold[c] = threshold;
     assign shadow_enable[c] = enable;
+    assign shadow_veto[c] = veto;
 
     clock_gate u_active_gate (
       .clk         (clk),
@@ -260,16 +268,19 @@ module config_regs
         active_mask_held <= '0;
         active_threshold_held <= '0;
         active_enable_held <= 1'b0;
+        active_veto_held <= 1'b0;
       end else begin
         active_mask_held <= shadow_mask[c];
         active_threshold_held <= threshold;
         active_enable_held <= enable;
+        active_veto_held <= veto;
       end
     end
 
     assign active_mask[c] = active_mask_held;
     assign active_threshold[c] = active_threshold_held;
     assign active_enable[c] = active_enable_held;
+    assign active_veto[c] = active_veto_held;
   end
 
   // read address
@@ -311,6 +322,7 @@ module config_regs
       WORD_INDEX_WIDTH'('h028 >> 2): read_value = halves_released;
       WORD_INDEX_WIDTH'('h02C >> 2): read_value = parts_missing;
       WORD_INDEX_WIDTH'('h030 >> 2): read_value = closes_dropped;
+      WORD_INDEX_WIDTH'('h034 >> 2): read_value = slices_vetoed;
       default: read_mapped = 1'b0;
     endcase
     for (int k = 0; k < LANES; k++) begin
@@ -327,7 +339,7 @@ module config_regs
         case (ar_index[1:0])
           2'd0:    read_value = shadow_mask[c][31:0];
           2'd1:    read_value = shadow_mask[c][63:32];
-          2'd2:    read_value = {shadow_enable[c], 19'd0, shadow_threshold[c]};
+          2'd2:    read_value = {shadow_enable[c], shadow_veto[c], 18'd0, shadow_threshold[c]};
           default: read_value = '0;
         endcase
       end

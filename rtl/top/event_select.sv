@@ -446,6 +446,7 @@ module event_select
   logic [CONDITIONS-1:0][MASK_WIDTH-1:0]      active_mask;
   logic [CONDITIONS-1:0][THRESHOLD_WIDTH-1:0] active_threshold;
   logic [CONDITIONS-1:0]                      active_enable;
+  logic [CONDITIONS-1:0]                      active_veto;
   logic                                       active_update;
   logic                                       commit_pending;
   logic                                       commit_grant;
@@ -457,6 +458,7 @@ module event_select
   logic [31:0]                                halves_released;
   logic [31:0]                                parts_missing;
   logic [31:0]                                closes_dropped;
+  logic [31:0]                                slices_vetoed;
 
   config_regs u_cfg (
     .clk               (cfg_clk),
@@ -484,6 +486,7 @@ module event_select
     .active_mask       (active_mask),
     .active_threshold  (active_threshold),
     .active_enable     (active_enable),
+    .active_veto       (active_veto),
     .active_update     (active_update),
     .commit_pending    (commit_pending),
     .commit_grant      (commit_grant),
@@ -495,6 +498,7 @@ module event_select
     .halves_released   (halves_released),
     .parts_missing     (parts_missing),
     .closes_dropped    (closes_dropped),
+    .slices_vetoed     (slices_vetoed),
     .lane_counters     (lane_counters)
   );
 
@@ -504,6 +508,7 @@ module event_select
   logic                                       engine_idle;
   logic                                       decision_valid;
   logic                                       decision_selected;
+  logic                                       decision_vetoed;
   logic [CONDITIONS-1:0]                      decision_results;
   logic                                       copy_start;
   logic [SLICE_NUMBER_WIDTH-1:0]              copy_number;
@@ -530,6 +535,7 @@ module event_select
     .engine_idle       (engine_idle),
     .decision_valid    (decision_valid),
     .decision_selected (decision_selected),
+    .decision_vetoed   (decision_vetoed),
     .beats_valid       (sequencer_beats_valid),
     .beats_half        (sequencer_beats_half),
     .copy_valid        (sequencer_copy_valid),
@@ -552,7 +558,8 @@ module event_select
     .slices_selected   (slices_selected),
     .halves_released   (halves_released),
     .parts_missing     (parts_missing),
-    .closes_dropped    (closes_dropped)
+    .closes_dropped    (closes_dropped),
+    .slices_vetoed     (slices_vetoed)
   );
 
   // coincidence engine
@@ -566,12 +573,14 @@ module event_select
     .active_mask       (active_mask),
     .active_threshold  (active_threshold),
     .active_enable     (active_enable),
+    .active_veto       (active_veto),
     .active_update     (active_update),
     .evaluate          (evaluate),
     .idle              (engine_idle),
     .lane_accumulated  (lane_accumulated),
     .decision_valid    (decision_valid),
     .decision_selected (decision_selected),
+    .decision_vetoed   (decision_vetoed),
     .decision_results  (decision_results)
   );
 

@@ -19,6 +19,7 @@ module slice_sequencer
   output logic                                  engine_idle,
   input  logic                                  decision_valid,
   input  logic                                  decision_selected,
+  input  logic                                  decision_vetoed,
 
   output logic [LANES-1:0]                      beats_valid,
   output logic [LANES-1:0]                      beats_half,
@@ -45,7 +46,8 @@ module slice_sequencer
   output logic [31:0]                           slices_selected,
   output logic [31:0]                           halves_released,
   output logic [31:0]                           parts_missing,
-  output logic [31:0]                           closes_dropped
+  output logic [31:0]                           closes_dropped,
+  output logic [31:0]                           slices_vetoed
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -458,6 +460,7 @@ module slice_sequencer
   // counter events, registered to keep the sums off the queue paths
   logic       counted_decide;
   logic       counted_select;
+  logic       counted_veto;
   logic [2:0] counted_behind;
   logic [2:0] counted_missing;
   logic [2:0] counted_dropped;
@@ -466,12 +469,15 @@ module slice_sequencer
     if (!rst_n) begin
       counted_decide <= 1'b0;
       counted_select <= 1'b0;
+      counted_veto <= 1'b0;
       counted_behind <= '0;
       counted_missing <= '0;
       counted_dropped <= '0;
     end else begin
       counted_decide <= decide;
       counted_select <= copy_start;
+      // a vetoed slice is never selected, so it never waits for the output builder
+      counted_veto <= decide & ~decided_waiting & decision_vetoed;
       counted_behind <= 3'(behind_release[0]) + 3'(behind_release[1]) + 3'(behind_release[2]) + 3'(behind_release[3]);
       counted_missing <= decide ? 3'(copy_flags[0][3]) + 3'(copy_flags[1][3]) + 3'(copy_flags[2][3]) + 3'(copy_flags[3][3]) : 3'd0;
       counted_dropped <= 3'(drop_full[0]) + 3'(drop_full[1]) + 3'(drop_full[2]) + 3'(drop_full[3]);
@@ -490,6 +496,7 @@ module slice_sequencer
       halves_released <= '0;
       parts_missing <= '0;
       closes_dropped <= '0;
+      slices_vetoed <= '0;
     end else begin
       if (stopping) begin
         running <= 1'b0;
@@ -517,6 +524,9 @@ module slice_sequencer
       end
       if (counted_select) begin
         slices_selected <= slices_selected + 1'b1;
+      end
+      if (counted_veto) begin
+        slices_vetoed <= slices_vetoed + 1'b1;
       end
       halves_released <= halves_released + 32'(counted_behind);
       parts_missing <= parts_missing + 32'(counted_missing);

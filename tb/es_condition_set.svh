@@ -3,6 +3,7 @@ class es_condition_set;
   logic [63:0] mask [CONDITIONS];
   logic [11:0] threshold [CONDITIONS];
   bit enable [CONDITIONS];
+  bit veto [CONDITIONS];
 
   function new(string name = "zero");
     this.name = name;
@@ -10,6 +11,7 @@ class es_condition_set;
       mask[c] = '0;
       threshold[c] = '0;
       enable[c] = 0;
+      veto[c] = 0;
     end
   endfunction
 
@@ -19,6 +21,7 @@ class es_condition_set;
       other.mask[c] = mask[c];
       other.threshold[c] = threshold[c];
       other.enable[c] = enable[c];
+      other.veto[c] = veto[c];
     end
     return other;
   endfunction
@@ -29,7 +32,7 @@ class es_condition_set;
     case (address[3:2])
       2'd0: return mask[c][31:0];
       2'd1: return mask[c][63:32];
-      2'd2: return {enable[c], 19'b0, threshold[c]};
+      2'd2: return {enable[c], veto[c], 18'b0, threshold[c]};
       default: return '0;
     endcase
   endfunction
@@ -46,6 +49,7 @@ class es_condition_set;
       2'd2: begin
         threshold[c] = value[11:0];
         enable[c] = value[31];
+        veto[c] = value[30];
       end
       default: ;
     endcase
@@ -63,5 +67,22 @@ class es_condition_set;
       results[c] = enable[c] && (sum >= int'(threshold[c]));
     end
     return results;
+  endfunction
+
+  function logic [23:0] vetoes();
+    logic [23:0] bits;
+    for (int c = 0; c < CONDITIONS; c++)
+      bits[c] = veto[c];
+    return bits;
+  endfunction
+
+  // a slice needs a result without VETO and none with it
+  function bit selects(logic [23:0] results);
+    return (results & ~vetoes()) != '0 && (results & vetoes()) == '0;
+  endfunction
+
+  // a result without VETO and one with it, counted in SLICES_VETOED
+  function bit vetoed(logic [23:0] results);
+    return (results & ~vetoes()) != '0 && (results & vetoes()) != '0;
   endfunction
 endclass

@@ -39,6 +39,8 @@ class es_model;
   int slices_decided;
   int halves_released;
   int parts_missing;
+  int vetoed_least;
+  int vetoed_most;
   bit counters_exact;
   int idle_words [LANES];
   int frame_errors [LANES];
@@ -99,6 +101,8 @@ class es_model;
     slices_decided = 0;
     halves_released = 0;
     parts_missing = 0;
+    vetoed_least = 0;
+    vetoed_most = 0;
     counters_exact = 1;
     for (int k = 0; k < LANES; k++) begin
       idle_words[k] = 0;

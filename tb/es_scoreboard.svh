@@ -67,12 +67,45 @@ class es_scoreboard;
     int counts [64];
     slice.counts(counts);
     for (int i = first_set; i < model.sets.size(); i++) begin
-      if (candidate(i, slice) && model.sets[i].evaluate(counts) == '0) begin
+      if (candidate(i, slice) && !model.sets[i].selects(model.sets[i].evaluate(counts))) begin
         first_set = i;
         return 1;
       end
     end
     return 0;
+  endfunction
+
+  // a slice without a packet adds to SLICES_VETOED if the set that decided it vetoed it. Where the
+  // candidate sets disagree, or its counts are not known, only the upper bound moves.
+  function void veto_bounds(es_slice slice, bit absent, inout int least, inout int most);
+    int counts [64];
+    bit some = 0;
+    bit every = 1;
+    slice.counts(counts);
+    for (int i = first_set; i < model.sets.size(); i++) begin
+      logic [23:0] results;
+      if (!candidate(i, slice))
+        continue;
+      results = model.sets[i].evaluate(counts);
+      if (slice.optional || slice.lossy || slice.may_join != '0) begin
+        some |= (model.sets[i].vetoes() != '0);
+        every = 0;
+      end
+      else if (model.sets[i].vetoed(results))
+        some = 1;
+      else if (!absent || !model.sets[i].selects(results))
+        every = 0;
+    end
+    most += int'(some);
+    least += int'(some && every);
+  endfunction
+
+  // bounds on SLICES_VETOED, with the slices that still wait for a packet
+  function void vetoed_range(output int least, output int most);
+    least = model.vetoed_least;
+    most = model.vetoed_most;
+    foreach (model.decided[i])
+      veto_bounds(model.decided[i], 0, least, most);
   endfunction
 
   function string set_names(es_slice slice, realtime seen = -1.0);
@@ -148,6 +181,7 @@ class es_scoreboard;
       slice = model.decided[0];
       if (slice.number == number)
         break;
+      veto_bounds(slice, 1, model.vetoed_least, model.vetoed_most);
       if (!slice.optional && !rejectable(slice))
         error($sformatf("slice %0d is selected under sets%s but missing before packet %0d", slice.number, set_names(slice), number));
       if (slice.optional)
@@ -227,7 +261,7 @@ class es_scoreboard;
       if (!candidate(i, slice, header_time))
         continue;
       results = model.sets[i].evaluate(counts);
-      if (results != '0 && results == header[39:16]) begin
+      if (results == header[39:16] && model.sets[i].selects(results)) begin
         first_set = i;
         matched = 1;
         break;

@@ -235,6 +235,10 @@
     start_errors = errors + model.errors + scoreboard.errors + u_checker.failures;
     corners_shadow_readback();
     corners_result("shadow_readback", start_errors);
+
+    start_errors = errors + model.errors + scoreboard.errors + u_checker.failures;
+    corners_veto(number);
+    corners_result("veto", start_errors);
   endtask
 
   task automatic run_mutant_test(string name, output bit known);

@@ -1278,6 +1278,7 @@
     reg_check(REG_HALVES_RELEASED, 32'h0);
     reg_check(REG_PARTS_MISSING, 32'h0);
     reg_check(REG_CLOSES_DROPPED, 32'h0);
+    reg_check(REG_SLICES_VETOED, 32'h0);
     for (int k = 0; k < LANES; k++)
       for (int i = 0; i < 7; i++)
         reg_check(12'h040 + 12'(32 * k + 4 * i), 32'h0);

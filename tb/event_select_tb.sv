@@ -18,6 +18,7 @@ module event_select_tb;
   localparam logic [11:0] REG_HALVES_RELEASED = 12'h028;
   localparam logic [11:0] REG_PARTS_MISSING = 12'h02C;
   localparam logic [11:0] REG_CLOSES_DROPPED = 12'h030;
+  localparam logic [11:0] REG_SLICES_VETOED = 12'h034;
 
   localparam int STAT_IDLE = 0;
   localparam int STAT_FRAME = 1;
@@ -621,11 +622,11 @@ module event_select_tb;
       bench_error($sformatf("register %h reads %h, expected %h", address, data & mask, expected & mask));
   endtask
 
-  task automatic write_condition(int c, logic [63:0] mask, logic [11:0] threshold, bit enable);
+  task automatic write_condition(int c, logic [63:0] mask, logic [11:0] threshold, bit enable, bit veto = 0);
     logic [11:0] base = 12'h100 + 12'(16 * c);
     reg_write(base, mask[31:0]);
     reg_write(base + 12'h4, mask[63:32]);
-    reg_write(base + 12'h8, {enable, 19'b0, threshold});
+    reg_write(base + 12'h8, {enable, veto, 18'b0, threshold});
   endtask
 
   task automatic commit();
@@ -798,6 +799,19 @@ module event_select_tb;
     align_all(align_number);
   endtask
 
+  // SLICES_VETOED against the model
+  task automatic check_vetoed(output logic [31:0] value);
+    int least;
+    int most;
+    bit ok;
+    scoreboard.vetoed_range(least, most);
+    if (!model.counters_exact)
+      least = 0;
+    reg_read(REG_SLICES_VETOED, value, ok);
+    if (ok && (value < 32'(least) || value > 32'(most)))
+      bench_error($sformatf("SLICES_VETOED %0d, model %0d to %0d", value, least, most));
+  endtask
+
   // counters and status against the model
   task automatic check_counters(bit lossy = 0);
     logic [31:0] value;
@@ -814,6 +828,7 @@ module event_select_tb;
       reg_check(REG_PARTS_MISSING, 32'(model.parts_missing + scoreboard.lossy_missing));
       reg_check(REG_CLOSES_DROPPED, 32'(scoreboard.lossy_missing));
     end
+    check_vetoed(value);
     for (int k = 0; k < LANES; k++) begin
       logic [11:0] base = 12'h040 + 12'(32 * k);
       logic [31:0] drops [7];
@@ -1106,10 +1121,10 @@ module event_select_tb;
     logic [31:0] value;
     logic [1:0] resp;
     bit ok;
-    logic [11:0] unmapped [$] = '{12'h014, 12'h01C, 12'h034, 12'h03C, 12'h05C, 12'h0C0, 12'h0FC, 12'h280, 12'hFFC};
-    logic [11:0] read_only [$] = '{REG_ID, REG_PARAMS, REG_STATUS, REG_SLICES_DECIDED, REG_CLOSES_DROPPED, 12'h040, 12'h0B8, 12'h10C, 12'h17C};
+    logic [11:0] unmapped [$] = '{12'h014, 12'h01C, 12'h038, 12'h03C, 12'h05C, 12'h0C0, 12'h0FC, 12'h280, 12'hFFC};
+    logic [11:0] read_only [$] = '{REG_ID, REG_PARAMS, REG_STATUS, REG_SLICES_DECIDED, REG_CLOSES_DROPPED, REG_SLICES_VETOED, 12'h040, 12'h0B8, 12'h10C, 12'h17C};
 
-    reg_check(REG_ID, BLOCK_ID);
+    reg_check(REG_ID, 32'h4553_0002);
     reg_check(REG_PARAMS, {13'b0, 3'(LANES), 3'b0, 5'(CONDITIONS), 3'b0, 5'(REGIONS)});
     reg_check(REG_LANE_ENABLE, 32'h0);
     reg_check(REG_COMMIT, 32'h0);
@@ -1134,6 +1149,7 @@ module event_select_tb;
     reg_check(REG_ID, BLOCK_ID);
     reg_check(REG_STATUS, 32'h0, 32'h0000_003F);
     reg_check(REG_SLICES_DECIDED, 32'h0);
+    reg_check(REG_SLICES_VETOED, 32'h0);
     reg_check(12'h10C, 32'h0);
 
     // byte strobes and unused bits
@@ -1141,8 +1157,14 @@ module event_select_tb;
     reg_write(12'h120, 32'h1234_5678, 4'b0101);
     reg_check(12'h120, 32'hFF34_FF78);
     reg_write(12'h128, 32'hFFFF_FFFF);
-    reg_check(12'h128, 32'h8000_0FFF);
+    reg_check(12'h128, 32'hC000_0FFF);
     reg_write(12'h128, 32'h0000_0000, 4'b0011);
+    reg_check(12'h128, 32'hC000_0000);
+
+    // the veto bit shares byte 3 with the enable, and is read back on its own
+    reg_write(12'h128, 32'h4000_0000, 4'b1000);
+    reg_check(12'h128, 32'h4000_0000);
+    reg_write(12'h128, 32'hBFFF_FFFF, 4'b1000);
     reg_check(12'h128, 32'h8000_0000);
     reg_write(REG_LANE_ENABLE, 32'hFFFF_FFF0);
     reg_check(REG_LANE_ENABLE, 32'h0);
@@ -1237,6 +1259,9 @@ module event_select_tb;
     drain();
     check_counters();
     check_status();
+
+    // veto bits switched with the rest of the set in mid-traffic
+    config_veto_switch(16'd526);
   endtask
 
   task automatic run_numbers();
@@ -1623,6 +1648,7 @@ module event_select_tb;
 
   `include "es_tests_review.svh"
   `include "es_tests_mutants.svh"
+  `include "es_tests_veto.svh"
 
   // watchdog
   initial begin

@@ -396,7 +396,7 @@ $(foreach level,$(LEVELS),$(eval ci_command_build-$(level) = $$(MAKE) --no-print
 ci_command_build-views = $(MAKE) --no-print-directory lane_partition-views
 # SIGNOFF_FLAGS=--record writes the figures of a release candidate into runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# steps of make signoff side by side: with 2, the base top and the eco run their sign-off together
+# steps of make signoff side by side: with 2, the partition's and the top's sign-off run together
 SIGNOFF_JOBS ?= 1
 $(foreach level,$(LEVELS),$(eval ci_command_signoff-$(level) = signoff run signoff/$(level).toml $$(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(level)))
 ci_command_checks = $(MAKE) --no-print-directory -k checks
@@ -458,7 +458,7 @@ ci-flow:
 	$(call ci_run,$(CI_FLOW_STEPS),$(CI_JOBS))
 
 signoff:
-	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/signoff/$(level)) $(BUILD)/checks $(ECO_CLEAN)
+	rm -rf $(BUILD)/synth $(foreach level,$(LEVELS),$(BUILD)/$(level) $(BUILD)/signoff/$(level)) $(BUILD)/checks
 	$(call ci_run,$(SIGNOFF_STEPS),$(SIGNOFF_JOBS))
 
 ifneq ($(SIM_MK),)
@@ -494,9 +494,6 @@ antenna-strict-selftest:
 
 # own checks: reset, scan shift, flat timing, clocks, lane capture
 include tools/checks.mk
-
-# the eco of release 1.3
-include eco/eco.mk
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -8,14 +8,12 @@ from pathlib import Path
 
 STAGES = ["floorplan", "place", "cts", "route", "eco", "final"]
 STAGE_TITLES = {"floorplan": "synthesis", "place": "place", "cts": "cts", "route": "route", "eco": "eco",
-                "final": "final", "eco_veto": "eco veto"}
-# a stage after the final one, for a level that an eco changes: ACCOUNT_ECO_STAGES="LEVEL:STAGE ..."
-EXTRA_STAGES = dict(item.split(":") for item in os.environ.get("ACCOUNT_ECO_STAGES", "").split() if ":" in item)
+                "final": "final"}
 
 # power groups, in the order of the table
 GROUPS = [
     ("clock tree", lambda c: c.startswith("clock_") or c == "netlist_clock_gate"),
-    ("registers", lambda c: c in ("netlist_register", "netlist_latch", "lockup", "eco_register")),
+    ("registers", lambda c: c in ("netlist_register", "netlist_latch", "lockup")),
     ("hold cells", lambda c: c == "hold"),
     ("repair buffers", lambda c: c.startswith("setup_") or c.startswith("design_")),
     ("srams", lambda c: c == "sram"),
@@ -60,7 +58,7 @@ def figure(report, name):
 def power_by_class(level, out, signoff):
     table = signoff / "power" / "instances.tsv"
     report = signoff / "report.json"
-    cells = out / level / f"{STAGES[-1]}_cells.tsv"
+    cells = out / level / "final_cells.tsv"
     for path in (table, report, cells):
         if not path.is_file() or path.stat().st_size == 0:
             fail(f"{level} missing or unreadable input {path}")
@@ -73,7 +71,7 @@ def power_by_class(level, out, signoff):
             class_of[name.replace("\\", "")] = rest.split("\t")[1]
     partitions = [name for name, cls in class_of.items() if cls == "partition"]
     groups = {}
-    setup_cells = out / level / f"{STAGES[-1]}_setup_cells.tsv"
+    setup_cells = out / level / "final_setup_cells.tsv"
     if setup_cells.is_file():
         with setup_cells.open() as handle:
             handle.readline()
@@ -139,7 +137,7 @@ def rst_table(rows, left=1):
 
 
 def design_repair(level, out, final):
-    path = out / level / f"{STAGES[-1]}_design_nets.tsv"
+    path = out / level / "final_design_nets.tsv"
     keys = ["design_repair_cells", "design_repair_nets", "design_repair_floor", "design_repair_over_nets",
             "design_repair_over_cells", "design_repair_small_nets", "design_repair_small_cells"]
     missing = [key for key in keys if key not in final]
@@ -195,7 +193,7 @@ def level_tables(level, out, power_result, run_name):
         for key in ("clock_tree_floor", "clock_leaf_floor"):
             if key not in records[stage]:
                 fail(f"{level} {path} lacks {key}")
-    final = records[STAGES[-1]]
+    final = records["final"]
     classes = [key[len("cells_"):] for key in final if key.startswith("cells_")
                and not key.startswith("cells_summary")]
     classes = [cls for cls in classes if cls != ""]
@@ -328,8 +326,6 @@ def main(arguments):
     text = []
     for argument in arguments[1:]:
         level, _, signoff = argument.partition("=")
-        global STAGES
-        STAGES = ["floorplan", "place", "cts", "route", "eco", "final"] + ([EXTRA_STAGES[level]] if level in EXTRA_STAGES else [])
         result = power_by_class(level, out, Path(signoff)) if signoff else None
         run_name = os.environ.get("ACCOUNT_POWER_RUN") or (Path(signoff).name if signoff else "")
         text.append(level_tables(level, out, result, run_name))

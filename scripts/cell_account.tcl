@@ -16,8 +16,7 @@ set stage [setting ACCOUNT_STAGE]
 set build [setting ACCOUNT_BUILD build]
 set out [setting ACCOUNT_OUT]/$level
 set target_stage [setting ACCOUNT_TARGET_STAGE final]
-set stages [concat {floorplan place cts route eco final} [setting ACCOUNT_EXTRA_STAGES none]]
-set stages [lsearch -all -inline -not -exact $stages none]
+set stages {floorplan place cts route eco final}
 set failures 0
 
 proc fail {text} {
@@ -191,8 +190,6 @@ set name_rules {
   design_wire {wire*}
   design_capacitance {max_*}
   design_other {place* repair* resize*}
-  eco_patch {eco_veto_*}
-  eco_register {u_*veto*}
   port_input {input*}
   port_output {output*}
   port_buffer {port_buffer_*}
@@ -202,7 +199,7 @@ set classes {
   clock_branch clock_upper clock_leaf clock_load clock_balance clock_sram clock_scan_delay clock_gate_copy
   lane_delay setup_rebuffer setup_split setup_remap
   design_slew design_fanout design_wire design_capacitance design_other
-  hold antenna_partition antenna_repair port_input port_output port_buffer lockup tie eco_patch eco_register unclassified
+  hold antenna_partition antenna_repair port_input port_output port_buffer lockup tie unclassified
 }
 set macro_classes {sram partition}
 
@@ -307,7 +304,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
 close $handle
 
 # clock network from each root, with the cells passed on the way to every register
-set default_roots [expr {[string match event_select* $level] ? "u_clk_core_mux.u_cell u_clk_cfg_mux.u_cell" : "lclk clk_core"}]
+set default_roots [expr {$level eq "event_select" ? "u_clk_core_mux.u_cell u_clk_cfg_mux.u_cell" : "lclk clk_core"}]
 set roots [setting ACCOUNT_CLOCK_ROOTS $default_roots]
 set clock_nets [dict create]
 set levels [dict create]

@@ -3,8 +3,6 @@ read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 
 set check_out $::env(CHECK_OUT)
-# the name under which results and pending rows go, the level's unless a changed copy of it is checked
-set check_name [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : $flow_level}]
 file mkdir $check_out
 set constraints_dir [expr {[info exists ::env(CHECK_CONSTRAINTS)] ? $::env(CHECK_CONSTRAINTS) : "constraints/$flow_level"}]
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
@@ -18,7 +16,7 @@ if {![file exists $pending_file]} {
 set handle [open $pending_file r]
 foreach line [split [read $handle] "\n"] {
   set key [lindex [split [string trim $line]] 0]
-  if {[string match "route_check/$check_name/*" $key]} {
+  if {[string match "route_check/$flow_level/*" $key]} {
     dict set pending $key 0
   }
 }
@@ -69,7 +67,7 @@ foreach mode $modes {
   }
 
   # constraints that match nothing, and commands that fail
-  set key route_check/$check_name/sdc/$mode
+  set key route_check/$flow_level/sdc/$mode
   set faults 0
   with_output_to_variable text {
     set read_failed [catch {read_sdc -mode $mode $constraints_dir/$mode.sdc} read_error]
@@ -98,7 +96,7 @@ foreach mode $modes {
 }
 
 # parasitics of the routed wires. a layout with shorts extracts nothing, and its slack then counts as failed.
-set key route_check/$check_name/parasitics
+set key route_check/$flow_level/parasitics
 set extracted [expr {![catch {
   extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
   write_spef $check_out/routed.spef
@@ -113,7 +111,7 @@ if {$extracted} {
 # endpoints without a check, unclocked registers, loops, stray generated clocks
 foreach mode $modes {
   set_mode $mode
-  set key route_check/$check_name/constrained/$mode
+  set key route_check/$flow_level/constrained/$mode
   with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   }
@@ -160,7 +158,7 @@ foreach mode $modes {
   foreach corner {slow fast} {
     set scene [dict get $scenes $mode $corner]
     foreach {check side} {setup max hold min} {
-      set key route_check/$check_name/$check/$mode/$corner
+      set key route_check/$flow_level/$check/$mode/$corner
       if {!$extracted} {
         judge $key "not timed without parasitics"
         continue
@@ -178,7 +176,7 @@ foreach mode $modes {
 }
 
 # placement legality
-set key route_check/$check_name/placement
+set key route_check/$flow_level/placement
 with_output_to_variable text {
   set placement_failed [catch {check_placement -verbose -report_file_name $check_out/placement.rpt} placement_error]
 }
@@ -201,7 +199,7 @@ foreach inst [[block] getInsts] {
 }
 set faults 0
 foreach inst $macros {
-  set key route_check/$check_name/macro/[$inst getName]
+  set key route_check/$flow_level/macro/[$inst getName]
   set box [$inst getBBox]
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
     judge $key "is not placed"
@@ -226,9 +224,9 @@ foreach inst $macros {
   }
 }
 if {![llength $macros]} {
-  judge route_check/$check_name/macro "no macro in the design"
+  judge route_check/$flow_level/macro "no macro in the design"
 } elseif {!$faults} {
-  pass route_check/$check_name/macro "[llength $macros] macros inside the core, none overlapping"
+  pass route_check/$flow_level/macro "[llength $macros] macros inside the core, none overlapping"
 }
 
 # supply grids joined, and every supply pin on a net
@@ -239,11 +237,11 @@ foreach net [[block] getNets] {
   }
 }
 if {![llength $supplies]} {
-  judge route_check/$check_name/supply "no supply net"
+  judge route_check/$flow_level/supply "no supply net"
 }
 foreach net $supplies {
   set name [$net getName]
-  set key route_check/$check_name/supply/$name
+  set key route_check/$flow_level/supply/$name
   with_output_to_variable text {
     set grid_failed [catch {check_power_grid -net $name -error_file $check_out/power_grid_$name.rpt} grid_result]
   }
@@ -257,13 +255,13 @@ set unconnected 0
 foreach inst [[block] getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      judge route_check/$check_name/supply/[$inst getName]/[[$iterm getMTerm] getName] "supply pin on no net"
+      judge route_check/$flow_level/supply/[$inst getName]/[[$iterm getMTerm] getName] "supply pin on no net"
       incr unconnected
     }
   }
 }
 if {!$unconnected} {
-  pass route_check/$check_name/supply_pins "every supply pin on a net"
+  pass route_check/$flow_level/supply_pins "every supply pin on a net"
 }
 
 # signal nets with two or more pins and no wire
@@ -277,18 +275,18 @@ foreach net [[block] getNets] {
     continue
   }
   if {[$net getWire] eq "NULL"} {
-    judge route_check/$check_name/unrouted/[$net getName] "has pins but no wire"
+    judge route_check/$flow_level/unrouted/[$net getName] "has pins but no wire"
     incr unrouted
   } else {
     incr routed
   }
 }
 if {!$unrouted} {
-  pass route_check/$check_name/unrouted "$routed nets routed"
+  pass route_check/$flow_level/unrouted "$routed nets routed"
 }
 
 # violations in the router's report
-set key route_check/$check_name/drc
+set key route_check/$flow_level/drc
 if {![file exists $drc_report]} {
   judge $key "no router report $drc_report"
 } else {
@@ -324,12 +322,12 @@ if {![file exists $drc_report]} {
 # pending rows of this level that no failure needs any more
 dict for {pattern uses} $pending {
   if {!$uses} {
-    judge route_check/$check_name/pending "row $pattern matches no failure and must be removed"
+    judge route_check/$flow_level/pending "row $pattern matches no failure and must be removed"
   }
 }
 
 if {$failed} {
-  puts "FAIL route check $check_name: $failed failed, $listed pending, $passed passed"
+  puts "FAIL route check $flow_level: $failed failed, $listed pending, $passed passed"
   exit 1
 }
-puts "PASS route check $check_name: $failed failed, $listed pending, $passed passed"
+puts "PASS route check $flow_level: $failed failed, $listed pending, $passed passed"

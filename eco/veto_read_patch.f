@@ -1,1 +1,0 @@
-eco/veto_read_patch.sv

@@ -36,7 +36,6 @@ checks: check-reset-x check-scan-shift check-flat-timing check-clock-report chec
 # four-state reset, on the rtl and on the netlists
 RESET_X_PARTITION_NETLIST ?= build/synth/lane_partition/synth.v
 RESET_X_TOP_NETLIST ?= build/synth/event_select/synth.v
-RESET_X_TOP_SOURCES ?= -f rtl/event_select.f
 
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
@@ -44,7 +43,7 @@ check-reset-x-rtl:
 	$(call require,rtl/lane_partition.f rtl/event_select.f)
 	$(call run_check,$(CHECK_SIM) $(CELL_MODELS) $(SRAM_MODELS) -f rtl/lane_partition.f \
 		tests/reset_x/reset_x_partition_tb.sv --top reset_x_partition_tb,$(CHECKS)/reset_x/partition_rtl.log)
-	$(call run_check,$(CHECK_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(RESET_X_TOP_SOURCES) \
+	$(call run_check,$(CHECK_SIM) $(CELL_MODELS) $(SRAM_MODELS) -f rtl/event_select.f \
 		tests/reset_x/reset_x_top_tb.sv --top reset_x_top_tb,$(CHECKS)/reset_x/top_rtl.log)
 
 check-reset-x-netlist:

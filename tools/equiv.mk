@@ -12,11 +12,8 @@ equiv_quoted = $(subst $(equiv_space),$(equiv_comma) ,$(foreach item,$(1),'$(ite
 equiv_space := $(subst ,, )
 equiv_comma := ,
 
-# the netlist that the flow ends with, or one written from its last database; a design may name its netlist, sources
-# and synthesis stages instead
-equiv_netlist = $(or $($(1)_EQUIV_NETLIST),$(if $(filter final,$(call last_stage,$(1))),$(BUILD)/$(1)/final.v,$(EQUIV_DIR)/$(1)_written.v))
-equiv_sources = $(or $($(1)_EQUIV_SOURCES),$(call list_sources,$($(1)_FILE_LISTS)))
-equiv_stages = $(or $($(1)_EQUIV_STAGES),$(BUILD)/synth/$(1)/stages)
+# the netlist that the flow ends with, or one written from its last database
+equiv_netlist = $(if $(filter final,$(call last_stage,$(1))),$(BUILD)/$(1)/final.v,$(EQUIV_DIR)/$(1)_written.v)
 
 # the scan outputs become wires, since the rtl ties them and the layout stitches the chains
 define EQUIV_REMOVE_PORTS
@@ -65,13 +62,11 @@ endef
 export EQUIV_REMOVE_PORTS
 
 define equiv_level
-ifeq ($($(1)_EQUIV_NETLIST),)
 $(EQUIV_DIR)/$(1)_written.v: $(BUILD)/$(1)/$(call last_stage,$(1)).odb
 	@mkdir -p $$(@D)
 	CHECK_DB=$$< CHECK_NETLIST=$$@ $(PNR) -no_init -no_splash -exit scripts/write_netlist.tcl > $(EQUIV_DIR)/$(1)_written.log 2>&1
 
 $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
-endif
 
 .PHONY: equiv-$(1)
 equiv-$(1): $(call equiv_netlist,$(1))
@@ -80,10 +75,10 @@ equiv-$(1): $(call equiv_netlist,$(1))
 	rm -rf $$$$work; mkdir -p $$$$work/in; \
 	$(SYNTH) ref --top $($(1)_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) \
 	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) --findings $$$$work/in/findings.txt -o $$$$work/in/reference.v \
-	  $(call equiv_unique,$(call equiv_sources,$(1))) > $$$$work/reference.log 2>&1 \
+	  $(call equiv_unique,$(call list_sources,$($(1)_FILE_LISTS))) > $$$$work/reference.log 2>&1 \
 	  || { tail -5 $$$$work/reference.log; echo "FAIL equivalence $(1): no reference, see $$$$work/reference.log"; exit 1; }; \
 	awk -v ports="$(EQUIV_REMOVED_PORTS)" "$$$$EQUIV_REMOVE_PORTS" $$< > $$$$work/in/netlist.v; \
-	cp -rL $(call equiv_stages,$(1)) $$$$work/in/stages; \
+	cp -rL $(BUILD)/synth/$(1)/stages $$$$work/in/stages; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \

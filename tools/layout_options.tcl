@@ -12,10 +12,6 @@ proc tool_options {purpose args} {
     repair_case_ports {
       return {-case_ports}
     }
-    repair_keep_placement {
-      # the repair moves no placed cell, so an eco's base cells keep their places
-      return {-skip_cell_moves}
-    }
     default {
       error "no tool option for $purpose"
     }

@@ -157,7 +157,7 @@ release-7,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --releas
 release-top-5,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"signoff --release on final-top-38 after signoff-top-16, in the clone beside the locked files: SIGNOFF PASS, 31 checks, lock and record compared, 22.4 min"
 eco-veto-t1,event_select,detailed route,,,,0,24966,,"eco trial on the release 1.2.1 build: the read multiplexer's cone copied whole (2,154 gates, 1,910 base cells removed); 24,966 violations after detailed routing over the configuration registers; replaced by the read path's correction"
 eco-veto-t2,event_select,sign-off,0.192,0.000,0.062,0,0,1008600,"eco trial: gates reused by match against the base's synthesized netlist; signoff equiv and rtl: 41 registers' next states differ; the match now reads the routed netlist; clock-pin slew 272 ps at 26 pins"
-eco-veto-t3,event_select,equivalence,,,,0,0,,"eco trial: new registers hung on leaves of another gate, their domain traced through clock gates to the root; eqcheck NOT-EQUIVALENT with clock suspects; the domain is now the gate or root above the register"
+eco-veto-t3,event_select,equivalence,,,,0,0,,"eco trial: new registers hung on leaves of another gate, their domain traced through clock gates to the root; the equivalence proof failed, naming the new registers' clocks as the likely cause; the domain is now the gate or root above the register"
 eco-veto-t4,event_select,GDS,-0.031,,0.046,0,0,,"eco trial: new branches copied up the sibling's branch to the threshold gate's output; its 312 registers 0.19 ns later at fast and about 300 hold cells at their inputs; registers now stand beside leaves with room"
 eco-veto-t5,event_select,sign-off,0.225,0.000,0.063,0,0,,"eco trial: far registers hung on the nearest leaf with room; clock-pin slew 252.7 ps at 83 pins; far registers now take a buffer of their own beside the leaf's driver"
 final-29,lane_partition,GDS,,,,0,0,250471,"release 1.3 make signoff from a fresh clone of 48bfaba: the same database as final-28"

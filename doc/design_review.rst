@@ -487,3 +487,65 @@ Release 1.3.
      - CI runs the lock, design, bench, coverage and mutant checks on the ECO's configuration,
        the ECO stage, and the equivalence proof of the ECO's netlist against the patched RTL.
      - CI's log on the release commit of release 1.3.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 takes the veto conditions of release 1.3 into the RTL, adds spare-cell groups to both
+levels and lays the block out again. Its plan was reviewed from the requirements, the plan, the
+released project and the sign-off command's notes, by reading and arithmetic and without runs.
+The review also recomputed the outlines and found them inside the utilization bands and the area
+goals, with the partition about 16 sites wider and the top 3 to 7 rows taller. The four cases
+below held, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Spare scan flops (about 18 to 36 in each partition and 74 to 150 at the top) are on no
+       chain and have tied clocks. The floorplan check fails every scan flop that is on no chain,
+       the scan shift check fails on scan flops off the chains, and the route check reports every
+       register clock pin without a clock, tied ones included, so neither CI nor ``make signoff``
+       could pass. A spare flop taken into use and left off the chains would break full scan.
+     - high
+     - The three checks leave out a spare flop or clock gate only while its inputs are tied and
+       its outputs open, and still fail on any other scan flop off the chains or unclocked
+       register. Each check has a self-test with one spare flop, which passes tied and fails once
+       the flop is wired. A spare flop taken into use is stitched into its own domain's chain by
+       the same metal change (specification, section Scan).
+     - The self-tests of the three checks in CI, and the three checks on both levels in
+       ``make signoff``.
+   * - R2
+     - The README would have release 1.3 rebuilt from its release commit. At that commit the run
+       table of sign-off figures has no row for the ECO's configuration, so the record check of a
+       plain ``make signoff`` fails there; the rows landed with the commits that recorded the
+       release.
+     - medium
+     - The README names the commit that records release 1.3 for its rebuild.
+     - A ``make signoff`` from a fresh clone of that commit.
+   * - R3
+     - A rule on the largest distance from any standard cell to its nearest spare group counts
+       the 68 lane-port buffers fixed in the top's south strip, where no group can stand. The
+       nearest band row is about 830 um away, so a figure derived from the grid's pitch fails on
+       them by construction, and a figure of 830 um passes any grid.
+     - medium
+     - The distance is taken over the cells that placement places. Cells fixed by script (the
+       lane-port buffers, port buffers, tap and end cells) are left out, and the floorplan
+       documents say so.
+     - The floorplan check's spare rule in CI, with its figures derived in the floorplan
+       documents.
+   * - R4
+     - The plan kept the ECO's netlist matching, hook-up, incremental routing and frozen
+       exception list while it removed the veto stage, its configuration and its CI steps. The
+       exception list existed only in that configuration and named release 1.2.1's cells, and the
+       scripts would have had no make target or CI step.
+     - medium
+     - The ECO's scripts retire with the veto stage. The next ECO starts from release 1.3's
+       scripts at its commit.
+     - The head of main at release 1.4, where every script has a make target and a CI step.

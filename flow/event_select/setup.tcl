@@ -3,17 +3,17 @@ source flow/common/scan.tcl
 
 # partitions: one row along the south edge, R0, stepped by a whole number of supply strap pitches
 set partition_master lane_partition
-set partition_margin 7.68
-set partition_gap 30.24
+set partition_margin 4.80
+set partition_gap 24.48
 set strip_rows 6
 set partition_core_inset [expr {3.78 / 2.0}]
 
-# outline: the width follows from the partition row, the height from the top's placed area at 64.5 %. the flow of
-# release 1.1 placed 952,800 um2, which take about 1,477,000 um2 of core outside the macros, or 355 rows at this
-# width
+# outline: the width follows from the partition row, the height from the top's placed area at 64.5 %. the veto
+# logic and the spare groups take the placed area to about 981,000 um2, which need about 1,521,000 um2 of core
+# outside the macros, or 360 rows at this width
 set row_height 3.78
 set die_width 2964.96
-set core_rows 355
+set core_rows 360
 
 # the core is half a row inside the die at the north and south edges, as in the partition, so that the partitions'
 # rows continue the top's

@@ -1,12 +1,12 @@
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 
-# outline at 62 % utilization on the frozen netlist: 1,505 sites by 213 rows, with half a row between core and die
+# outline at 62.5 % utilization with the spare groups: 1,501 sites by 213 rows, with half a row between core and die
 # at the north and south edges, so the via pads of the edge rails stay inside the die
 set row_height 3.78
 set core_rows 212
 set core_inset [expr {$row_height / 2.0}]
-set die_width 714.72
+set die_width 720.48
 set die_height [expr {$core_rows * $row_height + 2 * $core_inset}]
 
 # bank srams turned in one row across the middle, above a south band of 53 rows; west to east their lower left
@@ -17,9 +17,9 @@ set sram_halo 5.0
 set sram_first_row 53
 set sram_columns {
   {0 R90}
-  {494 MXR90}
-  {748 R90}
-  {1241 MXR90}
+  {500 MXR90}
+  {754 R90}
+  {1253 MXR90}
 }
 
 # rows and tracks

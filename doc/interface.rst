@@ -336,9 +336,6 @@ accesses are answered OKAY (00).
 Register map
 ~~~~~~~~~~~~
 
-Release 1.3 keeps the map of release 1.2.1 with three changes: the ID value,
-the veto bit of COND_CTRL and the counter SLICES_VETOED.
-
 .. list-table::
    :header-rows: 1
    :widths: 18 18 10 14 40
@@ -351,8 +348,8 @@ the veto bit of COND_CTRL and the counter SLICES_VETOED.
    * - 0x000
      - ID
      - RO
-     - 0x4553_0001 (1.2.1), 0x4553_0002 (1.3)
-     - block identifier, which tells the releases apart
+     - 0x4553_0002
+     - block identifier
    * - 0x004
      - PARAMS
      - RO
@@ -406,8 +403,8 @@ the veto bit of COND_CTRL and the counter SLICES_VETOED.
      - SLICES_VETOED
      - RO
      - 0
-     - slices rejected by a veto (section Conditions), 32 bits, wrapping.
-       Release 1.3 only, unmapped in release 1.2.1.
+     - slices rejected by a veto (section Veto conditions), 32 bits,
+       wrapping
    * - 0x040 + 0x20 k + 4 i
      - LANE<k>_COUNT<i>
      - RO
@@ -428,18 +425,16 @@ the veto bit of COND_CTRL and the counter SLICES_VETOED.
      - COND_CTRL<c>
      - RW, shadow
      - 0
-     - [11:0] threshold, [30] veto, [31] enable. In release 1.2.1 bit 30
-       reads 0 and ignores writes.
+     - [11:0] threshold, [30] veto, [31] enable
    * - 0x10C + 0x10 c
      - reserved
      - RO
      - 0
      - Reads 0 with OKAY. A write is answered SLVERR.
 
-The other addresses are unmapped: 0x014 to 0x01C, 0x034 to 0x03C (0x038 to
-0x03C in release 1.3), 0x05C + 0x20 k, 0x0BC to 0x0FC, and 0x280 to 0xFFC.
-The counters at 0x020 to 0x030 (0x020 to 0x034 in release 1.3) and the lane
-counters are cleared by the core reset, and the lane counters
+The other addresses are unmapped: 0x014 to 0x01C, 0x038 to 0x03C, 0x05C +
+0x20 k, 0x0BC to 0x0FC, and 0x280 to 0xFFC. The counters at 0x020 to 0x034
+and the lane counters are cleared by the core reset, and the lane counters
 also by their lane's reset. The RW registers are cleared by the
 configuration reset only, so they keep their values through a core reset.
 
@@ -453,9 +448,10 @@ For each slice the engine counts, for each region of each lane taking part,
 the channels that have at least one hit in the slice. The count of
 condition c is the sum of the region counts that its mask selects, which
 never exceeds 2,048 and is held in 12 bits. The result of condition c is
-its enable and (count >= threshold). In release 1.2.1 the slice is selected
-when any result is 1. A threshold of 0 with the enable set therefore selects
-every slice. Release 1.3 adds the veto of section Veto conditions.
+its enable and (count >= threshold). With every veto bit 0 the slice is
+selected when any result is 1, and a threshold of 0 with the enable set
+therefore selects every slice. Section Veto conditions gives the rule with
+veto bits set.
 
 The engine uses the active set of masks, thresholds and enables. Writes to
 COND_MASK_LO, COND_MASK_HI and COND_CTRL go to the shadow set, and reads of
@@ -484,12 +480,10 @@ Lane enables are not shadowed. A write to LANE_ENABLE applies at once.
 Veto conditions
 ~~~~~~~~~~~~~~~
 
-In release 1.3 each condition has a veto bit, COND_CTRL bit 30. The result
-of a condition is the same as in release 1.2.1, and the header reports the
-results of all conditions as before. A slice is selected when at least one
-condition with the veto bit 0 has result 1 and no condition with the veto
-bit 1 has result 1. With every veto bit 0 the selection is that of release
-1.2.1.
+Each condition has a veto bit, COND_CTRL bit 30. The result of a condition
+does not depend on its veto bit, and the header reports the results of all
+conditions. A slice is selected when at least one condition with the veto
+bit 0 has result 1 and no condition with the veto bit 1 has result 1.
 
 =========================================  =========================================
 Results of 1 in the slice                  Outcome

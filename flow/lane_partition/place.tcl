@@ -1,4 +1,5 @@
 source flow/lane_partition/setup.tcl
+source flow/common/spares.tcl
 
 load_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -98,6 +99,13 @@ global_connect
 # early iterations and keep those buffers, so it only weights nets here, and repair runs on the legal placement.
 # the scan enable and scan mode nets are under case analysis in both modes and get their fanout trees there too.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# spare groups on their grid, fixed before the rest is legalized around them
+lassign [place_spare_groups $spare_pitch $spare_units $spare_dense_share $spare_mix $spare_width $spare_high_pins \
+  $spare_tie_fanout] spare_groups spare_cells spare_area
+puts [format "spares: %d groups, %d cells, %.0f um2" $spare_groups $spare_cells $spare_area]
+global_connect
+
 detailed_placement
 estimate_parasitics -placement
 repair_design {*}[tool_options repair_case_ports]

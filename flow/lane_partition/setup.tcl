@@ -56,6 +56,29 @@ set tie_high_master sg13g2_tiehi
 # placement
 set place_density 0.67
 
+# spare cells: groups of the masters that the partition's own netlist uses most, on a grid of tiles near this pitch,
+# with a group in each quarter of the third of the tiles in which the control units' cells, found by their
+# hierarchy prefixes, stand densest
+set spare_mix {
+  flop sg13g2_sdfrbpq_1 2
+  clock_gate sg13g2_slgcp_1 1
+  inv sg13g2_inv_1 2
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  aoi22 sg13g2_a22oi_1 1
+  oai21 sg13g2_o21ai_1 1
+  xor2 sg13g2_xor2_1 1
+  mux2 sg13g2_mux2_1 1
+  buf sg13g2_buf_4 1
+}
+set spare_pitch 220.0
+set spare_units {u_sorter u_bank}
+set spare_dense_share [expr {1 / 3.0}]
+set spare_width 20.16
+set spare_high_pins {RESET_B}
+# the kit's liberty fanout limit
+set spare_tie_fanout 8
+
 # power grid
 set rail_width 0.44
 set strap_width 2.20

@@ -136,6 +136,9 @@ proc place_edge_pins {ports edge layer start pitch} {
 proc cell_class {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[string match sg13g2_antennanp $master]} {
     return antenna
   }
@@ -192,7 +195,7 @@ proc report_stage_summary {stage} {
   set macro_area 0.0
   set cell_area 0.0
   set cells 0
-  set classes [dict create netlist 0 clock 0 hold 0 repair 0 antenna 0 port 0]
+  set classes [dict create netlist 0 clock 0 hold 0 repair 0 antenna 0 port 0 spare 0]
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -205,7 +208,7 @@ proc report_stage_summary {stage} {
     }
   }
   puts $handle "cells $cells"
-  foreach class {netlist clock hold repair antenna port} {
+  foreach class {netlist clock hold repair antenna port spare} {
     puts $handle "cells_$class [dict get $classes $class]"
   }
   puts $handle "clock_wire_um [format %.0f [clock_wire_length]]"

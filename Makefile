@@ -238,21 +238,33 @@ ci-check-route-selftest: $(BUILD)/lane_partition/$(call last_stage,lane_partitio
 	@$(call expect_route_faults,CHECK_DB=$(ROUTE_SELFTEST)/broken.odb CHECK_DRC_REPORT=$(ROUTE_CASE)/drc.rpt \
 	  CHECK_OUT=$(ROUTE_SELFTEST)/layout_out CHECK_PENDING=$(ROUTE_SELFTEST)/no_pending,layout_faults)
 
-# the floorplan check must refuse an outline outside the specification's ratio
+# the floorplan check must refuse an outline outside the specification's ratio, a spare flop whose output drives a
+# net or whose clock pin is on a clock, and too few spare groups, and must pass the spare cells as placement tied them
 FLOORPLAN_CASE := tests/cases/floorplan_check
 FLOORPLAN_SELFTEST := $(BUILD)/ci/floorplan_selftest
+FLOORPLAN_CASES := break_outline spare_output spare_clock spare_groups
+
+expect_floorplan_faults = BREAK_SOURCE=$(1) BREAK_DB=$(FLOORPLAN_SELFTEST)/$(2).odb $(PNR_RUN) \
+	  -log $(FLOORPLAN_SELFTEST)/break_$(2).log $(FLOORPLAN_CASE)/$(2).tcl > /dev/null \
+	  || { echo "FAIL floorplan check self-test: $(2) could not be made"; exit 1; }; \
+	$(call layout_env,event_select,check) FLOW_CHECK_DB=$(FLOORPLAN_SELFTEST)/$(2).odb $(PNR_RUN) \
+	  -log $(FLOORPLAN_SELFTEST)/$(2).log scripts/check_floorplan.tcl > /dev/null \
+	  && { echo "FAIL floorplan check self-test: $(2) passed"; exit 1; }; \
+	while read -r pattern; do grep -qE "$$pattern" $(FLOORPLAN_SELFTEST)/$(2).log \
+	  || { echo "FAIL floorplan check self-test: $(2) lacks '$$pattern'"; exit 1; }; done < $(FLOORPLAN_CASE)/$(2).expected; \
+	echo "PASS floorplan check self-test: $(2) refused"
 
 .PHONY: ci-check-floorplan-selftest
 ci-check-floorplan-selftest: $(BUILD)/event_select/place.odb
 	@rm -rf $(FLOORPLAN_SELFTEST) && mkdir -p $(FLOORPLAN_SELFTEST)
-	@BREAK_SOURCE=$< BREAK_DB=$(FLOORPLAN_SELFTEST)/broken.odb $(PNR_RUN) -log $(FLOORPLAN_SELFTEST)/break_outline.log \
-	  $(FLOORPLAN_CASE)/break_outline.tcl > /dev/null
-	@$(call layout_env,event_select,check) FLOW_CHECK_DB=$(FLOORPLAN_SELFTEST)/broken.odb $(PNR_RUN) \
-	  -log $(FLOORPLAN_SELFTEST)/check.log scripts/check_floorplan.tcl > /dev/null \
-	  && { echo "FAIL floorplan check self-test: the taller outline passed"; exit 1; }; \
-	while read -r pattern; do grep -qE "$$pattern" $(FLOORPLAN_SELFTEST)/check.log \
-	  || { echo "FAIL floorplan check self-test: lacks '$$pattern'"; exit 1; }; done < $(FLOORPLAN_CASE)/break_outline.expected; \
-	echo "PASS floorplan check self-test: the taller outline refused"
+	@$(call layout_env,event_select,check) FLOW_CHECK_DB=$< $(PNR_RUN) -log $(FLOORPLAN_SELFTEST)/spares_tied.log \
+	  scripts/check_floorplan.tcl > /dev/null; \
+	grep -qE '^spares: [0-9]+ groups' $(FLOORPLAN_SELFTEST)/spares_tied.log \
+	  || { echo "FAIL floorplan check self-test: the spare rules did not run"; exit 1; }; \
+	! grep -E '^FAIL .*spare' $(FLOORPLAN_SELFTEST)/spares_tied.log \
+	  || { echo "FAIL floorplan check self-test: the spare cells as placed failed"; exit 1; }; \
+	echo "PASS floorplan check self-test: the spare cells as placed passed"
+	@$(foreach case,$(FLOORPLAN_CASES),$(call expect_floorplan_faults,$<,$(case));)
 
 ci-check-floorplan-selftest: private LEFS += $(BUILD)/lane_partition/lane_partition.lef
 ci-check-floorplan-selftest: private SLOW_LIBS += $(BUILD)/lane_partition/lane_partition_slow.lib

@@ -11,6 +11,14 @@ set top_signal_layer [expr {$top_level_design ? "TopMetal1" : "Metal5"}]
 set supply_pin_layer TopMetal1
 set chains_required 4
 
+# spare groups: the count from the grid of each level, their share of the placed cell area, and the largest distance
+# from a cell that placement placed to its nearest group, 1.1 pitches, from the grid's tiles (floorplan documents,
+# section Spare cells)
+set spare_group_range [expr {$top_level_design ? {40 56} : {12 16}}]
+set spare_share_low 1.0
+set spare_share_high 2.0
+set spare_distance_limit [expr {1.1 * $spare_pitch}]
+
 # outline ratio of the block
 set ratio_low 2.1
 set ratio_high 2.3
@@ -480,6 +488,59 @@ foreach net [[block] getNets] {
   }
 }
 
+# a spare cell is left alone only while every input is on a net that one tie cell of its own group drives, with
+# resets held high and every other input low, and every output is open. anything else is its fault.
+proc spare_fault {inst} {
+  if {![regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+    return "not a spare cell"
+  }
+  set tie [string match "sg13g2_tie*" [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && !$tie} {
+      if {$net ne "NULL"} {
+        return "output $pin drives net [$net getName]"
+      }
+      continue
+    }
+    if {![$iterm isInputSignal] && !$tie} {
+      continue
+    }
+    if {$net eq "NULL"} {
+      return "$pin is on no net"
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return "$pin is on net [$net getName], which reaches a port"
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      set other_name [[$other getInst] getName]
+      if {![string match "spare_${group}_*" $other_name]} {
+        return "$pin is on net [$net getName], which reaches $other_name"
+      }
+      if {[$other isOutputSignal]} {
+        lappend drivers $other
+      }
+    }
+    if {$tie} {
+      set expected [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "tiehi" : "tielo"}]
+    } else {
+      set expected [expr {$pin in $::spare_high_pins ? "tiehi" : "tielo"}]
+    }
+    if {[llength $drivers] != 1 || ![string match "spare_${group}_${expected}_*" [[[lindex $drivers 0] getInst] getName]]} {
+      return "$pin is not held by a $expected cell of $group"
+    }
+    if {[llength [$net getITerms]] - 1 > $::spare_tie_fanout} {
+      return "$pin is on net [$net getName] with more loads than the fanout limit of $::spare_tie_fanout"
+    }
+  }
+  return ""
+}
+
 # scan chains, held against the order file and the netlist
 # the order of the placed database; the tree stage stitches the chains again into scan_chains.txt
 set chain_file $flow_build/scan_chains_place.txt
@@ -580,7 +641,10 @@ if {![file exists $chain_file]} {
   }
   foreach inst [[block] getInsts] {
     if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
-      fail "scan flop [$inst getName] is on no chain"
+      set fault [spare_fault $inst]
+      if {$fault ne ""} {
+        fail "scan flop [$inst getName] is on no chain[expr {[string match spare_* [$inst getName]] ? " ($fault)" : ""}]"
+      }
     }
     if {[string match "sg13g2_df*" [[$inst getMaster] getName]]} {
       fail "flop [$inst getName] has no scan input"
@@ -590,6 +654,98 @@ if {![file exists $chain_file]} {
     fail "chains are not balanced: $counts flops"
   }
   puts "scan chains: $counts flops"
+}
+
+# spare groups: every cell tied and open, each group with the whole mix, their count and share, and the largest
+# distance to the nearest group of a cell that placement placed. cells fixed by script (lane path and lane port
+# buffers, port buffers) are left out.
+set spare_groups [dict create]
+set spare_area 0.0
+foreach inst [[block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set fault [spare_fault $inst]
+  if {$fault ne ""} {
+    fail "spare cell [$inst getName]: $fault"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "spare cell [$inst getName] is not fixed"
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  regexp {^spare_(g[0-9]+)_} [$inst getName] -> group
+  dict lappend spare_groups $group $inst
+}
+set mix_masters [dict create]
+foreach {kind master count} $spare_mix {
+  dict incr mix_masters $master $count
+}
+set centres {}
+dict for {group insts} $spare_groups {
+  set masters [dict create]
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    dict incr masters [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  dict for {master count} $mix_masters {
+    if {![dict exists $masters $master] || [dict get $masters $master] < $count} {
+      fail "spare group $group lacks [expr {$count - ([dict exists $masters $master] ? [dict get $masters $master] : 0)}] of $master"
+    }
+  }
+  foreach master {sg13g2_tiehi sg13g2_tielo} {
+    if {![dict exists $masters $master]} {
+      fail "spare group $group has no $master"
+    }
+  }
+  lappend centres [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] $group]
+}
+set group_count [dict size $spare_groups]
+lassign $spare_group_range low high
+if {$group_count < $low || $group_count > $high} {
+  fail "$group_count spare groups, expected $low to $high"
+}
+set spare_share [expr {100.0 * $spare_area / $cell_area}]
+puts [format "spares: %d groups, %.1f um2, %.2f %% of the cell area" $group_count $spare_area $spare_share]
+if {$spare_share < $spare_share_low || $spare_share > $spare_share_high} {
+  fail [format "spare cells take %.2f %% of the cell area, outside %.1f to %.1f %%" $spare_share $spare_share_low \
+    $spare_share_high]
+}
+if {[llength $centres]} {
+  set farthest 0
+  set farthest_name ""
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] ne "PLACED" ||
+        [string match spare_* [$inst getName]] || [string match port_buffer_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set nearest_group [lindex $centre 2]
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [format "%s at (%.2f, %.2f), nearest %s" [$inst getName] [microns $x] [microns $y] $nearest_group]
+    }
+  }
+  puts [format "spares: largest distance %.1f um, %s" [microns $farthest] $farthest_name]
+  if {[microns $farthest] > $spare_distance_limit} {
+    fail [format "%s lies %.1f um from its nearest spare group, over %.1f um" [lindex $farthest_name 0] \
+      [microns $farthest] $spare_distance_limit]
+  }
 }
 
 dict for {key uses} $pending {

@@ -297,8 +297,8 @@ account: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	  $(foreach level,$(LEVELS),$(level)=$(ACCOUNT_POWER)/$(level))
 	@! test -e $(ACCOUNT_OUT)/failed
 
-# the account refuses low targets, a missing database, a cell that no rule knows, a repair cell on no net and
-# a final account without its repair table
+# the account refuses low targets, a missing database, a cell that no rule knows, a repair cell on no net, spare
+# cells that a stage after placement changed and a final account without its repair table
 ACCOUNT_CASE := tests/cases/cell_account
 ACCOUNT_SELFTEST = $(BUILD)/ci/account_selftest
 account_case = ACCOUNT_LEVEL=lane_partition ACCOUNT_STAGE=final ACCOUNT_OUT=$(ACCOUNT_SELFTEST)/out \
@@ -325,6 +325,9 @@ ci-account-selftest: $(BUILD)/lane_partition/final.odb
 	@BREAK_SOURCE=$< BREAK_DB=$(ACCOUNT_SELFTEST)/broken/lane_partition/final.odb $(PNR_RUN) \
 	  -log $(ACCOUNT_SELFTEST)/break_repair.log $(ACCOUNT_CASE)/floating_repair.tcl > /dev/null
 	@$(call account_case,floating_repair,ACCOUNT_BUILD=$(ACCOUNT_SELFTEST)/broken)
+	@BREAK_SOURCE=$< BREAK_DB=$(ACCOUNT_SELFTEST)/broken/lane_partition/final.odb $(PNR_RUN) \
+	  -log $(ACCOUNT_SELFTEST)/break_spare.log $(ACCOUNT_CASE)/spare_moved.tcl > /dev/null
+	@$(call account_case,spare_moved,ACCOUNT_BUILD=$(ACCOUNT_SELFTEST)/broken)
 	@ACCOUNT_BUILD=$(BUILD) ACCOUNT_LEVEL=lane_partition ACCOUNT_STAGE=final ACCOUNT_OUT=$(ACCOUNT_SELFTEST)/out \
 	  ACCOUNT_PENDING=$(ACCOUNT_SELFTEST)/no_pending \
 	  $(PNR_RUN) -log $(ACCOUNT_SELFTEST)/final.log scripts/cell_account.tcl > /dev/null || exit 1
@@ -335,8 +338,8 @@ ci-account-selftest: $(BUILD)/lane_partition/final.odb
 	  while read -r pattern; do grep -qE "$$pattern" $(ACCOUNT_SELFTEST)/no_repair_table.log \
 	  || { echo "FAIL account self-test: no_repair_table lacks '$$pattern'"; exit 1; }; done \
 	  < $(ACCOUNT_CASE)/no_repair_table.expected
-	@echo "PASS account self-test: low targets, a missing database, a stray cell, a floating repair cell and" \
-	  "a missing repair table refused"
+	@echo "PASS account self-test: low targets, a missing database, a stray cell, a floating repair cell, changed" \
+	  "spare cells and a missing repair table refused"
 
 # hold slack of each level on the global routes before detailed routing and on the extracted wires of the eco
 # stage's first round, compared endpoint by endpoint, for the hold margin of the stages before extraction

@@ -18,6 +18,7 @@ GROUPS = [
     ("repair buffers", lambda c: c.startswith("setup_") or c.startswith("design_")),
     ("srams", lambda c: c == "sram"),
     ("partitions", lambda c: c == "partition"),
+    ("spare cells", lambda c: c == "spare"),
     ("other logic", lambda c: True),
 ]
 

@@ -199,7 +199,7 @@ set classes {
   clock_branch clock_upper clock_leaf clock_load clock_balance clock_sram clock_scan_delay clock_gate_copy
   lane_delay setup_rebuffer setup_split setup_remap
   design_slew design_fanout design_wire design_capacitance design_other
-  hold antenna_partition antenna_repair port_input port_output port_buffer lockup tie unclassified
+  hold antenna_partition antenna_repair port_input port_output port_buffer lockup tie spare unclassified
 }
 set macro_classes {sram partition}
 
@@ -208,6 +208,9 @@ proc account_class {inst} {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     return [expr {[is_partition $master] ? "partition" : "sram"}]
+  }
+  if {[string match spare_* $name]} {
+    return spare
   }
   if {[dict exists $::floorplan_cells $name]} {
     if {[is_flop $master]} {
@@ -291,6 +294,68 @@ dict for {name entry} $cells {
   puts $handle [format "%s\t%s\t%s\t%.3f" $name $master $class [area $inst]]
 }
 close $handle
+
+# spare cells as placement fixed them: master, place and the net of every pin. no later stage may change one.
+set spare_lines {}
+dict for {inst class} $class_of {
+  if {$class ne "spare"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+  }
+  lappend spare_lines [join [list [$inst getName] [[$inst getMaster] getName] [format %.3f [microns $x]] \
+    [format %.3f [microns $y]] [$inst getOrient] [$inst getPlacementStatus] [join [lsort $pins] " "]] "\t"]
+}
+set spare_lines [lsort $spare_lines]
+set handle [open $out/${stage}_spares.tsv w]
+puts $handle [join {instance master x_um y_um orient status pins} "\t"]
+foreach line $spare_lines {
+  puts $handle $line
+}
+close $handle
+if {$stage ni {floorplan place}} {
+  readable $out/place_spares.tsv
+  set handle [open $out/place_spares.tsv r]
+  gets $handle
+  set placed [dict create]
+  while {[gets $handle line] >= 0} {
+    dict set placed [lindex [split $line "\t"] 0] $line
+  }
+  close $handle
+  set changed {}
+  foreach line $spare_lines {
+    set name [lindex [split $line "\t"] 0]
+    if {![dict exists $placed $name]} {
+      lappend changed "$name added"
+    } elseif {[dict get $placed $name] ne $line} {
+      set fields {}
+      foreach field {master x_um y_um orient status pins} before [lrange [split [dict get $placed $name] "\t"] 1 end] \
+          after [lrange [split $line "\t"] 1 end] {
+        if {$before ne $after} {
+          lappend fields "$field '$before' to '$after'"
+        }
+      }
+      lappend changed "$name [join $fields {, }]"
+    }
+    dict unset placed $name
+  }
+  foreach name [dict keys $placed] {
+    lappend changed "$name removed"
+  }
+  if {[llength $changed]} {
+    fail "[llength $changed] spare cells differ from placement: [join [lrange $changed 0 4] {; }]"
+  }
+}
+if {$stage ne "floorplan" && ![llength $spare_lines]} {
+  fail "no spare cells"
+}
 
 # the stage summary of the flow, for utilization and as a check of the classes
 set ::flow_reports $out/summary
@@ -845,7 +910,7 @@ dict set record cell_area_um2 [format %.1f $total_area]
 foreach key {macro_area_um2 core_area_um2 utilization_pct clock_wire_um} {
   dict set record $key [dict get $summary $key]
 }
-foreach class {netlist clock hold repair antenna port} {
+foreach class {netlist clock hold repair antenna port spare} {
   dict set record summary_cells_$class [dict get $summary cells_$class]
 }
 if {[dict get $summary cells] != $total} {

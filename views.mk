@@ -26,7 +26,7 @@ view_env = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) VIEW_LEVEL=$(1) VIEW_D
 	VIEW_WORK=$(VIEW_WORK)
 
 view_files = $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1)_pg.v \
-	$(VIEWS)/$(1)/$(1)_scan_chains.txt \
+	$(VIEWS)/$(1)/$(1)_scan_chains.txt $(VIEWS)/$(1)/$(1)_spares.tsv \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).lib \
 	$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc))
@@ -61,6 +61,11 @@ $(VIEWS)/$(1)/$(1).gds: $(VIEWS_FROM)/$(1)/final.odb
 $(VIEWS)/$(1)/$(1)_scan_chains.txt: $(VIEWS_FROM)/$(1)/final.odb
 	@mkdir -p $$(@D)
 	cp $(VIEWS_FROM)/$(1)/scan_chains.txt $$@
+
+# every spare group with its place and cells, for a later fix in the metal layers
+$(VIEWS)/$(1)/$(1)_spares.tsv: $(VIEWS_FROM)/$(1)/final.odb scripts/views_spares.tcl
+	@mkdir -p $(VIEWS)/logs $$(@D)
+	$$(call view_env,$(1)) VIEW_OUT=$$@ $$(PNR_RUN) -log $(VIEWS)/logs/spares_$(1).log scripts/views_spares.tcl > /dev/null
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_layout,$(level))))

@@ -193,3 +193,103 @@ comes next, and the falling-edge flops stay ahead of the rising-edge ones. The l
 run keeps its place, so the lockup latch keeps its clock and no chain ends on another flop.
 Neighbours on one leaf see no skew on their shift path and need no hold cells. The order is
 written to ``build/lane_partition/scan_chains.txt`` for the scan shift simulation.
+
+Spare cells
+-----------
+
+The partition carries groups of spare cells, so that a later change of its function can be made
+in the metal layers alone. Each group holds two scan flops, a clock gate and the gates of small
+logic fixes. Every cell is of the master that the partition's synthesized netlist uses most for
+its function: the flop is the scan twin of the netlist's only flop, the clock gate is the one
+that every clock gate of the netlist uses, and each gate is the most used of its kind. The buffer
+is the middle one of the kit's five drive strengths, which the netlist also uses.
+
+=================================== ===================== ========= ====================
+Function                            Master                Per group Uses in the netlist
+=================================== ===================== ========= ====================
+scan flop with asynchronous reset   ``sg13g2_sdfrbpq_1``  2         2,631
+clock gate with test enable         ``sg13g2_slgcp_1``    1         65
+inverter                            ``sg13g2_inv_1``      2         1,253
+2-input NAND                        ``sg13g2_nand2_1``    2         315
+2-input NOR                         ``sg13g2_nor2_1``     2         360
+AND-OR-invert                       ``sg13g2_a22oi_1``    1         1,180
+OR-AND-invert                       ``sg13g2_o21ai_1``    1         356
+2-input XOR                         ``sg13g2_xor2_1``     1         70
+2-input multiplexer                 ``sg13g2_mux2_1``     1         5
+buffer                              ``sg13g2_buf_4``      1         50
+tie-high                            ``sg13g2_tiehi``      1
+tie-low                             ``sg13g2_tielo``      5
+=================================== ===================== ========= ====================
+
+The flops' count is that of ``sg13g2_dfrbpq_1``, which the scan insertion replaces by its twin.
+Every input of a spare cell is on a net that one tie cell of its own group drives: the flops'
+clock, data, scan input and scan enable, the clock gate's enable, test enable and clock, and every
+gate input are held low, and the flops' resets are held high, so inactive. Every output is open.
+The 34 inputs held low share five tie-low cells, so that none drives more than the fanout limit of
+8 in the kit's Liberty files, and the two resets share the tie-high cell. A group takes 81.60 um
+of row, or 308.4 um2, in five rows of at most 20.16 um, about 20 by 19 um.
+
+The cells are named ``spare_<group>_<cell>_<index>`` (``spare_g003_nand2_1``,
+``spare_g003_tielo_4``) and their nets ``spare_<group>_low_<index>`` and
+``spare_<group>_high_0``, so that a fix finds them by query. The spare flops are on no scan chain
+and no clock tree. A spare flop that a fix takes into use is stitched into its own clock domain's
+chain by the same metal change, so that the partition stays full scan. The hand-off views list
+every group with its box and cells (``lane_partition_spares.tsv``).
+
+Repairs must leave the spare cells as they are. The gates, the clock gate, the tie cells and
+their nets are marked dont_touch. A spare flop so marked stops the clock tree builder, so the flops
+are left free. With their inputs tied and their outputs open they are on no timing path, and no
+repair has reason to change them. The cell account holds every spare cell's master, place,
+placement status and pin nets at each stage after placement to those that placement gave them, and
+fails on any difference. On the build of the table below no stage changed one.
+
+The groups are made after the timing-driven global placement and fixed (``FIXED`` in the DEF)
+before detailed placement, so that legalization moves the other cells around them. The grid is
+found by query. The bounding box of the rows that placement may use, less the SRAMs, hard
+blockages and the cells that a script fixed, is cut into a whole number of tiles near the pitch of
+220 um in each direction. Every tile with at least a quarter of its area free holds one group, at
+the free site nearest the centre of its free area. The third of these tiles in which the cells of
+the hit sorter (``u_sorter``) and of the slice bank and its control (``u_bank``) stand densest after
+global placement, found by these prefixes of the instance names, hold a group in each quarter
+instead, where a quarter has at least a quarter of its area free.
+
+======================================================== ============
+Quantity                                                 Value
+======================================================== ============
+pitch                                                    220 um
+tiles                                                    3 by 4
+tile                                                     240.2 by 200.3 um
+tiles with a group                                       10
+tiles with a group in each free quarter                  4
+groups                                                   14
+cells                                                    280
+area                                                     4,318 um2
+share of the placed cell area (238,126 um2)              1.81 %
+farthest point of a tile from its centre                 220.3 um
+limit of the floorplan check, 1.1 pitches                242.0 um
+largest distance of a placed cell to its nearest group   212.5 um
+======================================================== ============
+
+The two tiles of the middle column over SRAMs 1 and 2 have no free area and hold no group. The four
+tiles of the outer columns between the bands are 45 % free, since they hold the logic columns, and
+the sorter's and bank's cells stand there at 1.9 to 4.0 times their mean density over the
+partition, so these four are the dense third of the ten. Two quarters of each lie on an SRAM, so
+each of them holds two groups in its logic column, eight in all, and the six tiles of the bands
+hold one each. The pitch sets the amount. At 1 to 2 % of the placed cell area the partition takes
+8 to 15 groups, and 220 um gives 14, near the upper end, because the columns between the SRAMs,
+where the control logic stands, take eight of them.
+
+A group at the centre of a tile of w by h is at most (w + h) / 2 from any point of the tile. The
+tiles of both levels are within 10 % of their pitch in each direction, so the floorplan check holds
+the largest distance from a cell that placement placed to the centre of its nearest group to 1.1
+pitches, which also covers a group that stands off its tile's centre in a tile that is partly
+blocked. The distance is measured over the cells that placement places. The 53 cells of the lane
+path that the placement script fixes in the columns above the lane pins are left out, and so are
+the port buffers and lane delay cells that the tree stage places by script, which the placed
+database does not yet hold. The kit has no tap or end cells. The check also holds the count of
+groups to 12 to 16 and their share of the placed cell area to 1 to 2 %. The farthest cell is a
+lane receiver flop at the south edge, at (474.24, 3.78) um.
+
+The spare cells count in the utilization (62.76 % on that placement), in the cell account, where
+they are a class of their own, and in the power, with their leakage. They are never in the
+synthesized cell count, because they are made after synthesis.

@@ -226,3 +226,71 @@ again leaf by leaf in the same way as the partition's (Partition floorplan, sect
 which leaves about three of four shift paths between flops on one leaf. The order is written to
 ``build/event_select/scan_chains.txt``. The partitions' chains reach ``scan_in[19:4]`` and
 ``scan_out[19:4]`` through the port map of the RTL.
+
+Spare cells
+-----------
+
+The top carries groups of spare cells in the same way as the partition (Partition floorplan,
+section Spare cells): the same names and wiring, every input on a tie net of its own group and
+every output open, the gates, clock gate, ties and their nets kept from repair, the flops free
+and held to their placement by the cell account. The mix is chosen from the top's own
+synthesized netlist. It differs from the partition's only in the multiplexer, where the top's
+netlist uses ``sg13g2_mux2_2`` more than ``sg13g2_mux2_1``, which makes a group 82.08 um of row,
+or 310.3 um2.
+
+=================================== ===================== ========= ====================
+Function                            Master                Per group Uses in the netlist
+=================================== ===================== ========= ====================
+scan flop with asynchronous reset   ``sg13g2_sdfrbpq_1``  2         9,094
+clock gate with test enable         ``sg13g2_slgcp_1``    1         293
+inverter                            ``sg13g2_inv_1``      2         2,709
+2-input NAND                        ``sg13g2_nand2_1``    2         5,734
+2-input NOR                         ``sg13g2_nor2_1``     2         2,451
+AND-OR-invert                       ``sg13g2_a22oi_1``    1         4,496
+OR-AND-invert                       ``sg13g2_o21ai_1``    1         3,940
+2-input XOR                         ``sg13g2_xor2_1``     1         949
+2-input multiplexer                 ``sg13g2_mux2_2``     1         5
+buffer                              ``sg13g2_buf_4``      1         347
+tie-high                            ``sg13g2_tiehi``      1
+tie-low                             ``sg13g2_tielo``      5
+=================================== ===================== ========= ====================
+
+The flops' count is that of ``sg13g2_dfrbpq_1``, the top's flop, which the scan insertion replaces
+by its twin. The rows that placement may use are those of the band and of the pin field between
+the SRAM pairs. The strip's first row is closed outside the lane-port buffers, and no rows lie
+under the partitions, so the grid covers the band and the pin field alone. The dense tiles are
+those in which the cells of the configuration registers (``u_cfg``), the slice sequencer
+(``u_seq``) and the coincidence engine (``u_engine``) stand densest after global placement.
+
+======================================================== ============
+Quantity                                                 Value
+======================================================== ============
+pitch                                                    240 um
+tiles                                                    12 by 2
+tile                                                     247.1 by 264.6 um
+tiles with a group                                       24
+tiles with a group in each free quarter                  8
+groups                                                   43
+cells                                                    860
+area                                                     13,341 um2
+share of the placed cell area (979,504 um2)              1.36 %
+farthest point of a tile from its centre                 255.9 um
+limit of the floorplan check, 1.1 pitches                264.0 um
+largest distance of a placed cell to its nearest group   250.4 um
+======================================================== ============
+
+Every tile is at least half free, including those under the SRAM pairs. The three control units
+stand densest in the north row of tiles from the west SRAM pair to the east end of the pin field, at
+1.3 to 2.1 times their mean density over the band, and in one tile of the south row at 1.2 times,
+and these eight are the dense third. Their quarters under the SRAMs hold no group, so the eight
+add 19 groups to the 24 of the plain grid. The pitch sets the amount. At 1 to 2 % of the placed
+cell area the top takes 32 to 63 groups. The band and pin field are 529 um high, which 240 um cuts
+into two rows of tiles. A pitch of 200 um would cut it into three rows of 15, 45 tiles, whose
+dense third could take the count to about 90 groups, or 2.8 %.
+
+The floorplan check holds the top to 40 to 56 groups, 1 to 2 % of the placed cell area, and a
+largest distance of 1.1 pitches from the reasoning of the partition's section. It leaves out the
+cells that a script fixes in place: the 68 lane-port buffers in the strip, where no group can
+stand, and the host link's two register stages at the ends of the band (section Cells placed by
+script). The farthest placed cell is a landing register of lane 1 at the band's south
+edge, at (986.64, 835.38) um.

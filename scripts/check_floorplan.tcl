@@ -531,7 +531,8 @@ proc spare_fault {inst} {
     } else {
       set expected [expr {$pin in $::spare_high_pins ? "tiehi" : "tielo"}]
     }
-    if {[llength $drivers] != 1 || ![string match "spare_${group}_${expected}_*" [[[lindex $drivers 0] getInst] getName]]} {
+    set driver [expr {[llength $drivers] == 1 ? [[[lindex $drivers 0] getInst] getName] : ""}]
+    if {![string match "spare_${group}_${expected}_*" $driver]} {
       return "$pin is not held by a $expected cell of $group"
     }
     if {[llength [$net getITerms]] - 1 > $::spare_tie_fanout} {
@@ -643,7 +644,8 @@ if {![file exists $chain_file]} {
     if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
       set fault [spare_fault $inst]
       if {$fault ne ""} {
-        fail "scan flop [$inst getName] is on no chain[expr {[string match spare_* [$inst getName]] ? " ($fault)" : ""}]"
+        set reason [expr {[string match spare_* [$inst getName]] ? " ($fault)" : ""}]
+        fail "scan flop [$inst getName] is on no chain$reason"
       }
     }
     if {[string match "sg13g2_df*" [[$inst getMaster] getName]]} {
@@ -693,8 +695,9 @@ dict for {group insts} $spare_groups {
     lappend ys [$box yMin] [$box yMax]
   }
   dict for {master count} $mix_masters {
-    if {![dict exists $masters $master] || [dict get $masters $master] < $count} {
-      fail "spare group $group lacks [expr {$count - ([dict exists $masters $master] ? [dict get $masters $master] : 0)}] of $master"
+    set have [expr {[dict exists $masters $master] ? [dict get $masters $master] : 0}]
+    if {$have < $count} {
+      fail "spare group $group lacks [expr {$count - $have}] of $master"
     }
   }
   foreach master {sg13g2_tiehi sg13g2_tielo} {
@@ -738,7 +741,8 @@ if {[llength $centres]} {
     }
     if {$nearest > $farthest} {
       set farthest $nearest
-      set farthest_name [format "%s at (%.2f, %.2f), nearest %s" [$inst getName] [microns $x] [microns $y] $nearest_group]
+      set farthest_name [format "%s at (%.2f, %.2f), nearest %s" [$inst getName] [microns $x] [microns $y] \
+        $nearest_group]
     }
   }
   puts [format "spares: largest distance %.1f um, %s" [microns $farthest] $farthest_name]

@@ -10,7 +10,8 @@ proc spare_free_rows {} {
         site [[$row getSite] getWidth] height [$box dy]]
     }
     dict set rows $y origin [expr {min([dict get $rows $y origin], [$box xMin])}]
-    dict set rows $y spans [lsort -integer -index 0 [concat [dict get $rows $y spans] [list [list [$box xMin] [$box xMax]]]]]
+    set spans [concat [dict get $rows $y spans] [list [list [$box xMin] [$box xMax]]]]
+    dict set rows $y spans [lsort -integer -index 0 $spans]
   }
   set obstacles {}
   foreach blockage [[block] getBlockages] {
@@ -19,7 +20,7 @@ proc spare_free_rows {} {
     }
   }
   foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
       lappend obstacles [$inst getBBox]
     }
   }

@@ -239,6 +239,10 @@
     start_errors = errors + model.errors + scoreboard.errors + u_checker.failures;
     corners_veto(number);
     corners_result("veto", start_errors);
+
+    start_errors = errors + model.errors + scoreboard.errors + u_checker.failures;
+    corners_veto_commit(number);
+    corners_result("veto_commit", start_errors);
   endtask
 
   task automatic run_mutant_test(string name, output bit known);

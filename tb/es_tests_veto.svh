@@ -1,4 +1,6 @@
   localparam realtime VETO_SLICE_NS = 200.0;
+  localparam int VETO_COMMIT_FIRST = 5;
+  localparam int VETO_COMMIT_OFFSETS = 5;
 
   // mask bit of the region that belongs to condition c alone: lane c % 2, region c / 2. These slices
   // have no hit on lanes 2 and 3, so only the low mask words matter.
@@ -117,4 +119,79 @@
       bench_error($sformatf("veto switch: %0d packets and %0d slices vetoed, expected some of each",
                             scoreboard.packets - packets_start, vetoed_end - vetoed_start));
     check_status();
+  endtask
+
+  // commits accepted one to five core cycles after the last lane's end of slice is sampled, so that
+  // one of them is granted two cycles before the evaluation of a slice without beats. Every lane
+  // loses the end of slice n and closes n + 1, so n is decided with every part missing as soon as
+  // lane 3's close arrives, and no beats hold the commit back. Both sets veto every slice, and a
+  // decision that took the results of one set and the veto bits of the other would select n with
+  // results 3 or 5, which no set gives.
+  task automatic corners_veto_commit(inout logic [15:0] number);
+    localparam int LATE = 3;
+    localparam int OFFSETS = VETO_COMMIT_OFFSETS;
+    realtime cfg_period = 2.0 * period_ns;
+    int packets_start;
+    logic [31:0] vetoed_start;
+    logic [31:0] vetoed_end;
+    tready_mode = 0;
+    conditions_off();
+    write_condition(0, '0, 12'd0, 1);
+    write_condition(1, '0, 12'd0, 1, 1);
+    write_condition(2, '0, 12'hFFF, 1, 0);
+    commit();
+    set_lanes(4'hF);
+    align_all(number);
+    #200;
+    check_vetoed(vetoed_start);
+    packets_start = scoreboard.packets;
+
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      logic [15:0] closed = number + 16'(2 * offset + 2);
+      bit second = (offset % 2 == 0);
+      realtime accept_planned;
+      realtime accept_seen;
+      realtime sample_time;
+      int lead;
+
+      for (int k = 0; k < LANES; k++)
+        if (k != LATE)
+          stimulus.push_word(k, stimulus.end_word(closed), 2'b11, $realtime + 20.0);
+      reg_write(12'h118, {1'b1, ~second, 18'b0, second ? 12'hFFF : 12'd0});
+      reg_write(12'h128, {1'b1, second, 18'b0, second ? 12'd0 : 12'hFFF});
+      for (int k = 0; k < LANES; k++)
+        if (k != LATE)
+          wait_lane_idle(k);
+      #100;
+
+      // the commit is accepted on the clk_cfg edge three cycles after it is queued
+      @(posedge clk_cfg);
+      lead = int'($ceil((2.0 * lane_period[LATE] + VETO_COMMIT_FIRST * period_ns) / cfg_period));
+      accept_planned = $realtime + (lead + 3) * cfg_period;
+      sample_time = accept_planned + (offset - VETO_COMMIT_FIRST - 0.4) * period_ns;
+      step($sformatf("commit accepted %0d cycles after lane %0d samples the end of slice %0d", VETO_COMMIT_FIRST - offset, LATE, closed));
+      fork
+        end_word_at(LATE, closed, sample_time);
+        begin
+          #(lead * cfg_period + 1.0);
+          fork
+            begin
+              @(write_accepted);
+              accept_seen = $realtime;
+            end
+            commit();
+          join
+        end
+      join
+      if (accept_seen - accept_planned > 1.0 || accept_planned - accept_seen > 1.0)
+        bench_error($sformatf("commit accepted at %0t, planned %0t", accept_seen, accept_planned));
+    end
+
+    drain(500.0);
+    check_vetoed(vetoed_end);
+    if (scoreboard.packets != packets_start || vetoed_end - vetoed_start != 32'(2 * OFFSETS))
+      bench_error($sformatf("commits beside slices without beats: %0d packets and %0d slices vetoed, expected 0 and %0d",
+                            scoreboard.packets - packets_start, vetoed_end - vetoed_start, 2 * OFFSETS));
+    check_status();
+    number += 16'(2 * OFFSETS + 2);
   endtask

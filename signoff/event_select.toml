@@ -112,3 +112,8 @@ max = 8.0
 [[goal]]
 figure = "power_mw"
 max = 75.0
+
+# a decision that takes the veto bits from the engine's local copy instead of the stage-4 register
+[[fault]]
+patch = "tests/cases/mutant_proofs/veto_from_local_copy.patch"
+fails = "bench:run/test=corner_cases,seed=11"

@@ -231,6 +231,7 @@ class Tracer:
         self.modules = modules
         self.cells = cells
         self.top = top
+        self.drivers = {}
         for module in modules.values():
             for instance in module.instances:
                 master, _, connections = instance
@@ -334,6 +335,39 @@ class Tracer:
         return chain
 
 
+def tied_spare(tracer, flop):
+    # a spare flop stays off the chains only while every input is on a net that a tie cell of its group alone
+    # drives, and every output is open
+    *path, name = flop
+    module = tracer.module_at(tuple(path))
+    match = re.match(r"spare_([^_]+)_", name)
+    if not match:
+        return False
+    master, _, connections = module.by_name[name]
+    if module.name not in tracer.drivers:
+        drivers = tracer.drivers[module.name] = defaultdict(list)
+        for other_master, other_name, other_connections in module.instances:
+            for pin, net in other_connections.items():
+                if tracer.direction(other_master, pin) == "output":
+                    drivers[net].append((other_master, other_name))
+        for left, _ in module.assigns:
+            drivers[left].append((None, None))
+    drivers = tracer.drivers[module.name]
+    for pin, direction in tracer.cells[master].port_bits().items():
+        net = connections.get(pin)
+        if direction == "output":
+            if net is not None:
+                return False
+            continue
+        if net is None or module.port_bits().get(net) == "input" or len(drivers[net]) != 1:
+            return False
+        tie_master, tie_name = drivers[net][0]
+        tie = tracer.cells.get(tie_master)
+        if tie is None or "input" in tie.port_bits().values() or not tie_name.startswith(f"spare_{match.group(1)}_"):
+            return False
+    return True
+
+
 def read_chain_list(path):
     try:
         lines = open(path).read().splitlines()
@@ -429,7 +463,9 @@ def main():
             elif SCAN_FLOP.match(master):
                 yield path + (name,)
     chained = {tuple(element["path"]) + (element["name"],) for chain in chains for element in chain["elements"]}
-    missing = [flop for flop in scan_flops(top, ()) if flop not in chained]
+    unchained = [flop for flop in scan_flops(top, ()) if flop not in chained]
+    spares = [flop for flop in unchained if tied_spare(tracer, flop)]
+    missing = [flop for flop in unchained if flop not in spares]
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, first {'.'.join(missing[0])}")
 
@@ -500,7 +536,11 @@ def main():
               f"{latches} lockup {'latch' if latches == 1 else 'latches'}{', inverted' if chain['inverted'] else ''} ({levels})")
     total = sum(chain["length"] for chain in chains)
     print(f"{len(watched)} lane-enable and reset flops on the chains")
+    if spares:
+        print(f"{len(spares)} spare flops tied with open outputs, on no chain: "
+              f"{', '.join('.'.join(flop) for flop in spares[:4])}{' and more' if len(spares) > 4 else ''}")
     print(f"{len(chains)} chains, {total} flops, longest {max(chain['length'] for chain in chains)}")
+    print(f"PASS scan trace: {len(chains)} chains, {total} flops, {len(spares)} tied spare flops left out")
 
 
 if __name__ == "__main__":

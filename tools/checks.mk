@@ -5,6 +5,11 @@ CHECK_PNR = $(PNR) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 CHECK_SIM = $(SIM) sim -nospecify -DFUNCTIONAL --threads $(CHECK_THREADS)
 CHECK_PYTHON := python3
 
+# the route check times every mode and corner in sessions of the sign-off's timer, one thread and about 3 GB each
+# at the top, four side by side
+ROUTE_TIMER = openroad -threads 1 -no_init -no_splash -exit
+ROUTE_TIMER_JOBS := 4
+
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/$(SRAM).v
@@ -28,7 +33,7 @@ define expect_failure
 endef
 
 .PHONY: checks check-selftest check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan-shift
-.PHONY: check-scan-shift-partition check-scan-shift-block check-scan-shift-selftest
+.PHONY: check-scan-shift-partition check-scan-shift-block check-scan-shift-selftest check-scan-spare-selftest
 .PHONY: check-flat-timing check-flat-timing-estimate check-clock-report check-capture-table
 
 checks: check-reset-x check-scan-shift check-flat-timing check-clock-report check-capture-table
@@ -102,7 +107,7 @@ check-scan-shift-block: $(SCAN_BLOCK)/chains.json
 	$(call run_check,$(call scan_block_sim,$(SCAN_TOP_NETLIST),$(SCAN_PARTITION_NETLIST),$(SCAN_BLOCK)/scan_block_tb.sv),$(SCAN_BLOCK)/shift.log)
 
 # one chain cut in a copy of each netlist: the trace loses it and the shift sees it, as a wrong bit or an unknown
-check-scan-shift-selftest: $(SCAN_BLOCK)/chains.json
+check-scan-shift-selftest: $(SCAN_BLOCK)/chains.json check-scan-spare-selftest
 	@mkdir -p $(SELFTEST)
 	$(CHECK_PYTHON) tests/cases/scan_block/break_chain.py top $< $(SCAN_TOP_NETLIST) $(SELFTEST)/scan_block_top.v
 	$(call expect_failure,$(call scan_trace,$(SELFTEST)/scan_block_top.v,$(SCAN_PARTITION_NETLIST),$(SELFTEST)/scan_block_top.json),$(SELFTEST)/scan_block_top_trace.log,is lost after)
@@ -110,6 +115,19 @@ check-scan-shift-selftest: $(SCAN_BLOCK)/chains.json
 	$(CHECK_PYTHON) tests/cases/scan_block/break_chain.py partition $< $(SCAN_PARTITION_NETLIST) $(SELFTEST)/scan_block_partition.v
 	$(call expect_failure,$(call scan_trace,$(SCAN_TOP_NETLIST),$(SELFTEST)/scan_block_partition.v,$(SELFTEST)/scan_block_partition.json),$(SELFTEST)/scan_block_partition_trace.log,is lost after)
 	$(call expect_failure,$(call scan_block_sim,$(SCAN_TOP_NETLIST),$(SELFTEST)/scan_block_partition.v,$(SCAN_BLOCK)/scan_block_tb.sv),$(SELFTEST)/scan_block_partition_shift.log,came out as x)
+
+# a spare flop and clock gate added to a copy of the top's netlist: left out while tied with open outputs, and on no
+# chain once the flop's output drives a net or its clock pin is on a clock
+check-scan-spare-selftest:
+	$(call require,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST) $(scan_lists))
+	@mkdir -p $(SELFTEST)
+	@for wiring in tied driven clocked; do $(CHECK_PYTHON) tests/cases/scan_block/add_spare.py $$wiring event_select \
+	  $(SCAN_TOP_NETLIST) $(SELFTEST)/scan_spare_$$wiring.v || exit 1; done
+	$(call run_check,$(call scan_trace,$(SELFTEST)/scan_spare_tied.v,$(SCAN_PARTITION_NETLIST),$(SELFTEST)/scan_spare_tied.json),$(SELFTEST)/scan_spare_tied.log)
+	@grep -q '^1 spare flops tied with open outputs, on no chain: spare_g900_flop_0$$' $(SELFTEST)/scan_spare_tied.log \
+	  || { echo "FAIL self-test: $(SELFTEST)/scan_spare_tied.log does not leave out spare_g900_flop_0" >&2; exit 1; }
+	$(call expect_failure,$(call scan_trace,$(SELFTEST)/scan_spare_driven.v,$(SCAN_PARTITION_NETLIST),$(SELFTEST)/scan_spare_driven.json),$(SELFTEST)/scan_spare_driven.log,on no chain.*first spare_g900_flop_0)
+	$(call expect_failure,$(call scan_trace,$(SELFTEST)/scan_spare_clocked.v,$(SCAN_PARTITION_NETLIST),$(SELFTEST)/scan_spare_clocked.json),$(SELFTEST)/scan_spare_clocked.log,on no chain.*first spare_g900_flop_0)
 
 # flat timing over both levels, one session for each mode and corner
 FLAT_TOP_NETLIST ?= build/signoff/event_select/layout/final.v

@@ -217,6 +217,7 @@ set host_link_leaf_cell sg13g2_buf_2
 set host_link_upper_cell sg13g2_buf_4
 set host_link_root_cell sg13g2_buf_8
 set host_link_delay_cell sg13g2_buf_2
+set host_link_feed_cell sg13g2_buf_16
 
 proc fast_arrival {pin} {
   with_output_to_variable text {report_arrival -scene fast -digits 4 $pin}
@@ -328,6 +329,23 @@ for {set attempt 0} {1} {incr attempt} {
       set chosen $net
       set chosen_arrival $arrival
     }
+  }
+  if {$chosen eq "" && $attempt == 0} {
+    # no tree net near the stage is early enough, since the builder's upper levels need not pass by the west end of
+    # the band. the root then takes a feed of its own from the mux, a buffer there and a repeater halfway, and the
+    # delay cells below make up what the feed leaves early.
+    lassign [[[block] findInst $core_mux] getLocation] mux_x mux_y
+    lassign [$west_root getLocation] root_x root_y
+    set feed [branch_buffer clock_branch_host_feed $host_link_feed_cell [microns $mux_x] [microns $mux_y] $core_root]
+    set feed [branch_buffer clock_branch_host_repeater $host_link_feed_cell [microns [expr {($mux_x + $root_x) / 2}]] \
+      [microns [expr {($mux_y + $root_y) / 2}]] $feed]
+    $root_input disconnect
+    $root_input connect $feed
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "host link clock: no tree net within %.0f um was %.3f ns early enough, the west root has a feed of its own" \
+      $host_link_reach $wanted]
+    break
   }
   if {$chosen eq ""} {
     error [format "no ungated clk_core net within %.0f um is %.3f ns early enough for the west host link stage" \

@@ -199,7 +199,7 @@ include views.mk
 last_stage = $(lastword $(foreach stage,floorplan pdn place cts route eco final,$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage))))
 last_routing_stage = $(lastword $(foreach stage,route eco,$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage))))
 
-# checks of a routed level, and their self-test on broken copies of the partition
+# checks of a routed level, and their self-test on broken copies of the partition and on copies with a spare flop
 ROUTE_CASE := tests/cases/route_check
 ROUTE_SELFTEST := $(BUILD)/ci/selftest
 
@@ -208,7 +208,7 @@ define route_check
 ci-check-route-$(1): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
 	@mkdir -p $(BUILD)/ci/check_route/$(1)
 	@$$(call layout_env,$(1),check) CHECK_DB=$$< CHECK_DRC_REPORT=$(BUILD)/$(1)/reports/$(or $(call last_routing_stage,$(1)),route)_drc.rpt \
-	  CHECK_OUT=$(BUILD)/ci/check_route/$(1) $$(PNR_RUN) -log $(BUILD)/ci/check_route/$(1)/check.log scripts/check_route.tcl > /dev/null \
+	  CHECK_OUT=$(BUILD)/ci/check_route/$(1) CHECK_TIMER="$$(ROUTE_TIMER)" CHECK_TIMER_JOBS=$$(ROUTE_TIMER_JOBS) $$(PNR_RUN) -log $(BUILD)/ci/check_route/$(1)/check.log scripts/check_route.tcl > /dev/null \
 	  || { grep -E '^(FAIL|PENDING)' $(BUILD)/ci/check_route/$(1)/check.log || tail -20 $(BUILD)/ci/check_route/$(1)/check.log; exit 1; }
 	@grep -E '^(PENDING|PASS route check)' $(BUILD)/ci/check_route/$(1)/check.log
 endef
@@ -220,11 +220,18 @@ ci-check-route-event_select: private SLOW_LIBS += $(BUILD)/lane_partition/lane_p
 ci-check-route-event_select: private FAST_LIBS += $(BUILD)/lane_partition/lane_partition_fast.lib
 
 # each case must fail, and its log must hold every line that its list expects
-expect_route_faults = $(call layout_env,lane_partition,check) $(1) $(PNR_RUN) -log $(ROUTE_SELFTEST)/$(2).log scripts/check_route.tcl > /dev/null \
+expect_route_faults = $(call layout_env,lane_partition,check) $(1) CHECK_TIMER="$(ROUTE_TIMER)" CHECK_TIMER_JOBS=$(ROUTE_TIMER_JOBS) $(PNR_RUN) -log $(ROUTE_SELFTEST)/$(2).log scripts/check_route.tcl > /dev/null \
 	&& { echo "FAIL route check self-test: $(2) passed"; exit 1; }; \
 	while read -r pattern; do grep -qE "$$pattern" $(ROUTE_SELFTEST)/$(2).log \
 	  || { echo "FAIL route check self-test: $(2) lacks '$$pattern'"; exit 1; }; done < $(ROUTE_CASE)/$(2).expected; \
 	echo "PASS route check self-test: $(2) refused as expected"
+
+# a case that must pass, with every line that its list expects
+expect_route_pass = $(call layout_env,lane_partition,check) $(1) CHECK_TIMER="$(ROUTE_TIMER)" CHECK_TIMER_JOBS=$(ROUTE_TIMER_JOBS) $(PNR_RUN) -log $(ROUTE_SELFTEST)/$(2).log scripts/check_route.tcl > /dev/null \
+	|| { grep -E '^FAIL' $(ROUTE_SELFTEST)/$(2).log; echo "FAIL route check self-test: $(2) failed"; exit 1; }; \
+	while read -r pattern; do grep -qE "$$pattern" $(ROUTE_SELFTEST)/$(2).log \
+	  || { echo "FAIL route check self-test: $(2) lacks '$$pattern'"; exit 1; }; done < $(ROUTE_CASE)/$(2).expected; \
+	echo "PASS route check self-test: $(2) passed as expected"
 
 .PHONY: ci-check-route-selftest
 ci-check-route-selftest: $(BUILD)/lane_partition/$(call last_stage,lane_partition).odb
@@ -237,6 +244,15 @@ ci-check-route-selftest: $(BUILD)/lane_partition/$(call last_stage,lane_partitio
 	  CHECK_OUT=$(ROUTE_SELFTEST)/constraint_out CHECK_CONSTRAINTS=$(ROUTE_SELFTEST)/constraints CHECK_PENDING=$(ROUTE_CASE)/pending,constraint_faults)
 	@$(call expect_route_faults,CHECK_DB=$(ROUTE_SELFTEST)/broken.odb CHECK_DRC_REPORT=$(ROUTE_CASE)/drc.rpt \
 	  CHECK_OUT=$(ROUTE_SELFTEST)/layout_out CHECK_PENDING=$(ROUTE_SELFTEST)/no_pending,layout_faults)
+	@for wiring in tied driven clocked; do \
+	  BREAK_SOURCE=$< BREAK_DB=$(ROUTE_SELFTEST)/spare_$$wiring.odb SPARE_WIRING=$$wiring $(PNR_RUN) \
+	    -log $(ROUTE_SELFTEST)/add_spare_$$wiring.log $(ROUTE_CASE)/add_spare.tcl > /dev/null || exit 1; done
+	@$(call expect_route_pass,CHECK_DB=$(ROUTE_SELFTEST)/spare_tied.odb CHECK_DRC_REPORT=$(BUILD)/lane_partition/reports/$(call last_routing_stage,lane_partition)_drc.rpt \
+	  CHECK_OUT=$(ROUTE_SELFTEST)/spare_tied_out CHECK_PENDING=$(ROUTE_SELFTEST)/no_pending,spare_tied)
+	@$(call expect_route_faults,CHECK_DB=$(ROUTE_SELFTEST)/spare_driven.odb CHECK_DRC_REPORT=$(BUILD)/lane_partition/reports/$(call last_routing_stage,lane_partition)_drc.rpt \
+	  CHECK_OUT=$(ROUTE_SELFTEST)/spare_driven_out CHECK_PENDING=$(ROUTE_SELFTEST)/no_pending,spare_driven)
+	@$(call expect_route_faults,CHECK_DB=$(ROUTE_SELFTEST)/spare_clocked.odb CHECK_DRC_REPORT=$(BUILD)/lane_partition/reports/$(call last_routing_stage,lane_partition)_drc.rpt \
+	  CHECK_OUT=$(ROUTE_SELFTEST)/spare_clocked_out CHECK_PENDING=$(ROUTE_SELFTEST)/no_pending,spare_clocked)
 
 # the floorplan check must refuse an outline outside the specification's ratio, a spare flop whose output drives a
 # net or whose clock pin is on a clock, and too few spare groups, and must pass the spare cells as placement tied them
@@ -405,6 +421,10 @@ ci_command_antenna-selftest = $(MAKE) --no-print-directory antenna-strict-selfte
 ci_command_account-selftest = $(MAKE) --no-print-directory -o $(BUILD)/lane_partition/final.odb ci-account-selftest \
 	hold-margin-selftest
 ci_needs_account-selftest := flow-lane_partition
+ci_needs_scan-selftest := flow-event_select
+ci_command_scan-selftest = $(MAKE) --no-print-directory CHECKS=$(BUILD)/checks SCAN_TOP_NETLIST=$(BUILD)/event_select/final.v \
+	SCAN_PARTITION_NETLIST=$(BUILD)/lane_partition/final.v SCAN_TOP_CHAINS=$(BUILD)/event_select/scan_chains.txt \
+	SCAN_PARTITION_CHAINS=$(BUILD)/lane_partition/scan_chains.txt check-scan-spare-selftest
 
 # sign-off from a clean build, one level at a time
 $(foreach level,$(LEVELS),$(eval ci_command_build-$(level) = $$(MAKE) --no-print-directory $(level)-final))
@@ -439,7 +459,7 @@ CI_STEPS := function-lane_partition function-event_select \
 	flow-event_select-synth flow-event_select-place flow-event_select \
 	check-route-lane_partition check-route-event_select check-route-selftest \
 	early-lane_partition early-event_select floorplan-lane_partition floorplan-event_select floorplan-selftest \
-	equiv-lane_partition equiv-event_select equiv-selftest antenna-selftest account-selftest
+	equiv-lane_partition equiv-event_select equiv-selftest antenna-selftest account-selftest scan-selftest
 CI_FLOW_STEPS := flow-lane_partition-place flow-lane_partition views-lane_partition \
 	flow-event_select-synth flow-event_select-place flow-event_select \
 	check-route-lane_partition check-route-event_select

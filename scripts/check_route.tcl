@@ -89,23 +89,82 @@ foreach mode $modes {
     pass $key "read without unmatched objects"
   }
 }
-source $flow_platform/setRC.tcl
 foreach mode $modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
 
-# parasitics of the routed wires. a layout with shorts extracts nothing, and its slack then counts as failed.
-set key route_check/$flow_level/parasitics
-set extracted [expr {![catch {
-  extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
-  write_spef $check_out/routed.spef
-  read_spef $check_out/routed.spef
-} extract_error]}]
-if {$extracted} {
-  pass $key "extracted"
-} else {
-  judge $key "extraction failed: $extract_error"
+# spare flops and clock gates. one whose every input is on a net that only a tie cell of its group drives, and
+# whose outputs are open, is left out of the clock checks. one whose output is in use is checked as any other
+# register, and one with open outputs and any other input fails.
+proc spare_wiring {inst} {
+  regexp {^spare_([^_]+)_} [$inst getName] -> group
+  set used 0
+  set faults {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        set used 1
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      lappend faults "$pin is open"
+      continue
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+    set tie 0
+    if {[llength $drivers] == 1 && ![llength [$net getBTerms]]} {
+      set source [lindex $drivers 0]
+      set inputs 0
+      foreach other [$source getITerms] {
+        incr inputs [$other isInputSignal]
+      }
+      set tie [expr {!$inputs && [string match "spare_${group}_*" [$source getName]]}]
+    }
+    if {!$tie} {
+      lappend faults "$pin is on [$net getName], which no tie cell of group $group alone drives"
+    }
+  }
+  if {$used} {
+    return used
+  }
+  if {[llength $faults]} {
+    return [list faulty [join $faults "; "]]
+  }
+  return tied
+}
+
+set spare_tied {}
+set spare_faults 0
+foreach inst [[block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+  if {$cell eq "" || ![get_property $cell is_sequential]} {
+    continue
+  }
+  set wiring [spare_wiring $inst]
+  if {[lindex $wiring 0] eq "tied"} {
+    dict set spare_tied [$inst getName] 1
+  } elseif {[lindex $wiring 0] eq "faulty"} {
+    judge route_check/$flow_level/spare/[$inst getName] "has open outputs but is not tied: [lindex $wiring 1]"
+    incr spare_faults
+  }
+}
+if {!$spare_faults} {
+  pass route_check/$flow_level/spare "[dict size $spare_tied] spare flops and clock gates tied with open outputs, left out of the clock checks"
 }
 
 # endpoints without a check, unclocked registers, loops, stray generated clocks
@@ -134,8 +193,12 @@ foreach mode $modes {
       set kind $description
       set items 0
     } elseif {$kind ne "" && [regexp {^\s+(\S.*)$} $line -> item]} {
-      judge $key/$item "$kind"
       incr items
+      if {[dict exists $spare_tied [file dirname $item]]} {
+        puts "NOTE $key/$item $kind, a tied spare"
+        continue
+      }
+      judge $key/$item "$kind"
       incr faults
     } else {
       judge $key "unread line of the setup check: $line"
@@ -151,20 +214,123 @@ foreach mode $modes {
   }
 }
 
-# slack of each mode at both corners, setup and hold
+# slack of each mode at both corners as the sign-off reads it: in the sign-off's timer, one session for each mode
+# and corner, on this layout's extraction by the kit's rules. this tool's own timer counts a port's hold from the
+# late clock arrival at its reference pin less the common path, 0.1 ns below the sign-off's early arrival behind a
+# clock gate, and gives gates with a constant input less slew. the sign-off's timer can't read this database, so
+# the layout goes to it as DEF.
+set timing_out $check_out/timing
+file delete -force $timing_out
+file mkdir $timing_out
+write_def $timing_out/layout.def
+set timer $::env(CHECK_TIMER)
+set timer_jobs [expr {[info exists ::env(CHECK_TIMER_JOBS)] ? $::env(CHECK_TIMER_JOBS) : 1}]
+
+# the sign-off's slow and fast parasitics are its extraction with 12 % more and less capacitance
+set corner_capacitance {slow 1.12 fast 0.88}
+set corner_libraries [dict create slow $::env(FLOW_SLOW_LIBS) fast $::env(FLOW_FAST_LIBS)]
+
+# sessions run side by side, at most timer_jobs at a time, each with its log. each writes its results, ending with
+# a line done.
+proc run_sessions {sessions} {
+  global timer timer_jobs timing_out session_status
+  set queue $sessions
+  set running 0
+  set results {}
+  array unset session_status
+  array set session_status {}
+  while {[llength $queue] || $running} {
+    while {[llength $queue] && $running < $timer_jobs} {
+      set queue [lassign $queue name settings]
+      foreach {variable value} [concat $settings [list TIMING_NAME $name TIMING_OUT $timing_out]] {
+        set ::env($variable) $value
+      }
+      if {[catch {open |[concat $timer [list scripts/check_route_timing.tcl 2>@1]] r} channel]} {
+        dict set results $name [list "failed to start: $channel"]
+        continue
+      }
+      set log [open $timing_out/$name.log w]
+      fconfigure $channel -blocking 0
+      fileevent $channel readable [list session_output $name $channel $log]
+      incr running
+    }
+    if {!$running} {
+      break
+    }
+    vwait session_status
+    foreach name [array names session_status] {
+      if {[dict exists $results $name]} {
+        continue
+      }
+      incr running -1
+      set lines {}
+      if {[file exists $timing_out/$name.result]} {
+        set handle [open $timing_out/$name.result r]
+        set lines [split [string trim [read $handle]] "\n"]
+        close $handle
+      }
+      if {[lindex $lines end] ne "done"} {
+        set lines [list "failed$session_status($name), see $timing_out/$name.log"]
+      }
+      dict set results $name $lines
+    }
+  }
+  return $results
+}
+
+proc session_output {name channel log} {
+  global session_status
+  puts -nonewline $log [read $channel]
+  if {[eof $channel]} {
+    close $log
+    fconfigure $channel -blocking 1
+    set session_status($name) [expr {[catch {close $channel} message] ? " ($message)" : ""}]
+  }
+}
+
+set key route_check/$flow_level/parasitics
+set extraction [dict get [run_sessions [list extract [list TIMING_STEP extract TIMING_LEFS $::env(FLOW_LEFS) \
+  TIMING_DEF $timing_out/layout.def TIMING_RULES $flow_platform/rcx_patterns.rules \
+  TIMING_CAPACITANCE $corner_capacitance]]] extract]
+set extracted [expr {[lindex $extraction end] eq "done"}]
+if {$extracted} {
+  pass $key "extracted"
+} else {
+  judge $key "extraction [lindex $extraction 0]"
+}
+
+set sessions {}
+if {$extracted} {
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      lappend sessions ${mode}_$corner [list TIMING_STEP time TIMING_CORNER $corner \
+        TIMING_LIBS [dict get $corner_libraries $corner] TIMING_SDC $constraints_dir/$mode.sdc]
+    }
+  }
+}
+set timing [run_sessions $sessions]
+
 set no_path 1e29
 foreach mode $modes {
-  set_mode $mode
   foreach corner {slow fast} {
-    set scene [dict get $scenes $mode $corner]
-    foreach {check side} {setup max hold min} {
+    set lines [expr {[dict exists $timing ${mode}_$corner] ? [dict get $timing ${mode}_$corner] : {}}]
+    set figures {}
+    foreach line $lines {
+      if {[regexp {^(setup|hold) (\S+)$} $line -> check slack]} {
+        dict set figures $check $slack
+      } elseif {[regexp {^unannotated (\S+)$} $line -> pin]} {
+        judge route_check/$flow_level/parasitics/$mode/$corner "$pin drives a net without parasitics"
+      } elseif {![regexp {^(unannotated drivers \d+|done)$} $line]} {
+        puts "NOTE route_check/$flow_level/timing/$mode/$corner $line"
+      }
+    }
+    foreach check {setup hold} {
       set key route_check/$flow_level/$check/$mode/$corner
       if {!$extracted} {
         judge $key "not timed without parasitics"
-        continue
-      }
-      set slack [worst_slack -$side -scene $scene]
-      if {$slack >= $no_path} {
+      } elseif {![dict exists $figures $check]} {
+        judge $key "not timed: [lindex $lines 0]"
+      } elseif {[set slack [dict get $figures $check]] >= $no_path} {
         judge $key "no timed path"
       } elseif {$slack < 0} {
         judge $key [format "worst slack %.3f ns" $slack]

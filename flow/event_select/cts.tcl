@@ -218,6 +218,7 @@ set host_link_upper_cell sg13g2_buf_4
 set host_link_root_cell sg13g2_buf_8
 set host_link_delay_cell sg13g2_buf_2
 set host_link_feed_cell sg13g2_buf_16
+set host_link_feed_span 600.0
 
 proc fast_arrival {pin} {
   with_output_to_variable text {report_arrival -scene fast -digits 4 $pin}
@@ -332,13 +333,19 @@ for {set attempt 0} {1} {incr attempt} {
   }
   if {$chosen eq "" && $attempt == 0} {
     # no tree net near the stage is early enough, since the builder's upper levels need not pass by the west end of
-    # the band. the root then takes a feed of its own from the mux, a buffer there and a repeater halfway, and the
-    # delay cells below make up what the feed leaves early.
+    # the band. the root then takes a feed of its own from the mux: a buffer there and repeaters at most
+    # host_link_feed_span apart, the last beside the root, so that the delay cells below, which stand beside the
+    # last repeater, drive a short wire and step finely.
     lassign [[[block] findInst $core_mux] getLocation] mux_x mux_y
     lassign [$west_root getLocation] root_x root_y
-    set feed [branch_buffer clock_branch_host_feed $host_link_feed_cell [microns $mux_x] [microns $mux_y] $core_root]
-    set feed [branch_buffer clock_branch_host_repeater $host_link_feed_cell [microns [expr {($mux_x + $root_x) / 2}]] \
-      [microns [expr {($mux_y + $root_y) / 2}]] $feed]
+    set feed_length [microns [expr {abs($root_x - $mux_x) + abs($root_y - $mux_y)}]]
+    set feed_steps [expr {max(1, int(ceil($feed_length / $host_link_feed_span)))}]
+    set feed [branch_buffer clock_branch_host_feed0 $host_link_feed_cell [microns $mux_x] [microns $mux_y] $core_root]
+    for {set step 1} {$step <= $feed_steps} {incr step} {
+      set share [expr {double($step) / $feed_steps}]
+      set feed [branch_buffer clock_branch_host_feed$step $host_link_feed_cell \
+        [microns [expr {$mux_x + $share * ($root_x - $mux_x)}]] [microns [expr {$mux_y + $share * ($root_y - $mux_y)}]] $feed]
+    }
     $root_input disconnect
     $root_input connect $feed
     detailed_placement

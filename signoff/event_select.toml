@@ -99,19 +99,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched during placement, so only functional mode matches the RTL"
 
-# area and power goals of release 1.1: cell area at 67 % of the free core area after routing, and the workload's
-# power with the four partitions included
+# goals of release 1.1 (cell area at 67 % of the free core area after routing, the workload's power with the four
+# partitions included), raised in release 1.4 by the veto logic's synthesized area of 9,881.1 um2 and its estimate of
+# 0.437 mW, its 130 registers' share of the clock power (0.091 mW), and the 43 spare groups of 310.23 um2 and
+# 3.76 nW each with the partitions' 56 groups of 3.69 nW (run record Release 1.4, section Goals)
 [[goal]]
 figure = "cell_area_um2"
-max = 996000
+max = 1019221
 
 [[goal]]
 figure = "clock_power_mw"
-max = 8.0
+max = 8.092
 
 [[goal]]
 figure = "power_mw"
-max = 75.0
+max = 75.438
 
 # a decision that takes the veto bits from the engine's local copy instead of the stage-4 register
 [[fault]]

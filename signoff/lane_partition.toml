@@ -94,11 +94,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched during placement, so only functional mode matches the RTL"
 
-# area and power goals of release 1.1: cell area at 66 % of the free core area after routing, and the workload's
-# power
+# goals of release 1.1 (cell area at 66 % of the free core area after routing, the workload's power), raised in
+# release 1.4 by the 14 spare groups of 308.41 um2 and 3.69 nW of leakage each (run record Release 1.4, section
+# Goals). the spare flops and clock gates are tied, so clock power stays.
 [[goal]]
 figure = "cell_area_um2"
-max = 251400
+max = 255718
 
 [[goal]]
 figure = "clock_power_mw"
@@ -106,4 +107,4 @@ max = 2.3
 
 [[goal]]
 figure = "power_mw"
-max = 9.3
+max = 9.3001

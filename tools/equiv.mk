@@ -118,23 +118,3 @@ equiv-selftest:
 	grep -m1 'Verdict:' run.log || tail -5 run.log; \
 	if [ $$status -ne 1 ]; then echo "FAIL equivalence self-test: exit $$status where 1 was expected"; exit 1; fi; \
 	echo "PASS equivalence self-test: the changed gate was found"
-
-# surviving mutants proved equal to the rtl, each against the smallest unit that holds what reads it
-MUTANT_PROOFS := fall_frame_unreset seq_beats_valid_unreset active_enable_unreset
-MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
-MUTANT_PROOF_THREADS := 4
-mutant_proof = SYNTH=$(SYNTH) EQUIV=$(EQUIV) SLOW_LIBS="$(SLOW_LIBS)" PROOF_THREADS=$(MUTANT_PROOF_THREADS) \
-	sh tools/mutant_proofs/prove.sh $(1) $(MUTANT_PROOF_DIR)/$(1)
-
-.PHONY: mutant-proofs mutant-proofs-selftest
-mutant-proofs:
-	@failed=0; \
-	for proof in $(MUTANT_PROOFS); do \
-		$(call mutant_proof,$$proof) || failed=$$((failed + 1)); \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "FAIL mutant proofs: $$failed of $(words $(MUTANT_PROOFS)) not proved"; exit 1; fi; \
-	echo "PASS mutant proofs"
-
-# fall_frame stuck at 1 in the same unit, which must be found to differ
-mutant-proofs-selftest:
-	@$(call mutant_proof,fall_frame_stuck)

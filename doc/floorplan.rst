@@ -1,7 +1,7 @@
 Partition floorplan
 ===================
 
-The lane partition is a rectangle of 714.72 by 805.14 um (1,489 sites by 213 rows), with its core
+The lane partition is a rectangle of 720.48 by 805.14 um (1,501 sites by 213 rows), with its core
 half a row inside the die at the north and south edges, so that the via pads of the edge rails
 stay inside the outline. The four bank SRAMs stand turned in one row across the middle. Hits
 enter at the middle of the south edge and flow north: the lane receiver, FIFO and hit sorter
@@ -25,51 +25,47 @@ leaves about 805 um. That is too short for two SRAMs on end (833.28 um), so the 
 one row of 416.64 um across the middle, and 212 rows of core give 388.7 um for the two bands.
 
 The width was first sized from the frozen netlist (run synth-5 of the runs table) at 722.40 um,
-which placed at 62.27 % in release 1.0. The flow of release 1.1 places 2,800 um2 fewer cells
-(shared tie cells of the memories, and design repair in place of the synthesis buffers), and the
-same outline then placed at 61.50 % (build final-18). The width is therefore derived again from
-that placed area.
+which placed at 62.27 % in release 1.0. Release 1.2 narrowed it to 714.72 um for the smaller placed
+area of the release 1.1 flow, by bringing the SRAMs of each column 3.84 um closer, and placed at
+62.28 %. Release 1.4 adds 14 spare groups (section Spare cells), which that outline would place at
+63.4 %, over the band. The partition row of the top keeps its step of 744.96 um, which is 1,552
+sites and 16 of the TopMetal1 strap pitches below, so that all four partitions meet the top's
+sites, tracks and straps in the same way, and the top keeps its width (Top-level floorplan,
+section Outline). The partition therefore takes the widest outline that leaves margins of 10
+sites (4.80 um) at the top's west and east edges, 2,964.96 less two margins and three steps, and
+the gaps between partitions narrow to 24.48 um. The 12 sites are shared between the two logic
+columns, so the SRAM row and both band heights stay.
 
 ======================================================== ============
 Quantity                                                 Value
 ======================================================== ============
-placed cell area, release 1.1 flow (build final-18)      234,272 um2
-free area at 62.5 % utilization                          374,835 um2
+placed cell area without spare groups (build final-30)   234,058 um2
+spare groups (14 of 308.41 um2)                          4,318 um2
 SRAM area (four 416.64 x 118.78 um)                      197,954 um2
-core area needed                                         572,789 um2
 core height (212 rows of 3.78 um)                        801.36 um
-core width (1,489 sites of 0.48 um)                      714.72 um
-core area                                                572,748 um2
-placed utilization (release 1.2 build)                   62.28 %
+core width (1,501 sites of 0.48 um)                      720.48 um
+core area                                                577,364 um2
+free area                                                379,410 um2
+placed utilization with spare groups (build final-31)    62.76 %
 ======================================================== ============
-
-The outline loses its 6,150 um2 in width rather than in height, for the reason that the figures
-of release 1.1's placement give (table below). There the bands stood at 70.0 and 69.5 %, eight
-points over the average, and the two columns at 40.4 and 39.1 %, over twenty points under it. A
-lower outline would take the area from the bands alone, which were already the densest regions.
-A narrower one takes it from the columns as well, by bringing the SRAMs of each column 3.84 um
-closer, and it keeps the SRAM row and both band heights. The partition row of the top keeps its
-step of 744.96 um, which is 1,552 sites and 16 of the TopMetal1 strap pitches below, so that all
-four partitions meet the top's sites, tracks and straps in the same way, and the gaps between
-partitions widen from 22.56 to 30.24 um.
 
 Bands and columns
 -----------------
 
 ================== ================================= =============== ========== ==========
 Region             Extent (um)                       Contents        Placed,    Placed,
-                                                                     1.1        1.2
+                                                                     1.2        1.4
 ================== ================================= =============== ========== ==========
-south band         0 to 202.23 in y, 53 rows         lane receiver,  70.03 %    62.86 %
+south band         0 to 202.23 in y, 53 rows         lane receiver,  62.86 %    63.31 %
                                                      FIFO, sorter,
                                                      bank queues
-logic column west  118.78 to 237.12 in x             read capture of 40.38 %    59.27 %
+logic column west  118.78 to 240.00 in x             read capture of 59.27 %    57.74 %
                                                      SRAMs 0 and 1,
                                                      bitmaps
-logic column east  477.82 to 595.68 in x             read capture of 39.14 %    56.64 %
+logic column east  480.70 to 601.44 in x             read capture of 56.64 %    57.67 %
                                                      SRAMs 2 and 3,
                                                      bitmaps
-north band         618.87 to 803.25 in y             bitmaps, port   69.47 %    65.55 %
+north band         618.87 to 803.25 in y             bitmaps, port   65.55 %    66.67 %
                                                      registers
 ================== ================================= =============== ========== ==========
 
@@ -102,9 +98,9 @@ wells closer than 1.8 um break the kit's rule NW.b1. Each lower left corner is o
 Instance                      Turn      Lower left (um)              Regions
 ============================= ========= ============================ =====================
 ``u_bank.u_sram0.u_macro``    R90       (0.00, 202.23)               0 to 3
-``u_bank.u_sram1.u_macro``    MXR90     (237.12, 202.23)             4 to 7
-``u_bank.u_sram2.u_macro``    R90       (359.04, 202.23)             8 to 11
-``u_bank.u_sram3.u_macro``    MXR90     (595.68, 202.23)             12 to 15
+``u_bank.u_sram1.u_macro``    MXR90     (240.00, 202.23)             4 to 7
+``u_bank.u_sram2.u_macro``    R90       (361.92, 202.23)             8 to 11
+``u_bank.u_sram3.u_macro``    MXR90     (601.44, 202.23)             12 to 15
 ============================= ========= ============================ =====================
 
 Every address, write-data and enable input of every SRAM must meet the SRAM's hold (about

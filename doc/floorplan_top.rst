@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-The top, ``event_select``, is a rectangle of 2,964.96 by 1,345.68 um (2.203:1). The four lane
+The top, ``event_select``, is a rectangle of 2,964.96 by 1,364.58 um (2.173:1). The four lane
 partitions stand in one row along the south edge, all R0, above a strip of rows for the lane
 port buffers. The top logic fills the band between the partition row and the north edge, where
 the four output buffer SRAMs sit in two pairs on either side of a central pin field. The host
@@ -17,28 +17,29 @@ The outline follows from the partition's outline and the top's placed cell area.
 the standard-cell area over the core area less the macro area, with the partitions counted as
 macros, and it must land between 64 and 65 % on the placed design.
 
-The partition row sets the width: four partitions of 714.72 um, three gaps of 30.24 um and margins
-of 7.68 um at the west and east edges take 2,964.96 um (6,177 sites). The step of partition and
-gap stays 744.96 um (Partition floorplan, section Outline), so the gaps take the 7.68 um by which
-the partition became narrower, and the die loses the same. The height then follows from the free
-area that the top's placed cells need at 64.5 %.
+The partition row sets the width: four partitions of 720.48 um, three gaps of 24.48 um and margins
+of 4.80 um at the west and east edges take 2,964.96 um (6,177 sites). The step of partition and
+gap stays 744.96 um, and the width stays that of release 1.2, so the partition's 5.76 um of
+growth in release 1.4 (Partition floorplan, section Outline) comes out of the gaps and the
+margins. The height then follows from the free area that the top's placed cells need at 64.5 %.
+Release 1.4 adds the veto logic and 43 spare groups (section Spare cells), and the wider
+partitions take 18,549 um2 more of the core, so the core grows from 355 to 360 rows.
 
-======================================================== ==============
-Quantity                                                 Value
-======================================================== ==============
-placed cell area, release 1.1 flow (build final-top-24)  952,752 um2
-free area at 64.5 % utilization                          1,477,135 um2
-partitions (four of 714.72 x 805.14 um)                  2,301,798 um2
-SRAMs (four of 416.64 x 118.78 um)                       197,954 um2
-core area needed                                         3,976,887 um2
-core (2,964.96 um by 355 rows of 3.78 um)                3,978,680 um2
-placed utilization (release 1.2 build)                   64.43 %
-======================================================== ==============
+========================================================== ==============
+Quantity                                                   Value
+========================================================== ==============
+placed cell area without spare groups (build final-top-41) 965,348 um2
+spare groups (43 of 310.23 um2)                            13,340 um2
+free area at 64.5 % utilization                            1,517,346 um2
+partitions (four of 720.48 x 805.14 um)                    2,320,349 um2
+SRAMs (four of 416.64 x 118.78 um)                         197,954 um2
+core area needed                                           4,035,649 um2
+core (2,964.96 um by 360 rows of 3.78 um)                  4,034,717 um2
+placed utilization with spare groups (build final-top-42)  64.59 %
+========================================================== ==============
 
 The core is half a row inside the die at the north and south edges, as in the partition, which
-gives 1,345.68 um, a ratio of 2.203:1 and a die of 3,989,890 um2. The first build of the new
-outline on 354 rows placed at 64.91 %, at the edge of the target, and the outline took one more
-row.
+gives 1,364.58 um, a ratio of 2.173:1 and a die of 4,045,944 um2.
 
 ================================= ============ ==============
 Part, south to north              Height (um)  Top edge (um)
@@ -46,9 +47,9 @@ Part, south to north              Height (um)  Top edge (um)
 margin below the core             1.89         1.89
 strip of lane port rows           20.79        22.68
 partition row                     805.14       827.82
-band of top logic                 397.19       1,225.01
-SRAMs                             118.78       1,343.79
-margin above the core             1.89         1,345.68
+band of top logic                 416.09       1,243.91
+SRAMs                             118.78       1,362.69
+margin above the core             1.89         1,364.58
 ================================= ============ ==============
 
 Partition row
@@ -64,10 +65,10 @@ to a top strap in line.
 ==================== ========== ==================
 Instance             Turn       Lower left (um)
 ==================== ========== ==================
-``u_lane0``          R0         (7.68, 22.68)
-``u_lane1``          R0         (752.64, 22.68)
-``u_lane2``          R0         (1,497.60, 22.68)
-``u_lane3``          R0         (2,242.56, 22.68)
+``u_lane0``          R0         (4.80, 22.68)
+``u_lane1``          R0         (749.76, 22.68)
+``u_lane2``          R0         (1,494.72, 22.68)
+``u_lane3``          R0         (2,239.68, 22.68)
 ==================== ========== ==================
 
 Rows are cut 4.80 um beside and 3.78 um above and below every macro. That leaves five rows
@@ -75,7 +76,7 @@ Rows are cut 4.80 um beside and 3.78 um above and below every macro. That leaves
 margins beside the partitions are removed, because they take no logic and the straps, stepped
 with the partitions, do not reach them all. The strip is closed to placement above its first
 row, and that row to everything but the lane port buffers, so that no logic of the band lands
-below the partitions, where its wires would have to climb through the 30.24 um gaps.
+below the partitions, where its wires would have to climb through the 24.48 um gaps.
 
 SRAMs
 -----
@@ -137,14 +138,14 @@ Power grid
 Layer                     Direction    Width      Pitch     Role
 ========================= ============ ========== ========= ==================================
 Metal1                    horizontal   0.44 um    3.78 um   rails along the cell rows
-TopMetal1                 vertical     2.20 um    46.56 um  straps, VSS first at 19.68 um,
+TopMetal1                 vertical     2.20 um    46.56 um  straps, VSS first at 16.80 um,
                                                             VDD half a pitch later
 Metal5 (over the SRAMs)   horizontal   2.00 um    11.24 um  one VDD and one VSS strap a pair,
                                                             VDD 3.00 um above the SRAM's edge
 ========================= ============ ========== ========= ==================================
 
 The strap width, pitch and offset are read from the partition's abstract. Its first VSS strap
-is 12.00 um from its west edge, so the top's first is at 7.68 + 12.00 um, and every top strap
+is 12.00 um from its west edge, so the top's first is at 4.80 + 12.00 um, and every top strap
 that meets a partition continues one of the partition's own. The grid generator stops the top's
 straps short of the partitions' obstructions. The script then carries each of the 248 strap ends
 to the partition's north or south edge, where it abuts the partition's strap, which is a supply

@@ -376,6 +376,25 @@ hold-margin-selftest:
 
 include tools/equiv.mk
 
+# surviving mutants proved equal to the rtl, each in a miter of the smallest unit that holds what
+# reads it, and two mutants that the same miters must find to differ
+MUTANT_PROOFS := fall_frame_unreset seq_beats_valid_unreset
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+mutant-proofs:
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+		sh tests/cases/mutant_proofs/formal.sh $$proof $(MUTANT_PROOF_DIR)/$$proof || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL mutant proofs: $$failed of $(words $(MUTANT_PROOFS)) not proved"; exit 1; fi; \
+	echo "PASS mutant proofs"
+
+mutant-proofs-selftest:
+	@for proof in fall_frame_stuck rise_frame_unreset; do \
+		sh tests/cases/mutant_proofs/formal.sh $$proof $(MUTANT_PROOF_DIR)/$$proof || exit 1; \
+	done
+
 # continuous integration. every step leaves its log and result under build/ci, and a step whose inputs failed
 # counts as failed without running. steps that do not feed each other run side by side.
 CI := $(BUILD)/ci

@@ -249,6 +249,14 @@ binds, where the offsets are about 2.4 times larger.
   for 7 or 8 registers in bit order, three upper buf_4 and a root buf_8. The root hangs on the
   ungated ``clk_core`` tree net within 500 um whose arrival, with the new tree's own delay, puts
   the stage nearest below its target, and delay cells in front of the root close the rest.
+  The builder's upper levels need not pass by the west end of the band. In release 1.4 the
+  nearest ungated nets within 500 um arrived 0.69 to 0.79 ns at the fast corner, against the
+  0.38 ns that the lead needs (final-top-42), so where no net within reach is early enough the
+  root takes a feed of its own from the clock mux: a buf_16 at the mux and buf_16 repeaters at
+  most 600 um apart, the last beside the root. The delay cells then stand beside the last
+  repeater and drive a short wire. With one repeater halfway, one delay cell moved the stage by
+  more than 0.12 ns and left it 0.061 ns ahead of the mean, and ``host_link_in`` missed hold at
+  the global route.
 - The second stage stays on the tree, where the builder clocks it near the mean. Delay cells in
   front of it on each of its leaf nets would move it back a step at a time.
 - The ports' nets and buffers are kept from the hold repair of the tree and route stages, whose

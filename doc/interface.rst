@@ -325,7 +325,12 @@ slave holds one write and one read at a time. It accepts the write address
 and the write data in either order, answers once it has both, and accepts
 the next of either only after the write response has been taken. It accepts
 the next read address only after the read data has been taken. Reads and
-writes proceed independently of each other.
+writes proceed independently of each other. Outside a reset,
+``axil_awready`` is high whenever the slave holds no write address and no
+write response waits, ``axil_wready`` whenever it holds no write data and no
+write response waits, and ``axil_arready`` whenever it holds no read address
+and no read data waits, so a transfer offered to an idle slave is accepted on
+the first clk_cfg edge at which it is valid.
 
 ``axil_wstrb`` is honoured per byte, and a write with no strobe set changes
 nothing and is answered OKAY. Fields not listed read as zero and ignore

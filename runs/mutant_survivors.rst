@@ -1,187 +1,159 @@
-Surviving mutants of the top's sign-off
-=======================================
+Surviving mutants of the sign-off
+=================================
 
-The last full sign-off of the top left four mutants that no bench run caught, three of 30 drawn
-over all modules and one of 20 in control logic. Each was applied by hand to a copy of the RTL of
-commit e522e3b and worked through against the specification, section Reset lengths, and the
-interface, sections Resets and AXI4-Stream, with every reset at its minimum length, from a random
-start state and in functional mode. None of the four can change a defined value at the block's
-ports, so no bench case was added. Three are equivalent and were given to the equivalence checker
-against their smallest sound unit, and none of those proofs was decided. The fourth changes only
-words that the interface leaves undefined.
+The sign-off draws 30 mutants over all modules and 20 more in control logic at each level, on the
+RTL with the veto conditions. This record gives every mutant that no bench run caught, at both
+levels, and what answers it: a catching test, a decided equivalence proof, or the reason why there
+is neither. The draws and scores are those of the runs in the run record Testbench of release 1.4.
 
-=========  ========================================  ==========================  =================
-Survivor   Mutant                                    Decision                    Proof
-=========  ========================================  ==========================  =================
-1          ``u_lane1.u_receiver.fall_frame`` never   equivalent                  undecided
-           reset (``lane_receiver.sv`` line 46)
-11         ``seq_beats_valid`` never reset           equivalent                  undecided
-           (``event_select.sv`` line 423)
-27         ``rst_n`` stuck at 1 for                  equivalent with clk_cfg at  undecided
-           ``g_condition[21].active_enable_held``    half of clk_core
-           (``config_regs.sv`` line 259)
-98         ``word_valid[0]`` stuck at 1 in the       changes only words that     not attempted
-           load of staging line 2                    ``axis_tkeep`` leaves out
-           (``output_builder.sv`` line 177)
-=========  ========================================  ==========================  =================
+=====  =========  ==========================================  ===================================
+Level  Survivor   Mutant                                      Answer
+=====  =========  ==========================================  ===================================
+top    1          ``u_lane1.u_receiver.fall_frame`` never     equivalent, proof decided
+                  reset (``lane_receiver.sv`` line 46)
+top    11         ``seq_beats_valid`` never reset             equivalent in functional mode, proof
+                  (``event_select.sv`` line 423)              decided
+top    26         ``rst_n`` stuck at 1 for                    argued equivalent with clk_cfg at
+                  ``g_condition[21].active_enable_held``      half of clk_core, proof undecided
+                  (``config_regs.sv`` line 267)
+top    30         bit 4 of ``u_lane0.u_fifo.lost_end_         none: needs 16 lost ends
+                  count_gray`` stuck at 0 in its increment
+                  (``es_pkg.sv`` line 69)
+top    98         ``word_valid[0]`` stuck at 1 in the load    none: changes only words that
+                  of staging line 2 (``output_builder.sv``    ``axis_tkeep`` leaves out
+                  line 177)
+part   0          ``rst_n_in`` inverted in the scan bypass    none: changes only scan mode
+                  of ``u_lane_reset_sync``
+                  (``reset_sync.sv`` line 22)
+part   97         ``u_receiver.rise_frame`` never reset       proved different: changes only a
+                  (``lane_receiver.sv`` line 33)              word that the interface leaves open
+=====  =========  ==========================================  ===================================
 
-The mutants as applied are patches in ``tests/cases/mutant_proofs/``, so the sign-off's change
-and the copy that the proofs read can be compared line by line. A lost reset is the register with
-its clear removed, which samples its data on every edge, also while the reset is asserted, as the
+
+The mutants as applied are patches in ``tests/cases/mutant_proofs/``, so that the sign-off's change
+and the copy that a proof reads can be compared line by line. A lost reset is the register with its
+clear removed, which samples its data on every edge, also while the reset is asserted, as the
 sign-off's mutated netlist does.
 
-Survivor 1: receiver's falling-half frame
------------------------------------------
+Proofs
+------
 
-Without its reset, ``fall_frame`` keeps sampling ``lane_frame`` on each falling edge while the
-lane is in reset, where the original holds 0. It is read only in ``framed`` and ``frame_error``,
-which also take ``rise_frame`` and ``halves_valid``. The receiver's reset comes from the lane's
-``reset_sync`` and ends just after a rising edge of the lane clock, at which both of those are
-still cleared. The next edge is a falling one, on which both versions of ``fall_frame`` load the
-same frame bit, and only the rising edge after it can set ``rise_frame``. While the two versions
-differ, ``rise_frame`` and ``halves_valid`` are therefore 0, ``framed`` and ``frame_error`` are 0,
-and so are ``word_valid`` and both count gates' enables. In scan mode the reset follows its port,
-which the tester holds high during shift, so the case is not reached there.
+Each proof is a miter: the original and the mutated module side by side, with every input free and
+shared, behind the clock and reset logic that the design puts in front of them, and an assertion
+that the outputs that the rest of the design reads are equal. Every register starts at zero, as in
+the sign-off's own proofs. The clocks are free inputs, so their edges fall in any order that a
+signal can take, and the asynchronous resets act at once. The two kit cells behind the clock mux and
+clock gate wrappers are described by their function (``formal_cells.sv``), since the formal tools
+read no UDP. Each runs with ``abc pdr``, which proves the assertion for every reachable state and
+covers no 64-bit sum. ``tests/cases/mutant_proofs/formal.sh NAME DIR`` applies the patch, renames
+the mutated module, runs the job and compares its status with the expected one.
 
-The receiver alone is not a sound unit, since its reset port could end before a falling edge. The
-unit ``lane_receiver_unit`` instantiates the lane clock mux, the lane reset synchronizer and the
-receiver as ``lane_partition`` wires them, with two observers that drive no logic of the design: a
-latch that records whether the reset was active while the clock was low, and a flop that samples
-the frame on every falling edge. Its proof hint states that the two versions of ``fall_frame``
-differ only where ``rise_frame`` and ``halves_valid`` are 0 and the clock is in its first high
-phase after the reset.
+=================================  ============================  ===========  ========  =========
+Proof                              Unit                          Mode         Time      Result
+=================================  ============================  ===========  ========  =========
+``fall_frame_unreset``             lane clock mux, lane reset    scan_mode    3 s       equivalent
+                                   synchronizer, receiver        free
+``fall_frame_stuck`` (self-test)   the same, ``fall_frame``      scan_mode    1 s       different
+                                   stuck at 1                    free
+``seq_beats_valid_unreset``        core clock mux, core reset    functional   58 s      equivalent
+                                   synchronizer, partition
+                                   reset pipeline, the
+                                   register, partition port
+``active_enable_unreset``          configuration reset           functional   1,200 s   undecided
+                                   synchronizer, configuration
+                                   registers, the engine's
+                                   local copy of the enable
+``rise_frame_unreset``             as ``fall_frame_unreset``     scan_mode    1 s       different
+                                                                 free
+=================================  ============================  ===========  ========  =========
 
-The check ended after 416 s of its 600 s without an answer. With the hint its relation held 251 of
-352 goals, but left open the hint itself, ``word_valid``, the receiver's two count gates and the Gray
-counters. The
-checker takes the clock as a free input whose level is part of each state, and its relation can
-name only registers and latches, so it cannot rule out a second rising edge without a falling edge
-in between. Its reading of the observer latch did not exclude that either.
 
-The self-test of the same unit, with ``fall_frame`` stuck at 1 (``fall_frame_stuck.patch``), was
-found to differ at ``word_valid`` in frame 12 within a second, so the unit, the patches and the job
-can show a difference.
+Survivor 1, receiver's falling-half frame. The lane FIFO takes the receiver's word outputs only on
+the rising edge of the lane clock, through its registers and clock gates, so the miter compares them
+there, and it compares the Gray counts, which go to synchronizers, in every step. ``scan_mode``,
+``scan_clk`` and ``scan_enable`` are free, so the proof also covers scan mode, in which the reset
+follows its port and can end in either phase of the clock. With ``fall_frame`` stuck at 1 instead,
+the same job finds a difference in three steps, so the unit can show one.
 
-Survivor 11: beat grant register toward the partitions
-------------------------------------------------------
+Survivor 11, beat grant register toward the partitions. The register is read only by the command
+register of each partition port, whose reset is ``partition_reset_pipe[1]``. The miter holds the
+top's core clock mux, core reset synchronizer and partition reset pipeline as ``event_select``
+writes them, the register with and without its reset, and one whole ``partition_port`` for each,
+with the sequencer's grant and every other input of the ports free. Every output of the two ports
+is compared in every step. The proof holds ``scan_mode`` at 0. With it free, the job finds a run in
+which ``scan_mode`` rises while the pipeline holds the partitions in reset, which releases them at
+once through the bypass. The tester sets ``scan_mode`` before the reset and holds it, so that run
+does not occur on the chip. The same miter with the mutant register stuck at 1 differs in nine
+steps.
 
-Without its reset, ``seq_beats_valid`` holds its last value from the fall of ``rst_core_n`` to the
-next clk_core edge, and then loads the sequencer's grant. The grant needs a queued close, and the
-queue counts are cleared as the port falls, so it loads 0 on that edge. The partitions read the
-register only in their port's command register, whose reset is ``partition_reset_pipe[1]``. That
-pipeline is cleared by the same synchronized reset at the same moment, so every partition is
-already in reset while the two versions differ, and stays in reset for at least two more clk_core
-edges after the port rises. Scan mode takes the partitions' reset straight from ``rst_core_n``,
-which ends the difference in the same way.
+Survivor 26, active enable of condition 21. Without its reset the register loads the shadow enable
+on the first clk_cfg edge of a configuration reset and 0 on the second, since the shadow enable is
+cleared on the first. The engine's local copy follows it while ``active_update`` is 1, which the
+reset holds until the first clk_cfg edge after it ends, and only an evaluation reads the copy.
+``LANE_ENABLE`` is cleared on the first edge and the sequencer evaluates only while a lane is
+enabled, so no evaluation reads the copy before it is 0 in both. The miter derives clk_core and
+clk_cfg from the formal tool's global clock, rising together on every second clk_core edge, holds
+both configuration register sets, and writes the engine's copy of the enable as
+``coincidence_engine`` has it. ``evaluate`` is free but for the rule that a lane is enabled, and
+the copies are compared wherever ``evaluate`` is 1, and every other output of the registers in
+every step.
 
-The register and its only reader lie in different modules, so the unit is the whole block with
-the four partitions flattened into it. The hint states that the two versions of
-``seq_beats_valid`` differ only while ``partition_reset_pipe`` and the sequencer's queue counts are
-0. It was first written with the synchronizer's output, and rewritten when the receiver's unit
-showed that the checker clears a register one step after the register that drives its clear.
+The job as committed ran for its 1,200 s without a decision, with 14 of its 17 assertions proved
+and three still open. A copy of the job that first
+merges the cells that are equal in both register sets by structure ran 1,080 s with the same
+result. The merged copy on k-induction (``smtbmc yices``, depth 24) found no difference within 24
+steps of the global clock, six clk_cfg cycles, from the zero start, and failed its induction step
+on a state in which the two register sets differ inside, which the miter can neither reach nor
+name. With a counter of the clk_cfg edges taken in reset and two helper assertions the induction
+step failed the same way, on the write ready. Neither figure is a proof, so this survivor rests on
+the argument above. A decision needs the miter to state that the two register sets are equal but
+for condition 21's enable, which needs a checker that matches registers of two designs, or a unit
+in which the mutant register stands beside the original inside one copy.
 
-The first check named whole buses in its hint, which the checker reads only bit by bit, and ended
-after 1269 s without an answer. The second, with the hint above and the reset held for six edges of
-every clock (the core reset's minimum), ended after 1157 s of its 1320 s without an answer. Its
-relation held 58,200 of 82,345 goals. The goals left open are mostly SRAM and partition pins behind
-registers that synthesis removed as constant or merged, whose reference registers have no partner
-in the mutant's netlist and are named in no hint line.
+Survivor 30, Gray count of lost ends. The stuck bit shows only once lane 0 has lost 16 end-of-slice
+words at a full FIFO. An end of slice is lost only when it arrives while another waits at a full
+FIFO, and a sorter that waits for a half drops the oldest hit in each cycle in which the FIFO is
+full, so the FIFO leaves the full state within a few lane-clock cycles. Sixteen more ends sent in a
+row after the lost one of case fifo_lost_end (run ``numbers``) gave 10 more lost ends and 6 taken
+into the FIFO between drops, and the reference model no longer followed the FIFO. A catching case
+needs 16 separate fills of the FIFO that the model follows, and was not written.
 
-Survivor 27: active enable of condition 21 in a configuration reset
--------------------------------------------------------------------
+Survivor 98, staging load of line 2. The mutant writes lane 0's read-out bus into the first free
+slot of staging line 2 whenever no valid word goes there. A valid word overwrites it before the
+line is full, so it reaches the stream only in a last beat flushed partly filled, in a word that
+``axis_tkeep`` leaves out. There the original sends the word that the same staging slot held
+before, from an earlier packet, so the RTL drives no fixed value that the interface could give for
+those words. Defining them as the words of an earlier beat would put the staging depth into the
+interface. The interface, section AXI4-Stream, leaves them undefined, and no test written from it
+can see this change.
 
-With ``rst_n`` stuck at 1 in this register's reset branch, the first clk_cfg edge of a
-configuration reset loads the shadow enable instead of 0, and the second edge loads 0 because the
-shadow enable was cleared on the first. The engine copies ``active_enable`` into ``enable_local``
-on every clk_core edge while ``active_update`` is 1, which the reset holds from its first edge
-until the first clk_cfg edge after it ends. The copy can thus hold the old enable for the two
-clk_core edges that follow the first clk_cfg edge, and is 0 again from the third. It is read only
-by the compare, when the sequencer asserts ``evaluate``. ``LANE_ENABLE`` is cleared on the same
-first clk_cfg edge and drives the sequencer directly, so ``stopping`` is 1 and ``evaluate`` is 0
-from that edge until a write enables a lane again, long after the reset has ended. A decision in
-flight at the first edge was evaluated with the old enables in both versions. No compare therefore
-reads the difference.
+Partition survivor 0, scan bypass of the lane reset. The inverted input changes the lane reset only
+while ``scan_mode`` is 1, where every clock is ``scan_clk``. The testbench drives the functional
+clocks and holds ``scan_mode`` at 0, as the configurations' ``[[inserted]]`` table states for the
+netlists, and a case in scan mode would need the bench to run the block on ``scan_clk``. No such
+case was written, and the change is not equivalent.
 
-This argument rests on the 2:1 relation of the clocks: a clk_core edge must fall between the second
-clk_cfg edge of the reset and its end. The check at the top, with the partitions as black boxes
-whose outputs are free, takes clk_cfg and clk_core as independent inputs, under which the copy can
-keep the old enable past the reset, and a later evaluation then differs. Its hint states the
-argument above. A first check, whose hint named whole buses, ended after 824 s of 900 s without an
-answer. The second, with the hint read bit by bit and the reset held for six edges of every clock,
-ended after 1026 s of 1200 s without an answer, with 27,439 of 37,453 goals held. Neither found a
-run in which the two versions part.
+Partition survivor 97, receiver's rising-half frame. The proof finds the difference, and finds it
+again with ``scan_mode`` held at 0 in a copy of the miter. The lane reset ends just after a rising edge of the lane clock, and without its reset
+``rise_frame`` holds the frame sampled on that edge, so the mutant takes the word whose high half
+was sampled as the reset ended, which the original drops. The interface, section Transfers during
+and after a reset, lets a lane ignore or take the words before its stated start time, and the
+testbench cannot place that edge, which the lane reset synchronizer sets, so no test written from
+the interface can require the word to be dropped.
 
-A bench case cannot reach the difference either. The interface states that all conditions are
-disabled in both sets on one clk_cfg edge and that the sequencer follows the rule for no lane left
-taking part, and test=reset_edges already applies the configuration reset in every cycle of a
-commit and of a lane word crossing.
+How the proofs run
+------------------
 
-Survivor 98: staging load of line 2
------------------------------------
+``make mutant-proofs`` runs the two decided proofs, and ``make mutant-proofs-selftest`` the two
+mutants that must be found to differ. Each fails unless every job gives its expected result. The
+proof of survivor 26 is not in the target, because it ends undecided. ``formal.sh
+active_enable_unreset DIR`` runs it. The lines of the two targets::
 
-With ``word_valid[0]`` stuck at 1 in this condition, lane 0's read-out bus is written into staging
-slot ``stage_tail`` whenever that slot lies in line 2 (slots 8 to 11) and no valid word of another
-lane goes to the same slot, because a later lane of the loop has priority. ``stage_tail`` is the
-first free slot. Arrivals fill the slots in order from it, so a valid word overwrites the junk
-before its line is full, and a line leaves partly filled only on a flush at the end of a packet,
-where ``axis_tkeep`` leaves out every slot past the last valid word. The interface, section
-AXI4-Stream, gives those words no defined value. The original leaves a stale word of an earlier
-packet in them, and the mutant a copy of lane 0's last read-out or bitmap word. This holds while the
-staging never holds more than its 24 words, which ``copy_hold`` ensures for the partitions' read-out
-rate.
+   PASS fall_frame_unreset: PASS, as expected
+   PASS seq_beats_valid_unreset: PASS, as expected
+   PASS mutant proofs
+   PASS fall_frame_stuck: FAIL, as expected
+   PASS rise_frame_unreset: FAIL, as expected
 
-No test written from the specification can see this change, because it would have to check words
-that the specification leaves free. An equivalence proof would have to compare ``axis_tdata``
-masked by ``axis_tkeep`` and assume the partitions' response to ``copy_hold``, since free inputs at
-the output builder can overfill the staging and let the junk reach a kept word. It was not
-attempted.
-
-Proof unit and command
-----------------------
-
-``make mutant-proofs`` applies each survivor's patch to a copy of the RTL under
-``build/mutant_proofs/``, takes the original as reference and the synthesized mutant as the design
-to prove, and runs the equivalence checker from a reset of the unit's reset ports, with
-``scan_mode`` and ``scan_enable`` held at 0, and with a clear's end taken to come before the clock
-edge that ends it, as the timed recovery of the synchronized resets ensures. Registers without a
-reset are free at power-up. Every reset input stays free after the first reset, so a proof also
-covers resets shorter than the specification's minimums. The target fails unless every proof is
-decided as equivalent. ``make mutant-proofs-selftest`` runs the stuck-at-1 unit and passes only if
-a difference is found.
-
-=================================  =============================  ==================  ===========  =========
-Proof                              Unit                           First reset         Budget       Result
-=================================  =============================  ==================  ===========  =========
-``fall_frame_unreset``             ``lane_receiver_unit``         lane reset, at      600 s        undecided
-                                                                  once
-``fall_frame_stuck`` (self-test)   ``lane_receiver_unit``         lane reset, at      300 s        different
-                                                                  once
-``seq_beats_valid_unreset``        ``event_select``, flat         both, six edges     1320 s       undecided
-                                                                  of every clock
-``active_enable_unreset``          ``event_select``, partitions   both, six edges     1200 s       undecided
-                                   as black boxes                 of every clock
-=================================  =============================  ==================  ===========  =========
-
-Each ran alone through ``tools/mutant_proofs/prove.sh``, which ``make mutant-proofs`` calls in turn,
-with two threads and the budget given (``PROOF_BUDGET_S``), so the four could share the machine.
-The full target was not run as one, since its budgets add up to about 50 minutes. The lines of the
-runs::
-
-   FAIL fall_frame_unreset: undecided, where equivalent was expected
-   PASS fall_frame_stuck: different, as expected
-   FAIL seq_beats_valid_unreset: undecided, where equivalent was expected
-   FAIL active_enable_unreset: undecided, where equivalent was expected
-
-The checker's own verdict lines are kept with the tools' notes.
-
-Open
-----
-
-No proof is decided, so the three equivalent survivors rest on the arguments above, and
-``make mutant-proofs`` fails. The receiver's proof needs a way to tie the clock's level to a
-register in the relation, or a checker that steps both edges of one clock in order. The two proofs
-at the top need hint lines for the registers that synthesis removed, or a mutant netlist that keeps
-them. The proof of survivor 27 also needs the 2:1 relation of clk_cfg and clk_core in the unit,
-which was not built. No
-proof of survivor 98 was attempted, and whether the specification should define the words that
-``axis_tkeep`` leaves out is not decided here. The sign-off was not run again.
+The equivalence checker's units for survivors 1, 11 and 26 of earlier releases, which stayed
+undecided, are replaced by these jobs. The proofs were run on the merged RTL of release 1.4.

@@ -177,7 +177,7 @@ set name_rules {
   clock_scan_delay {scan_clk_delay_*}
   clock_branch {clock_branch_* scan_branch_*}
   clock_balance {*_balance* partitions_delay* top_delay*}
-  clock_sram {sram_clock_buffer_*}
+  clock_sram {sram_clock_buffer_* sram_clock_repeater_*}
   clock_tree {clkbuf_*}
   clock_load {clkload*}
   lockup {scan_lockup_*}

@@ -3,7 +3,7 @@
 import fnmatch
 import sys
 
-CLOCK_CELLS = ["clkbuf*", "clkload*", "clock_*", "*_balance*", "*_delay*", "sram_clock_buffer*"]
+CLOCK_CELLS = ["clkbuf*", "clkload*", "clock_*", "*_balance*", "*_delay*", "sram_clock_buffer*", "sram_clock_repeater*"]
 
 
 def main(path):

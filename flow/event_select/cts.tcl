@@ -115,6 +115,12 @@ foreach net $ungated {
   }
 }
 puts "sram clock: [llength $tree_nets] ungated clk_core nets"
+# the builder's upper levels need not pass near every sram: a net found far away gets repeaters at most
+# sram_feed_span apart, the last beside the clock pin, and where the measured arrival still falls more than
+# sram_tolerance after the target, the choice is made again that much earlier
+set sram_reach 300.0
+set sram_feed_span 600.0
+set sram_tolerance 0.1
 set db [ord::get_db]
 set index 0
 foreach sram $srams {
@@ -123,34 +129,61 @@ foreach sram $srams {
   set pin [[$sram findITerm A_CLK] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set chosen ""
-  set nearest ""
-  foreach entry $tree_nets {
-    lassign $entry net arrival x y
-    if {$arrival > $target || $arrival < $target - $sram_window || [llength [$net getITerms]] > $cts_cluster_size} {
-      continue
+  set shift 0.0
+  for {set attempt 0} {1} {incr attempt} {
+    set chosen ""
+    set nearest ""
+    foreach entry $tree_nets {
+      lassign $entry net arrival x y
+      if {$arrival > $target - $shift || $arrival < $target - $shift - $sram_window ||
+          [llength [$net getITerms]] > $cts_cluster_size} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set chosen $net
+        set chosen_arrival $arrival
+      }
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set chosen $net
-      set chosen_arrival $arrival
+    if {$chosen eq ""} {
+      error "no ungated clk_core net is $sram_lead to [expr {$sram_lead + $sram_window}] ns ahead of [$capture getName]"
+    }
+    lassign [[[$chosen getFirstOutput] getInst] getLocation] driver_x driver_y
+    set feed_steps [expr {[microns $nearest] > $sram_reach ? int(ceil([microns $nearest] / $sram_feed_span)) : 0}]
+    set chain {}
+    set input $chosen
+    for {set step 0} {$step <= $feed_steps} {incr step} {
+      set share [expr {$feed_steps ? double($step) / $feed_steps : 0.0}]
+      set name [expr {$step ? "sram_clock_repeater_${index}_$step" : "sram_clock_buffer_$index"}]
+      set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_8] $name]
+      set output [odb::dbNet_create [block] [expr {$step ? "${name}_out" : "sram_clock_$index"}]]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {round($driver_x + $share * ($pin_x - $driver_x))}] \
+        [expr {round($driver_y + $share * ($pin_y - $driver_y))}]
+      $buffer setPlacementStatus PLACED
+      lappend chain $buffer $output
+      set input $output
+    }
+    [$sram findITerm A_CLK] connect $input
+    detailed_placement
+    estimate_parasitics -placement
+    set reached [pin_arrival [timing_pin $sram A_CLK] clk_core slow]
+    puts [format "sram clock: %s on %s with %d repeaters, %.3f ns against %.3f ns at %s" [$sram getName] \
+      [$chosen getName] $feed_steps $reached [expr {$target + $sram_lead}] [$capture getName]]
+    if {$reached <= $target + $sram_tolerance || $attempt >= 2} {
+      break
+    }
+    # too late by the chain's own delay: taken out, and chosen again that much earlier
+    set shift [expr {$shift + $reached - $target}]
+    [$sram findITerm A_CLK] disconnect
+    foreach {buffer output} $chain {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
     }
   }
-  if {$chosen eq ""} {
-    error "no ungated clk_core net is $sram_lead to [expr {$sram_lead + $sram_window}] ns ahead of [$capture getName]"
-  }
-  set arrival $chosen_arrival
-  set buffer [odb::dbInst_create [block] [$db findMaster sg13g2_buf_8] sram_clock_buffer_$index]
-  set sram_net [odb::dbNet_create [block] sram_clock_$index]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $chosen
-  [$buffer findITerm X] connect $sram_net
-  [$sram findITerm A_CLK] connect $sram_net
-  $buffer setLocation {*}[[[$chosen getFirstOutput] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "sram clock: %s on %s, %.3f ns against %.3f ns at %s" [$sram getName] [$chosen getName] $arrival \
-    [expr {$target + $sram_lead}] [$capture getName]]
   incr index
 }
 global_connect
@@ -292,7 +325,7 @@ while {[llength $front]} {
   foreach net $front {
     set driver [$net getFirstOutput]
     if {[llength [$net getITerms]] <= $cts_cluster_size && $net ne $core_root &&
-        ![string match sram_clock_buffer_* [[$driver getInst] getName]]} {
+        ![string match sram_clock_* [[$driver getInst] getName]]} {
       lappend hang_nets [list $net [fast_arrival [timing_pin [$driver getInst] [[$driver getMTerm] getName]]] \
         {*}[[$driver getInst] getLocation]]
     }

@@ -181,12 +181,11 @@ What was run
    before any change (commit ``f65632e``): PASS, 21 and 15 items, the times of column Before.
  - The top's ``--only coverage,mutants`` on commit ``cb86a85``, with the same RTL and testbench,
    the column top, before case.
- - The final runs with ``--only lock,design,bench,coverage,mutants``: the top on commit
-   ``aaf2918``, SIGNOFF PARTIAL with 5 checks passed, and the partition on commit ``86de76a``,
-   which first carried this record, SIGNOFF PARTIAL with 5 checks passed. The partition's first
-   final run, on commit ``6e8d19a`` before its goals were fixed, gave the same draw and verdicts.
-   The RTL, the testbench, the design files and the top's configuration are the same at all
-   three commits.
+ - The final runs with ``--only lock,design,bench,coverage,mutants``: the partition on commit
+   ``86de76a``, which first carried this record, and the top on commit ``3f2cbda``, each SIGNOFF
+   PARTIAL with its 5 checks passed. Earlier runs of the same checks, the top's on ``aaf2918`` and
+   the partition's on ``6e8d19a`` before its goals were fixed, gave the same draws, verdicts and
+   bench times. The RTL, the testbench and the design files are the same at all four commits.
  - The sign-off's fault check of the top (``--only faults``) on commit ``6283b84``: PASS, the
    fault caught.
  - The new case alone and ``corner_cases`` on scratch builds of the unchanged and the mutated RTL,

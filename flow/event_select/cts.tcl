@@ -274,6 +274,9 @@ proc core_mean_fast {} {
 proc stage_offset {registers} {
   return [expr {[mean [lmap inst $registers {fast_arrival [timing_pin $inst CLK]}]] - [core_mean_fast]}]
 }
+proc stage_earliest {registers} {
+  return [expr {[tcl::mathfunc::min {*}[lmap inst $registers {fast_arrival [timing_pin $inst CLK]}]] - [core_mean_fast]}]
+}
 
 # a buffer at the centre of its loads, driving their clock or buffer inputs
 proc host_link_level {name master loads} {
@@ -422,9 +425,12 @@ for {set count 0} {$offset < -$host_link_lead - $host_link_tolerance} {incr coun
 puts [format "host link clock: west stage on %s with %d delay cells, %.3f ns from the mean at the fast corner" \
   [[$root_input getNet] getName] $count $offset]
 
-# east stage: one delay cell in front of its registers on each of their leaf nets, a step at a time
+# east stage: one delay cell in front of its registers on each of their leaf nets, a step at a time, until its
+# earliest register is no more than the tolerance ahead of the lag. on the stage's mean it stopped 0.027 ns behind
+# the mean in a trial of release 1.4, and three bits of host_link_out, on its earliest leaves, missed hold at the
+# route gate by 0.005 ns.
 set east_registers [dict get $host_link_registers east]
-for {set count 0} {[set offset [stage_offset $east_registers]] < $host_link_lag - $host_link_tolerance} {incr count} {
+for {set count 0} {[set offset [stage_earliest $east_registers]] < $host_link_lag - $host_link_tolerance} {incr count} {
   if {$count >= 4} {
     error [format "the east host link stage stays %.3f ns from the mean after %d steps" $offset $count]
   }
@@ -447,8 +453,8 @@ for {set count 0} {[set offset [stage_offset $east_registers]] < $host_link_lag 
   detailed_placement
   estimate_parasitics -placement
 }
-puts [format "host link clock: east stage behind %d delay steps, %.3f ns from the mean at the fast corner" \
-  $count $offset]
+puts [format "host link clock: east stage behind %d delay steps, %.3f ns from the mean at the fast corner, its earliest %.3f ns" \
+  $count [stage_offset $east_registers] $offset]
 
 # early branch to the partitions: a buffer at the mux, one at the middle of the partition row, one for each pair and
 # one above each partition's pin, at the same offset in all four, so the partitions see the same branch

@@ -168,3 +168,11 @@ signoff-top-17,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"release 1.3 m
 signoff-eco-1,event_select_eco,sign-off,0.181,0.000,0.050,0,0,1005678,"release 1.3 make signoff with --record: SIGNOFF PASS, 31 checks with frozen, 64 min; 71.33 mW, clock 6.51 mW, IR 0.166 %; mutants 86.7/95 %; 1,018 added, 11 removed, 0 moved or resized, 3,818 nets rerouted; own checks and account pass"
 release-8,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"signoff --release on final-29 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 41.3 min beside the tops' runs"
 release-eco-1,event_select_eco,sign-off,0.181,0.000,0.050,0,0,1005678,"signoff --release on eco-veto-1 after signoff-eco-1, in the clone beside the locked files: SIGNOFF PASS, 32 checks, lock, record, levels, frozen and goals compared, 37.5 min"
+final-30,lane_partition,GDS,0.40,,0.04,0,0,249888,"release 1.4 trial: 720.48 um outline without spare groups, 4 threads; placed at 61.69 %; flow's reading"
+final-top-40,event_select,placement,,,,,,,"release 1.4 trial: merged RTL on release 1.3's outline (355 rows) and partition views, without spare groups; placed at 65.39 %, over the band"
+final-top-41,event_select,clock tree,,,,,,,"release 1.4 trial: 360 rows on final-30's views, without spare groups; placed at 63.66 %; the tree stage stopped: no ungated net within 500 um early enough for the west host-link stage (0.69 to 0.79 ns against 0.306 ns at fast)"
+final-31,lane_partition,GDS,0.43,,0.03,0,0,255023,"release 1.4 trial: final-30 with 14 spare groups; placed at 62.76 %, floorplan check passes; signed off as signoff-21"
+final-top-42,event_select,global route,,,-0.088,0,,,"release 1.4 trial: final-31's views, 43 spare groups, placed at 64.59 %; west host-link feed with one repeater halfway: one delay cell stepped the stage to 0.061 ns ahead of the mean, host_link_in missed hold at the route gate"
+final-top-43,event_select,GDS,0.151,0.000,0.083,0,0,1019163,"release 1.4 trial: feed repeaters at most 600 um apart, stage 0.115 ns ahead; SRAM u_buf0 clocked 0.27 ns after its read-data register, so global route missed setup at its address by 0.22 ns and repair resized 2,341 cells; signed off as signoff-top-18"
+signoff-21,lane_partition,sign-off,0.413,0.000,-0.001,0,0,255023,"trial on final-31: SIGNOFF FAIL, hold -0.0007 ns in both scan modes at fast (u_port.stat_frame_errors[12]: the eco stage read +0.072 on the nominal extraction) and the record check (no recorded rows)"
+final-32,lane_partition,GDS,0.287,0.000,0.051,0,0,255324,"release 1.4 trial: final-31's route with the eco stage on per-corner scaled extraction and a hold margin of 0.05 ns; route check (the sign-off's reading) +0.051 ns hold at fast in every mode, 34 hold buffers"

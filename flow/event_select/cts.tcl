@@ -243,7 +243,7 @@ proc delay_loads {net loads cell name} {
 # enough, with delay cells in front of its root for the rest. the east stage stays on the register tree, and delay
 # cells in front of it on each of its leaf nets move it back.
 set host_link_lead 0.12
-set host_link_lag 0.02
+set host_link_lag 0.04
 set host_link_tolerance 0.02
 set host_link_reach 500.0
 set host_link_leaf_cell sg13g2_buf_2
@@ -426,9 +426,9 @@ puts [format "host link clock: west stage on %s with %d delay cells, %.3f ns fro
   [[$root_input getNet] getName] $count $offset]
 
 # east stage: one delay cell in front of its registers on each of their leaf nets, a step at a time, until its
-# earliest register is no more than the tolerance ahead of the lag. on the stage's mean it stopped 0.027 ns behind
-# the mean in a trial of release 1.4, and three bits of host_link_out, on its earliest leaves, missed hold at the
-# route gate by 0.005 ns.
+# earliest register is no more than the tolerance ahead of the lag. with a lag of 0.02 ns on the stage's mean it
+# stopped 0.027 ns behind the mean in a trial of release 1.4 (its earliest register 0.021 ns), and three bits of
+# host_link_out missed hold at the route gate by 0.005 ns, where their nets are kept from repair.
 set east_registers [dict get $host_link_registers east]
 for {set count 0} {[set offset [stage_earliest $east_registers]] < $host_link_lag - $host_link_tolerance} {incr count} {
   if {$count >= 4} {

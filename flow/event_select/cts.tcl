@@ -243,7 +243,7 @@ proc delay_loads {net loads cell name} {
 # enough, with delay cells in front of its root for the rest. the east stage stays on the register tree, and delay
 # cells in front of it on each of its leaf nets move it back.
 set host_link_lead 0.12
-set host_link_lag 0.04
+set host_link_lag 0.06
 set host_link_tolerance 0.02
 set host_link_reach 500.0
 set host_link_leaf_cell sg13g2_buf_2

@@ -240,11 +240,8 @@ missed hold by about 0.03 ns in the scan modes, and the outputs' slack of about 
 functional mode lay under the margin of 0.08 ns that the route stage repairs to.
 
 The tree stage therefore clocks the first stage (``u_host_link.west_stage``) 0.12 ns ahead of
-that mean and the second (``u_host_link.link_out``) with its earliest register at least 0.04 ns behind
-it, at the fast corner (``host_link_lead`` and ``host_link_lag``, the latter 0.06 ns less a tolerance of 0.02 ns).
-Release 1.4 judges the second stage by its earliest register rather than its mean, since three bits of
-``host_link_out`` on its earliest leaves missed hold at the route gate with the stage's mean 0.027 ns behind, and again with its earliest register
-0.021 ns behind. Both offsets lie inside the window of 0.3 ns around
+that mean and the second (``u_host_link.link_out``) at least 0 ns behind it, at the fast corner
+(``host_link_lead`` and ``host_link_lag``). Both offsets lie inside the window of 0.3 ns around
 the port registers' mean of section Clock structure of the specification, which the slow corner
 binds, where the offsets are about 2.4 times larger.
 

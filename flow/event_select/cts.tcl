@@ -45,6 +45,31 @@ foreach inst [dict get $host_link_registers west] {
   [$inst findITerm CLK] disconnect
 }
 
+# each clock mux stands at the centre of the top's registers of its clock, so that the tree's trunk reaches every
+# side alike. placement left clk_core's mux 310 um east of the block's centre in a trial of release 1.4, and the
+# builder's tree came out one level deeper and 0.18 ns later at the slow corner than on a placement 90 um east of it.
+foreach {clock mux} {clk_core u_clk_core_mux.u_cell clk_cfg u_clk_cfg_mux.u_cell} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  set inst [[block] findInst $mux]
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+  puts [format "clock mux: %s at the centre of %d %s registers, (%.1f, %.1f) um" $mux $count $clock \
+    [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+}
+detailed_placement
+
 # trees of clk_core and clk_cfg from their clock muxes, which scan_clk also passes through, clustered for slew and
 # skew alone. the muxes are not copied into the trees, because a copy fed from the port side would escape the
 # balancing of the roots below.

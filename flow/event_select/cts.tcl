@@ -690,8 +690,11 @@ while {abs($offset_error) >= $cfg_tolerance && $balance_count < 40} {
   set last_error $offset_error
   set offset_error [cfg_offset_error]
   if {($offset_error > 0) != ($last_error > 0)} {
-    # the last step went past the offset: it stays only if it came nearer
-    if {abs($offset_error) > abs($last_error)} {
+    # the last step went past the offset, and of the two steps the one that leaves clk_cfg at or behind its offset
+    # stays, since the copies into the engine take their hold from it and the reads the other way have hold to
+    # spare. by the nearer step a trial of release 1.4 kept clk_cfg 0.054 ns behind at the fast corner, and the
+    # global route's hold repair put 260 delay cells on the engine's threshold copies alone.
+    if {$offset_error < 0} {
       dict set roots $early [remove_delay_cell $inst]
       incr balance_count -1
       estimate_parasitics -placement

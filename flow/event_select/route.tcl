@@ -76,14 +76,16 @@ repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_antennas
 
 # detailed routing starts only from a global route with hold met. the global router itself stops the stage when
-# edges stay over capacity, and its summary in the log is read after the stage. host_link_out is left out of the
-# gate: its nets are kept from repair until the eco stage repairs them on the extracted wires, and this timer reads
-# an output's hold against the port budgets' reference up to 0.1 ns below the sign-off (run record Route check,
-# hold in the scan modes). in a trial of release 1.4 three of its bits read -0.004 ns here.
+# edges stay over capacity, and its summary in the log is read after the stage. the host link's ports are left out
+# of the gate: their nets are kept from repair until the eco stage repairs them on the extracted wires, and this
+# timer reads their hold against the port budgets' reference up to 0.1 ns below the sign-off (run record Route
+# check, hold in the scan modes). in trials of release 1.4 three bits of host_link_out read -0.004 ns here, and
+# host_link_in into the first stage -0.046 ns.
 set hold ""
 set port_hold ""
 foreach path [find_timing_paths -path_delay min -group_path_count 400 -sort_by_slack] {
-  if {[string match "host_link_out*" [get_full_name [get_property $path endpoint]]]} {
+  if {[string match "host_link_out*" [get_full_name [get_property $path endpoint]]] ||
+      [string match "host_link_in*" [get_full_name [get_property $path startpoint]]]} {
     if {$port_hold eq ""} {
       set port_hold [get_property $path slack]
     }
@@ -93,10 +95,10 @@ foreach path [find_timing_paths -path_delay min -group_path_count 400 -sort_by_s
   break
 }
 if {$hold eq ""} {
-  error "route gate: no hold path outside host_link_out among the 400 worst"
+  error "route gate: no hold path outside the host link's ports among the 400 worst"
 }
 if {$port_hold ne ""} {
-  puts [format "route gate: host_link_out worst hold %.3f ns, left to the eco stage" $port_hold]
+  puts [format "route gate: host link ports' worst hold %.3f ns, left to the eco stage" $port_hold]
 }
 puts [format "route gate: worst hold %.3f ns" $hold]
 if {$hold < 0} {

@@ -176,3 +176,13 @@ final-top-42,event_select,global route,,,-0.088,0,,,"release 1.4 trial: final-31
 final-top-43,event_select,GDS,0.151,0.000,0.083,0,0,1019163,"release 1.4 trial: feed repeaters at most 600 um apart, stage 0.115 ns ahead; SRAM u_buf0 clocked 0.27 ns after its read-data register, so global route missed setup at its address by 0.22 ns and repair resized 2,341 cells; signed off as signoff-top-18"
 signoff-21,lane_partition,sign-off,0.413,0.000,-0.001,0,0,255023,"trial on final-31: SIGNOFF FAIL, hold -0.0007 ns in both scan modes at fast (u_port.stat_frame_errors[12]: the eco stage read +0.072 on the nominal extraction) and the record check (no recorded rows)"
 final-32,lane_partition,GDS,0.287,0.000,0.051,0,0,255324,"release 1.4 trial: final-31's route with the eco stage on per-corner scaled extraction and a hold margin of 0.05 ns; route check (the sign-off's reading) +0.051 ns hold at fast in every mode, 34 hold buffers"
+signoff-22,lane_partition,sign-off,0.122,0.000,0.036,0,0,250471,"make signoff of release 1.3 from a fresh clone of 2e1a929, 4 threads: SIGNOFF PASS, 30 checks, record compared"
+signoff-top-19,event_select,sign-off,0.252,0.000,0.049,0,0,988570,"the same make signoff: the base top of release 1.3, SIGNOFF PASS, 31 checks"
+signoff-eco-2,event_select_eco,sign-off,0.181,0.000,0.050,0,0,1005678,"the same make signoff: the ECO of release 1.3, SIGNOFF PASS, 32 checks with frozen and record; own checks and both accounts pass, 11 of 11 steps"
+final-top-44,event_select,global route,,,-0.004,0,,,"release 1.4 trial on final-32's views: SRAM feeds with repeaters (u_buf0 now 0.39 ns ahead); the builder's tree one level deeper (9, 1.78 to 1.92 ns at slow); route gate: host_link_out[2], [101], [113] at -0.004 ns"
+final-top-45,event_select,global route,,,-0.004,0,,,"east host-link stage judged by its earliest register at 0.02 ns: the same single step and the same -0.004 ns"
+final-top-46,event_select,global route,,,-0.117,0,,,"east stage at least 0.04 ns behind at its earliest register (0.061): host_link_out hold -0.117 ns at the route gate, the port budgets' reference moving with it; taken back"
+final-top-47,event_select,GDS,0.061,,0.048,0,0,1024586,"route gate leaves host_link_out to the eco stage: routed, but 828 hold cells (the global route's skew 0.339 ns at fast), cell area over the goal, flat insertion 2.878 ns and port registers 0.417 ns from their mean at slow (flow's reading)"
+final-top-48,event_select,global route,,,-0.046,0,,,"clock muxes at the centre of their registers: tree of 8 levels, 1.54 to 1.67 ns at slow; host_link_in into the first stage -0.046 ns at the route gate"
+final-top-49,event_select,GDS,0.061,,0.059,0,0,1026043,"clk_cfg kept at or behind its offset and both host-link ports left to the eco stage: routed, 947 hold cells, over the cell-area goal"
+final-top-50,event_select,GDS,0.122,0.000,0.085,0,0,1014320,"area recovery on setup slack before detailed routing: route check (the sign-off's reading) setup +0.122 ns at slow, hold +0.085 ns at fast; flat insertion 2.648 ns and port offset 0.256 ns at slow in the flow's reading"

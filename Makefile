@@ -456,6 +456,8 @@ $(foreach level,$(LEVELS),$(eval ci_command_signoff-$(level) = signoff run signo
 ci_command_checks = $(MAKE) --no-print-directory -k checks
 ci_command_account = $(MAKE) --no-print-directory $(foreach level,$(LEVELS),-o $(BUILD)/$(level)/final.odb) account
 ci_needs_account := signoff-lane_partition signoff-event_select
+# the own checks read the sign-off runs' netlists and parasitics
+ci_needs_checks := signoff-lane_partition signoff-event_select
 ci_needs_build-views := build-lane_partition
 ci_needs_build-event_select := build-views
 $(foreach level,$(LEVELS),$(eval ci_needs_signoff-$(level) := build-$(level)))

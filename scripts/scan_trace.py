@@ -537,8 +537,9 @@ def main():
     total = sum(chain["length"] for chain in chains)
     print(f"{len(watched)} lane-enable and reset flops on the chains")
     if spares:
-        print(f"{len(spares)} spare flops tied with open outputs, on no chain: "
-              f"{', '.join('.'.join(flop) for flop in spares[:4])}{' and more' if len(spares) > 4 else ''}")
+        print(f"{len(spares)} spare flops tied with open outputs, on no chain")
+        for flop in spares:
+            print(f"spare flop left out: {'.'.join(flop)}")
     print(f"{len(chains)} chains, {total} flops, longest {max(chain['length'] for chain in chains)}")
     print(f"PASS scan trace: {len(chains)} chains, {total} flops, {len(spares)} tied spare flops left out")
 

@@ -124,7 +124,7 @@ check-scan-spare-selftest:
 	@for wiring in tied driven clocked; do $(CHECK_PYTHON) tests/cases/scan_block/add_spare.py $$wiring event_select \
 	  $(SCAN_TOP_NETLIST) $(SELFTEST)/scan_spare_$$wiring.v || exit 1; done
 	$(call run_check,$(call scan_trace,$(SELFTEST)/scan_spare_tied.v,$(SCAN_PARTITION_NETLIST),$(SELFTEST)/scan_spare_tied.json),$(SELFTEST)/scan_spare_tied.log)
-	@grep -q '^1 spare flops tied with open outputs, on no chain: spare_g900_flop_0$$' $(SELFTEST)/scan_spare_tied.log \
+	@grep -q '^spare flop left out: spare_g900_flop_0$$' $(SELFTEST)/scan_spare_tied.log \
 	  || { echo "FAIL self-test: $(SELFTEST)/scan_spare_tied.log does not leave out spare_g900_flop_0" >&2; exit 1; }
 	$(call expect_failure,$(call scan_trace,$(SELFTEST)/scan_spare_driven.v,$(SCAN_PARTITION_NETLIST),$(SELFTEST)/scan_spare_driven.json),$(SELFTEST)/scan_spare_driven.log,on no chain.*first spare_g900_flop_0)
 	$(call expect_failure,$(call scan_trace,$(SELFTEST)/scan_spare_clocked.v,$(SCAN_PARTITION_NETLIST),$(SELFTEST)/scan_spare_clocked.json),$(SELFTEST)/scan_spare_clocked.log,on no chain.*first spare_g900_flop_0)

@@ -450,7 +450,7 @@ $(foreach level,$(LEVELS),$(eval ci_command_build-$(level) = $$(MAKE) --no-print
 ci_command_build-views = $(MAKE) --no-print-directory lane_partition-views
 # SIGNOFF_FLAGS=--record writes the figures of a release candidate into runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# steps of make signoff side by side: with 2, the partition's and the top's sign-off run together
+# steps of make signoff side by side: with 2, the top's build runs beside the partition's sign-off
 SIGNOFF_JOBS ?= 1
 $(foreach level,$(LEVELS),$(eval ci_command_signoff-$(level) = signoff run signoff/$(level).toml $$(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(level)))
 ci_command_checks = $(MAKE) --no-print-directory -k checks
@@ -461,6 +461,8 @@ ci_needs_checks := signoff-lane_partition signoff-event_select
 ci_needs_build-views := build-lane_partition
 ci_needs_build-event_select := build-views
 $(foreach level,$(LEVELS),$(eval ci_needs_signoff-$(level) := build-$(level)))
+# the top's sign-off reads the partition's judged layout from the partition's own run, so it starts after that run
+ci_needs_signoff-event_select += signoff-lane_partition
 
 define ci_step
 .PHONY: ci-step-$(1)

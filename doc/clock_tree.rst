@@ -362,5 +362,5 @@ Release 1.4 builds the tree again on the merged netlist. Each clock mux stands a
 clock's registers before the build, the SRAMs far from a tree net in their window take repeaters,
 and the west host-link stage takes a feed of its own from the mux (section Host link). The top's
 tree has 10 to 11 levels from the clk_core mux against 8 to 11, for the balance buffers in front of
-its own branch, and 66 fewer buffers; the flat skew of clk_core is 0.436 ns at the slow corner,
+its own branch, and 66 fewer buffers than in release 1.3; the flat skew of clk_core is 0.436 ns at the slow corner,
 against 0.561 ns in release 1.2.1 and 0.791 ns in release 1.3.

@@ -186,3 +186,11 @@ final-top-47,event_select,GDS,0.061,,0.048,0,0,1024586,"route gate leaves host_l
 final-top-48,event_select,global route,,,-0.046,0,,,"clock muxes at the centre of their registers: tree of 8 levels, 1.54 to 1.67 ns at slow; host_link_in into the first stage -0.046 ns at the route gate"
 final-top-49,event_select,GDS,0.061,,0.059,0,0,1026043,"clk_cfg kept at or behind its offset and both host-link ports left to the eco stage: routed, 947 hold cells, over the cell-area goal"
 final-top-50,event_select,GDS,0.122,0.000,0.085,0,0,1014320,"area recovery on setup slack before detailed routing: route check (the sign-off's reading) setup +0.122 ns at slow, hold +0.085 ns at fast; flat insertion 2.648 ns and port offset 0.256 ns at slow in the flow's reading"
+final-33,lane_partition,GDS,0.287,0.000,0.051,0,0,255324,"release 1.4 make signoff from a fresh clone of 3e33780: DEF byte for byte final-32's"
+final-top-51,event_select,GDS,0.122,0.000,0.085,0,0,1014320,"the same make signoff: DEF byte for byte final-top-50's; 54 views, model comparison 0.052 / 0.025 ns, stricter antenna deck 0 markers"
+signoff-23,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"release 1.4 make signoff of 3e33780 with --record: SIGNOFF PASS, 29 checks; 8.93 mW, clock 2.08 mW, IR 0.054 %; mutants 96.7/95 %"
+signoff-top-20,event_select,sign-off,0.122,0.000,0.085,0,8192,1014320,"the same make signoff: SIGNOFF FAIL on drc (8,192 metal1_pin_Offgrid markers inside the partitions' SRAMs) and lvs (partition not yet signed off), because the run started beside the partition's; every other check passed; 70.99 mW, clock 6.57 mW"
+release-9,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"signoff --release on final-33 in the clone beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 27.9 min"
+release-top-6,event_select,sign-off,0.122,0.000,0.085,0,0,1014320,"signoff --release on final-top-51 after signoff-23: SIGNOFF PASS, 32 checks, lock, record, levels, goals and faults compared, 36.2 min"
+ci-14a,both,CI,,,,,,,"CI on 3e33780 (no home folder, fresh clone): 20 of 22 steps; the route check's and the scan trace's spare self-tests expected the spare count of a layout without groups"
+ci-14b,both,CI,,,,,,,"CI on 075fb1b: 22 of 22 steps in 28 min"

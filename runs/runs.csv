@@ -194,3 +194,7 @@ release-9,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"signoff --releas
 release-top-6,event_select,sign-off,0.122,0.000,0.085,0,0,1014320,"signoff --release on final-top-51 after signoff-23: SIGNOFF PASS, 32 checks, lock, record, levels, goals and faults compared, 36.2 min"
 ci-14a,both,CI,,,,,,,"CI on 3e33780 (no home folder, fresh clone): 20 of 22 steps; the route check's and the scan trace's spare self-tests expected the spare count of a layout without groups"
 ci-14b,both,CI,,,,,,,"CI on 075fb1b: 22 of 22 steps in 28 min"
+final-34,lane_partition,GDS,0.287,0.000,0.051,0,0,255324,"release 1.4 make signoff from a fresh clone of 585b982: DEF byte for byte final-33's"
+final-top-52,event_select,GDS,0.122,0.000,0.085,0,0,1014320,"the same make signoff: DEF byte for byte final-top-51's"
+signoff-24,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"release 1.4 make signoff of 585b982 with --record: SIGNOFF PASS, 29 checks, the figures of signoff-23"
+signoff-top-21,event_select,sign-off,0.122,0.000,0.085,0,0,1014320,"the same make signoff, after the partition's run: SIGNOFF PASS, 31 checks; own checks and account pass, 7 of 7 steps in 69 min 43 s; flat setup +0.123, flat hold +0.079 (func) and +0.023 ns (scan) at fast; flat skew 0.436 ns, insertion 2.572 ns at slow"

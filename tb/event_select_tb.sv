@@ -604,7 +604,7 @@ module event_select_tb;
     if (resp != RESP_OKAY)
       bench_error($sformatf("write %h to %h: response %b", data, address, resp));
     else if (is_condition(address))
-      shadow.write(address, data, strobe);
+      shadow.write({address[11:2], 2'b00}, data, strobe);
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data, output bit ok);
@@ -1170,6 +1170,27 @@ module event_select_tb;
     reg_check(REG_LANE_ENABLE, 32'h0);
     reg_write(REG_COMMIT, 32'h0);
     reg_check(REG_COMMIT, 32'h0);
+
+    // address bits 1 and 0 are ignored
+    for (int offset = 1; offset < 4; offset++) begin
+      reg_check(REG_ID + 12'(offset), BLOCK_ID);
+      reg_check(12'h120 + 12'(offset), 32'hFF34_FF78);
+      axil_read(12'h014 + 12'(offset), value, resp, ok);
+      if (ok && (resp != RESP_SLVERR || value != '0))
+        bench_error($sformatf("read of unmapped %h: %h response %b", 12'h014 + 12'(offset), value, resp));
+      axil_write(REG_ID + 12'(offset), 32'h5A5A_5A5A, 4'hF, resp, ok);
+      if (ok && resp != RESP_SLVERR)
+        bench_error($sformatf("write to read-only %h: response %b", REG_ID + 12'(offset), resp));
+    end
+    reg_write(REG_LANE_ENABLE + 12'h1, 32'h0000_000F);
+    reg_check(REG_LANE_ENABLE, 32'h0000_000F);
+    reg_write(REG_LANE_ENABLE + 12'h3, 32'h0000_0000);
+    reg_check(REG_LANE_ENABLE, 32'h0000_0000);
+    reg_write(12'h159, 32'h8000_0021);
+    reg_check(12'h158, 32'h8000_0021);
+    reg_write(12'h15A, 32'h0000_0000);
+    reg_check(12'h158, 32'h0000_0000);
+
     write_condition(2, '0, '0, 0);
   endtask
 

@@ -61,7 +61,6 @@ module config_regs
   // write address and data
   logic                          aw_held;
   logic [WORD_INDEX_WIDTH-1:0]   aw_index;
-  logic                          aw_unaligned;
   logic                          w_held;
   logic [AXIL_DATA_WIDTH-1:0]    w_data;
   logic [STROBES-1:0]            w_strobe;
@@ -74,7 +73,6 @@ module config_regs
     if (!rst_n) begin
       aw_held <= 1'b0;
       aw_index <= '0;
-      aw_unaligned <= 1'b0;
       w_held <= 1'b0;
       w_data <= '0;
       w_strobe <= '0;
@@ -82,7 +80,6 @@ module config_regs
       if (axil_awvalid && axil_awready) begin
         aw_held <= 1'b1;
         aw_index <= axil_awaddr[AXIL_ADDRESS_WIDTH-1:2];
-        aw_unaligned <= axil_awaddr[1:0] != 2'd0;
       end else if (write_execute) begin
         aw_held <= 1'b0;
       end
@@ -117,9 +114,9 @@ module config_regs
     end
   end
 
-  assign write_lane_enable = ~aw_unaligned & aw_index == WORD_INDEX_WIDTH'('h008 >> 2);
-  assign write_commit = ~aw_unaligned & aw_index == WORD_INDEX_WIDTH'('h00C >> 2);
-  assign write_mapped = ~aw_unaligned & (write_lane_enable | write_commit | (write_is_condition & (write_field != 2'd3)));
+  assign write_lane_enable = aw_index == WORD_INDEX_WIDTH'('h008 >> 2);
+  assign write_commit = aw_index == WORD_INDEX_WIDTH'('h00C >> 2);
+  assign write_mapped = write_lane_enable | write_commit | (write_is_condition & (write_field != 2'd3));
 
   // condition writes wait while a commit is pending
   assign write_execute = aw_held & w_held & ~axil_bvalid & ~(write_is_condition & commit_pending);
@@ -193,7 +190,7 @@ module config_regs
     logic                       active_enable_held;
     logic                       active_veto_held;
 
-    assign write_here = write_execute & ~aw_unaligned & write_is_condition & (write_condition == 5'(c));
+    assign write_here = write_execute & write_is_condition & (write_condition == 5'(c));
 
     // one clock gate per written byte, so the strobes need no merge
     for (genvar m = 0; m < MASK_WIDTH / 8; m++) begin : g_mask_byte
@@ -286,7 +283,6 @@ module config_regs
   // read address
   logic                        ar_held;
   logic [WORD_INDEX_WIDTH-1:0] ar_index;
-  logic                        ar_unaligned;
 
   assign axil_arready = accept & ~ar_held & ~axil_rvalid;
 
@@ -294,11 +290,9 @@ module config_regs
     if (!rst_n) begin
       ar_held <= 1'b0;
       ar_index <= '0;
-      ar_unaligned <= 1'b0;
     end else if (axil_arvalid && axil_arready) begin
       ar_held <= 1'b1;
       ar_index <= axil_araddr[AXIL_ADDRESS_WIDTH-1:2];
-      ar_unaligned <= axil_araddr[1:0] != 2'd0;
     end else begin
       ar_held <= 1'b0;
     end
@@ -355,8 +349,8 @@ module config_regs
       read_error <= 1'b0;
     end else if (ar_held) begin
       axil_rvalid <= 1'b1;
-      axil_rdata <= (read_mapped & ~ar_unaligned) ? read_value : '0;
-      read_error <= ~read_mapped | ar_unaligned;
+      axil_rdata <= read_mapped ? read_value : '0;
+      read_error <= ~read_mapped;
     end else if (axil_rready) begin
       axil_rvalid <= 1'b0;
     end

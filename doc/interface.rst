@@ -236,7 +236,7 @@ high on one half only    frame error, word dropped and counted
      - [15:0] slice number, with bits 29 to 16 ignored
    * - 00, 11
      - idle, reserved
-     - ignored and counted as idle words
+     - counted as idle words, and take no FIFO entry
 
 An end-of-slice word closes the lane's current slice. The hits between two
 end-of-slice words belongs to the slice that the second one names.
@@ -332,8 +332,8 @@ write response waits, and ``axil_arready`` whenever it holds no read address
 and no read data waits, so a transfer offered to an idle slave is accepted on
 the first clk_cfg edge at which it is valid.
 
-``axil_wstrb`` is honoured per byte, and a write with no strobe set changes
-nothing and is answered OKAY. Fields not listed read as zero and ignore
+``axil_wstrb`` is honoured per byte, and a write with no strobe set to a
+writable register changes nothing and is answered OKAY. Fields not listed read as zero and ignore
 writes. An unmapped address, or a write to a read-only register, is answered
 SLVERR (10) and changes nothing, and such a read returns zero. All other
 accesses are answered OKAY (00).
@@ -383,12 +383,14 @@ Register map
      - SLICES_DECIDED
      - RO
      - 0
-     - slices decided, 32 bits, wrapping
+     - slices decided, 32 bits, wrapping. A selected slice is counted when
+       its copy starts.
    * - 0x024
      - SLICES_SELECTED
      - RO
      - 0
-     - slices selected, 32 bits, wrapping
+     - slices selected, 32 bits, wrapping. A selected slice is counted when
+       its copy starts.
    * - 0x028
      - HALVES_RELEASED
      - RO
@@ -450,7 +452,9 @@ Conditions
 ----------
 
 For each slice the engine counts, for each region of each lane taking part,
-the channels that have at least one hit in the slice. The count of
+the channels that have at least one hit in the slice. A hit dropped for
+want of a slot sets no bit, so the counts are those of the stored hits. The
+count of
 condition c is the sum of the region counts that its mask selects, which
 never exceeds 2,048 and is held in 12 bits. The result of condition c is
 its enable and (count >= threshold). With every veto bit 0 the slice is
@@ -526,7 +530,8 @@ Alignment and start
 ~~~~~~~~~~~~~~~~~~~
 
 After its reset a lane discards its words up to its first end-of-slice
-word. That word closes an empty half, which is released at once without
+word. Idle words and frame errors among them are counted, and the discarded
+hits are counted in no counter. That word closes an empty half, which is released at once without
 evaluation, and the lane is then aligned (STATUS bits 3 to 0).
 
 After a core reset, and whenever it returns to its reset state, the
@@ -582,8 +587,8 @@ d      Handling
        counted in HALVES_RELEASED
 0      the lane's part of slice N, queued, N becomes m + 1
 > 0    the lane's parts of N to m - 1 are missing, each counted in
-       PARTS_MISSING and treated as closed empty with the missing flag,
-       then m is queued as above
+       PARTS_MISSING when its slice is decided and treated as closed empty
+       with the missing flag, then m is queued as above
 =====  =================================================================
 
 The sequencer queues up to four closes per lane, and a missing part takes no
@@ -1029,7 +1034,8 @@ Where requests meet
    * - write to a condition register while a commit is pending
      - The write is held with ``axil_bvalid`` low until the commit has been
        applied, and then goes into the shadow set. The commit copies the
-       shadow set as it was before the write.
+       shadow set as it was before the write. A read of that register while
+       the write is held returns the value before the write.
    * - any write behind a held write
      - It waits, because one write is in flight at a time. Reads go on.
    * - COMMIT written while a commit is pending

@@ -1,0 +1,1 @@
+eco/veto_read_patch.sv

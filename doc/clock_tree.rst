@@ -278,12 +278,12 @@ Configuration clock
 -------------------
 
 Most paths from ``clk_cfg`` into ``clk_core`` are register copies of the configuration into the
-engine with no logic between, and their hold at the fast corner is what the offset between the
-two trees serves. The offset is therefore set at the fast corner: ``clk_cfg``'s mean arrival lies
-0.08 ns behind ``clk_core``'s, within 0.02 ns or at the nearer of the last two buffer steps
-(``cfg_offset``). In release 1.1 it was set to 0.10 ns at the slow corner, which came out at 0.025 ns
-at the fast corner on final-top-24 and 0.01 to 0.03 ns on the first builds of the new outline,
-where the copies took 485, 441 and 529 hold cells (final-top-24 to final-top-26).
+engine with no logic between, and their hold at the fast corner is what the offset between the two
+trees serves. The offset is therefore set at the fast corner: ``clk_cfg``'s mean arrival lies 0.18
+ns behind ``clk_core``'s, within 0.02 ns or at the nearer of the last two buffer steps
+(``cfg_offset``). That is 0.1 ns more than the copies' hold needs with the two clocks aligned at the
+pins, because the constraints carry the chip's misalignment of up to 0.1 ns in either direction. The
+paths the other way are status reads through the AXI4-Lite read mux, which have hold to spare.
 
 In the scan modes ``scan_clk`` reaches both trees through the muxes' scan inputs. Their delay
 cells, which bring the partitions' ``clk_core`` pins into their budget, now form one chain in front

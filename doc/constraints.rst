@@ -86,10 +86,21 @@ clk_core and clk_cfg
 --------------------
 
 The two clocks come edge aligned from the chip clock unit and are timed as one synchronous pair, with no clock groups
-and no exceptions between them. A path between them has one ``clk_core`` period, less the uncertainty of the
-capturing clock, so the configuration registers that feed ``clk_core`` logic and the status registers read on
-``clk_cfg`` are designed to that period. The ``clk_cfg`` tree must be balanced to the ``clk_core`` tree, since their
-skew counts against these paths like any other skew.
+and no exceptions between them. The integration notes allow the chip to deliver ``clk_cfg`` up to 0.1 ns before or
+after ``clk_core`` at the pins, so the inter-clock uncertainty of every path between them is the capturing clock's
+own plus 0.1 ns, in both directions and for setup and hold alike.
+
+==================================  ==========  =========
+Path                                Setup (ns)  Hold (ns)
+==================================  ==========  =========
+``clk_cfg`` to ``clk_core``         0.3         0.15
+``clk_core`` to ``clk_cfg``         0.5         0.15
+==================================  ==========  =========
+
+A path between them has one ``clk_core`` period, less that uncertainty, so the configuration registers that feed
+``clk_core`` logic and the status registers read on ``clk_cfg`` are designed to that period. The ``clk_cfg`` tree must
+be balanced to the ``clk_core`` tree, since their skew counts against these paths like any other skew. The scan
+modes run every domain on ``scan_clk`` and carry no such term.
 
 Lane window
 -----------

@@ -7,6 +7,12 @@ set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.4 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
+# the chip may deliver clk_cfg up to 0.1 ns before or after clk_core at the pins, so every path between the two
+# carries that on top of its capturing clock's uncertainty, for setup and hold alike
+set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -setup 0.3
+set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -hold 0.15
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -setup 0.5
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -hold 0.15
 
 # lclk0 to lclk3
 # each lane clock only reaches its own partition, whose model holds the crossings into clk_core

@@ -657,9 +657,10 @@ while {$branch_count < 40} {
 # arrival lies the offset behind clk_core's at the fast corner, within the tolerance, or at the nearer of the last
 # two steps once the order turns. most paths from clk_cfg into clk_core are register copies of the configuration
 # into the engine, with no logic between, whose hold at the fast corner the offset keeps (Clock tree, section
-# Configuration clock). the paths the other way are status reads through the AXI4-Lite read mux, with hold to
-# spare, and setup keeps about 0.8 ns both ways.
-set cfg_offset 0.08
+# Configuration clock). the constraints give those paths 0.1 ns more hold uncertainty for the misalignment that the
+# chip may bring, so the offset is 0.1 ns more than the 0.08 ns that the copies' hold took without it. the paths the
+# other way are status reads through the AXI4-Lite read mux, with hold to spare.
+set cfg_offset 0.18
 set cfg_tolerance 0.02
 set roots [dict create]
 foreach clock {clk_core clk_cfg} mux {u_clk_core_mux.u_cell u_clk_cfg_mux.u_cell} {

@@ -2,11 +2,13 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_sync_out
 );
 
   logic first_stage;
   logic second_stage;
+  logic timed_stage;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -18,7 +20,13 @@ module reset_sync (
     end
   end
 
+  // no clear, so the assertion leaves this flop on a clock edge and it releases with the second stage
+  always_ff @(posedge clk) begin
+    timed_stage <= first_stage;
+  end
+
   // scan bypass
   assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+  assign rst_n_sync_out = scan_mode ? rst_n_in : timed_stage;
 
 endmodule

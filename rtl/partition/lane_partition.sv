@@ -109,10 +109,11 @@ module lane_partition
   assign lane_rst_n = scan_mode ? rst_core_n : lane_active;
 
   reset_sync u_lane_reset_sync (
-    .clk       (lane_clk),
-    .rst_n_in  (lane_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (lane_clk_rst_n)
+    .clk            (lane_clk),
+    .rst_n_in       (lane_rst_n),
+    .scan_mode      (scan_mode),
+    .rst_n_out      (lane_clk_rst_n),
+    .rst_n_sync_out ()
   );
 
   lane_receiver u_receiver (

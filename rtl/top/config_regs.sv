@@ -4,7 +4,7 @@ module config_regs
   input  logic                                        clk,
   input  logic                                        rst_n,
   input  logic                                        scan_enable,
-  input  logic                                        core_in_reset,
+  input  logic                                        core_rst_n,
 
   input  logic [AXIL_ADDRESS_WIDTH-1:0]               axil_awaddr,
   input  logic                                        axil_awvalid,
@@ -53,9 +53,9 @@ module config_regs
   // every register here takes its reset on a clock edge, so that a configuration reset reaches the core timed
   logic accept;
 
-  // the core reset flag is sampled here first, because the ready outputs leave no time for a core path
+  // the core reset is sampled here first, because the ready outputs leave no time for a core path
   always_ff @(posedge clk) begin
-    accept <= rst_n & ~core_in_reset;
+    accept <= rst_n & core_rst_n;
   end
 
   // write address and data
@@ -146,8 +146,8 @@ module config_regs
     end
   end
 
-  // commit request
-  assign commit_apply = commit_pending & commit_grant;
+  // commit request, with the grant ignored while the core is in reset for the same reason as the core reads below
+  assign commit_apply = commit_pending & commit_grant & core_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +310,7 @@ module config_regs
       WORD_INDEX_WIDTH'('h004 >> 2): read_value = {13'd0, 3'(LANES), 3'd0, 5'(CONDITIONS), 3'd0, 5'(REGIONS)};
       WORD_INDEX_WIDTH'('h008 >> 2): read_value = {28'd0, lane_enable};
       WORD_INDEX_WIDTH'('h00C >> 2): read_value = {31'd0, commit_pending};
-      WORD_INDEX_WIDTH'('h010 >> 2): read_value = {next_expected, 10'd0, core_in_reset, sequencer_running, lanes_aligned};
+      WORD_INDEX_WIDTH'('h010 >> 2): read_value = {next_expected, 10'd0, ~core_rst_n, sequencer_running, lanes_aligned};
       WORD_INDEX_WIDTH'('h020 >> 2): read_value = slices_decided;
       WORD_INDEX_WIDTH'('h024 >> 2): read_value = slices_selected;
       WORD_INDEX_WIDTH'('h028 >> 2): read_value = halves_released;
@@ -340,7 +340,13 @@ module config_regs
     end
   end
 
+  // status and counters of the core read as zero while the core reset is asserted. registers without the
+  // asynchronous reset can take a partial value on the clk_core edge that first samples the fall, but the core
+  // reset here leaves the synchronizer on that edge too, because the fall reaches its first stage sooner.
+  logic read_from_core;
   logic read_error;
+
+  assign read_from_core = ar_index >= WORD_INDEX_WIDTH'('h010 >> 2) && ar_index < WORD_INDEX_WIDTH'(CONDITION_BASE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,7 +355,7 @@ module config_regs
       read_error <= 1'b0;
     end else if (ar_held) begin
       axil_rvalid <= 1'b1;
-      axil_rdata <= read_mapped ? read_value : '0;
+      axil_rdata <= (read_mapped && (core_rst_n || !read_from_core)) ? read_value : '0;
       read_error <= ~read_mapped;
     end else if (axil_rready) begin
       axil_rvalid <= 1'b0;

@@ -72,23 +72,26 @@ module event_select
 
   // resets
   logic       core_rst_n;
-  logic       cfg_rst_n;
+  logic       core_sync_rst_n;
+  logic       cfg_sync_rst_n;
   logic [1:0] partition_reset_pipe;
   logic       partition_rst_n;
-  logic       core_in_reset;
 
   reset_sync u_rst_core_sync (
-    .clk       (core_clk),
-    .rst_n_in  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .clk            (core_clk),
+    .rst_n_in       (rst_core_n),
+    .scan_mode      (scan_mode),
+    .rst_n_out      (core_rst_n),
+    .rst_n_sync_out (core_sync_rst_n)
   );
 
+  // every configuration register takes its reset on a clock edge, so the asynchronous output is not used
   reset_sync u_rst_cfg_sync (
-    .clk       (cfg_clk),
-    .rst_n_in  (rst_cfg_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (cfg_rst_n)
+    .clk            (cfg_clk),
+    .rst_n_in       (rst_cfg_n),
+    .scan_mode      (scan_mode),
+    .rst_n_out      (),
+    .rst_n_sync_out (cfg_sync_rst_n)
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -101,11 +104,6 @@ module event_select
 
   // scan shift must not reset the partitions from a pipeline flop
   assign partition_rst_n = scan_mode ? rst_core_n : partition_reset_pipe[1];
-
-  // read by the configuration clock, so it takes the reset as data
-  always_ff @(posedge core_clk) begin
-    core_in_reset <= ~core_rst_n;
-  end
 
   // partition buses
   logic [LANES-1:0]                          lane_clock;
@@ -390,7 +388,7 @@ module event_select
       end
     end
 
-    // status counters are read by the configuration clock, so they carry no core reset
+    // no reset, because the partition clears the counters and the configuration reads them as zero during a core reset
     for (genvar i = 0; i < 7; i++) begin : g_stat
       if (i == 4 && REGIONS >= REGION_SPAN) begin : g_no_region_drops
         // with every region of the channel field built the partition ties this counter to zero
@@ -462,9 +460,9 @@ module event_select
 
   config_regs u_cfg (
     .clk               (cfg_clk),
-    .rst_n             (cfg_rst_n),
+    .rst_n             (cfg_sync_rst_n),
     .scan_enable       (scan_enable),
-    .core_in_reset     (core_in_reset),
+    .core_rst_n        (core_sync_rst_n),
     .axil_awaddr       (axil_awaddr),
     .axil_awvalid      (axil_awvalid),
     .axil_awready      (axil_awready),
@@ -521,6 +519,7 @@ module event_select
   slice_sequencer u_seq (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .sync_rst_n        (core_sync_rst_n),
     .scan_enable       (scan_enable),
     .lane_enable       (lane_enable),
     .close_valid       (close_valid),

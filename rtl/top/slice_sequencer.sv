@@ -3,6 +3,7 @@ module slice_sequencer
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  sync_rst_n,
   input  logic                                  scan_enable,
   input  logic [LANES-1:0]                      lane_enable,
 
@@ -466,7 +467,7 @@ module slice_sequencer
   logic [2:0] counted_dropped;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       counted_decide <= 1'b0;
       counted_select <= 1'b0;
       counted_veto <= 1'b0;
@@ -486,7 +487,7 @@ module slice_sequencer
 
   // status read by the configuration clock, so it takes the reset on a clock edge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!sync_rst_n) begin
       running <= 1'b0;
       expected <= '0;
       aligned <= '0;

@@ -85,8 +85,9 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -max 1.5 [get_ports {scan_out[*]}]
 
 # resets
-# both resets are asynchronous at the port and only reach reset synchronizers, so their paths are bounded to one
-# period of the faster clock instead of timed against a clock edge
+# both resets are asynchronous at the port and reach only the clear pins of their synchronizers, so their paths are
+# bounded to one period of the faster clock instead of timed against a clock edge. the registers with a synchronous
+# reset take it from a synchronizer flop without a clear, an ordinary path of their clock.
 set_max_delay -from [get_ports {rst_core_n rst_cfg_n}] -ignore_clock_latency 6.6665
 # an asynchronous port has no hold relation
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

@@ -537,7 +537,7 @@ class es_model;
       lane_enable(k, 0, 0);
     sets.push_back(zero);
     set_from.push_back($realtime);
-    set_latest.push_back($realtime + 40.0);
+    set_latest.push_back($realtime + 53.3);
   endfunction
 
   function void commit_begin(es_condition_set set);

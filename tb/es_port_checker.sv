@@ -90,13 +90,24 @@ module es_port_checker (
       failures++;
     end
 
+  // the counters hold the edges before this one, so 2 is edge 3 after the fall
   property no_accept_in_reset;
     @(posedge clk_cfg) disable iff (!armed)
-      (cfg_reset_cycles >= 2 || core_reset_cfg_cycles >= 3) |-> !axil_awready && !axil_wready && !axil_arready;
+      (cfg_reset_cycles >= 2 || core_reset_cfg_cycles >= 2) |-> !axil_awready && !axil_wready && !axil_arready;
   endproperty
   assert property (no_accept_in_reset)
     else begin
       $error("AXI4-Lite ready high during reset");
+      failures++;
+    end
+
+  property no_response_in_reset;
+    @(posedge clk_cfg) disable iff (!armed)
+      (cfg_reset_cycles >= 2) |-> !axil_bvalid && !axil_rvalid;
+  endproperty
+  assert property (no_response_in_reset)
+    else begin
+      $error("AXI4-Lite response valid during configuration reset");
       failures++;
     end
 

@@ -855,7 +855,7 @@
 
   // reset minimums, each counted in edges of its own clock with the port low
   localparam int CORE_RESET_MIN = 6;
-  localparam int CFG_RESET_MIN = 2;
+  localparam int CFG_RESET_MIN = 3;
 
   // edges since a reset port fell, counted on the falling clk_core edge before each rising edge
   int review_core_edges;
@@ -886,9 +886,9 @@
       review_cfg_edges_core = rst_core_n ? 0 : review_cfg_edges_core + 1;
       handshake = (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready);
       if (review_edge_checks && armed) begin
-        if (handshake && review_cfg_edges_cfg >= 2)
+        if (handshake && review_cfg_edges_cfg >= 3)
           bench_error($sformatf("AXI4-Lite transfer accepted on clk_cfg edge %0d after rst_cfg_n fell", review_cfg_edges_cfg));
-        if ((axil_bvalid || axil_rvalid) && review_cfg_edges_cfg >= 2)
+        if ((axil_bvalid || axil_rvalid) && review_cfg_edges_cfg >= 3)
           bench_error($sformatf("AXI4-Lite response valid on clk_cfg edge %0d after rst_cfg_n fell", review_cfg_edges_cfg));
         if (handshake && review_cfg_edges_core >= 3)
           bench_error($sformatf("AXI4-Lite transfer accepted on clk_cfg edge %0d after rst_core_n fell", review_cfg_edges_core));
@@ -987,11 +987,9 @@
     bit accepted = 0;
     bit in_reset = 0;
     bit answered = 0;
+    logic [31:0] data = '0;
     int index = 0;
-    realtime fall_time;
-    realtime accept_time;
     @(posedge clk_cfg);
-    fall_time = $realtime + drive_delay + fall_offset * period_ns;
     fork
       begin
         #(drive_delay + fall_offset * period_ns);
@@ -1029,12 +1027,13 @@
           cfg_sample();
           take_address = axil_arvalid && axil_arready;
           low = configuration ? !rst_cfg_n : !rst_core_n;
-          if (axil_rvalid && accepted)
+          if (axil_rvalid && accepted) begin
             answered = 1;
+            data = axil_rdata;
+          end
           @(posedge clk_cfg);
           if (take_address) begin
             accepted = 1;
-            accept_time = $realtime;
             in_reset = low;
             index = low ? review_handshake_index : 0;
           end
@@ -1050,11 +1049,15 @@
              configuration ? "configuration" : "core", fall_offset,
              in_reset ? $sformatf("accepted on clk_cfg edge %0d after the fall", index) : "accepted outside the reset",
              answered ? "answered" : "not answered");
-    // a configuration reset abandons a read accepted on the edge before its fall or on the first after it
+    // a configuration reset abandons a read accepted on the first or second edge after its fall, and one
+    // accepted before it is answered on the second edge at the latest
     if (!accepted)
       bench_error("held read never accepted");
-    else if (!answered && !(configuration && (in_reset || fall_time - accept_time < 2.0 * period_ns)))
+    else if (!answered && !(configuration && in_reset))
       bench_error($sformatf("held read accepted on edge %0d got no response", index));
+    // the answer to a read taken in a core reset comes after the reset has reached the slave, so it is zero
+    else if (!configuration && in_reset && data != '0)
+      bench_error($sformatf("held read accepted on edge %0d of the core reset returned %h", index, data));
     #(20 * period_ns);
   endtask
 
@@ -1070,6 +1073,8 @@
       review_held_read(REG_ID, offset, 1);
     if (review_late_handshakes[1] == seen_before[1])
       bench_error("no AXI4-Lite transfer was accepted on the first clk_cfg edge of a configuration reset");
+    if (review_late_handshakes[2] == seen_before[2])
+      bench_error("no AXI4-Lite transfer was accepted on the second clk_cfg edge of a configuration reset");
     load_conditions(0);
     commit();
     set_lanes(4'hF);

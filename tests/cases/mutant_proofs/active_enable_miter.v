@@ -7,7 +7,7 @@ module active_enable_miter (
   input rst_cfg_n,
   input evaluate,
   input scan_enable,
-  input core_in_reset,
+  input core_rst_n,
   input [11:0] axil_awaddr,
   input axil_awvalid,
   input [31:0] axil_wdata,
@@ -42,10 +42,11 @@ module active_enable_miter (
   wire cfg_rst_n;
 
   reset_sync u_rst_cfg_sync (
-    .clk       (clk_cfg),
-    .rst_n_in  (rst_cfg_n),
-    .scan_mode (1'b0),
-    .rst_n_out (cfg_rst_n)
+    .clk            (clk_cfg),
+    .rst_n_in       (rst_cfg_n),
+    .scan_mode      (1'b0),
+    .rst_n_out      (),
+    .rst_n_sync_out (cfg_rst_n)
   );
 
   wire reference_axil_awready;
@@ -84,7 +85,7 @@ module active_enable_miter (
     .clk               (clk_cfg),
     .rst_n             (cfg_rst_n),
     .scan_enable       (scan_enable),
-    .core_in_reset     (core_in_reset),
+    .core_rst_n        (core_rst_n),
     .axil_awaddr       (axil_awaddr),
     .axil_awvalid      (axil_awvalid),
     .axil_awready      (reference_axil_awready),
@@ -126,7 +127,7 @@ module active_enable_miter (
     .clk               (clk_cfg),
     .rst_n             (cfg_rst_n),
     .scan_enable       (scan_enable),
-    .core_in_reset     (core_in_reset),
+    .core_rst_n        (core_rst_n),
     .axil_awaddr       (axil_awaddr),
     .axil_awvalid      (axil_awvalid),
     .axil_awready      (mutant_axil_awready),

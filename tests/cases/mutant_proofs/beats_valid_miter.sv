@@ -53,10 +53,11 @@ module beats_valid_miter
   );
 
   reset_sync u_rst_core_sync (
-    .clk       (core_clk),
-    .rst_n_in  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .clk            (core_clk),
+    .rst_n_in       (rst_core_n),
+    .scan_mode      (scan_mode),
+    .rst_n_out      (core_rst_n),
+    .rst_n_sync_out ()
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -25,10 +25,11 @@ module fall_frame_miter
   );
 
   reset_sync u_lane_reset_sync (
-    .clk       (lane_clk),
-    .rst_n_in  (lane_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (lane_clk_rst_n)
+    .clk            (lane_clk),
+    .rst_n_in       (lane_rst_n),
+    .scan_mode      (scan_mode),
+    .rst_n_out      (lane_clk_rst_n),
+    .rst_n_sync_out ()
   );
 
   logic                  reference_valid;

@@ -250,7 +250,7 @@ yet settled.
      - medium
      - The minimums are derived from what each reset clears and the edges on
        which its ports stop (specification, section Reset lengths): ``rst_core_n``
-       6 clk_core cycles, ``rst_cfg_n`` 2 clk_cfg cycles and a lane enable cleared
+       6 clk_core cycles, ``rst_cfg_n`` 3 clk_cfg cycles and a lane enable cleared
        for 1 clk_cfg cycle, which every pair of writes exceeds. The core reset
        then holds each lane reset for at least 10 clk_core cycles.
      - test=reset_edges, each reset at exactly its minimum, alone and
@@ -262,15 +262,16 @@ yet settled.
        port falls, so a beat or an AXI4-Lite transfer can still complete in
        those two edges.
      - medium
-     - The synchronizers assert as the port falls, and the registers between
-       the domains take the reset on the next edge. The interface gives the
-       edge on which each port stops: AXI4-Lite on clk_cfg edge 3 after
-       ``rst_core_n`` falls and edge 2 after ``rst_cfg_n`` falls, the stream and the
-       lanes at the fall. The minimums count these edges.
+     - The synchronizers' asynchronous outputs assert as the port falls, and
+       the registers between the domains take the reset from their timed
+       outputs on the second edge. The interface gives the edge on which each
+       port stops: AXI4-Lite on clk_cfg edge 3 after ``rst_core_n`` falls and
+       edge 3 after ``rst_cfg_n`` falls, the stream and the lanes at the fall.
+       The minimums count these edges.
      - test=reset_edges, reads held across each reset falling in each clk_core
        cycle around their handshake (answered on edge 1 or 2 of the core reset,
-       abandoned on edge 1 of the configuration reset, none later) and the core
-       reset in each cycle after a packet starts, which pass
+       abandoned on edge 1 or 2 of the configuration reset, none later) and the
+       core reset in each cycle after a packet starts, which pass
    * - C8
      - A lane's last close of a run is dropped at a full queue and the front
        ends go idle, so the slice waits for that lane's next close, which

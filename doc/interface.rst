@@ -378,7 +378,8 @@ Register map
      - 0
      - [3:0] lanes aligned, [4] sequencer running, [5] core in reset,
        [31:16] next expected slice number (0 while not running). Bit 5
-       always reads 0, because the slave is not ready during a core reset.
+       always reads 0, because the slave reads STATUS as zero during a core
+       reset.
    * - 0x020
      - SLICES_DECIDED
      - RO
@@ -745,8 +746,9 @@ sequencer starts by the rule in section Alignment and start. A packet in
 progress on the stream is cut without ``axis_tlast``, and the stream's
 receiver must treat the core reset as the end of any packet. A read or write
 accepted before the third clk_cfg edge after ``rst_core_n`` falls still gets
-its response, and a read of a status register then returns its value before
-or after the reset. A commit that is
+its response. A read of STATUS, a counter or a lane counter then returns its
+value before the reset or zero, and zero when it is answered from the second
+clk_core edge after the fall until the reset has ended. A commit that is
 pending is applied during the reset or at the latest |commit idle| after it.
 
 Configuration reset alone
@@ -754,11 +756,12 @@ Configuration reset alone
 
 LANE_ENABLE becomes 0, which disables all lanes, and the sequencer follows
 the rule for no lane left taking part. All conditions are disabled in both
-sets on one ``clk_cfg`` edge, so any slice decided from that edge on is
-rejected. The status counters keep counting. A write or read in flight is
-abandoned, including one accepted on the first clk_cfg edge after
-``rst_cfg_n`` falls, so the chip must reset its AXI4-Lite master with
-``rst_cfg_n`` or let its transfers end first.
+sets on one ``clk_cfg`` edge, the second after ``rst_cfg_n`` falls, so every
+slice whose evaluation begins after that edge is rejected. The status
+counters keep counting. A write or read in flight is abandoned unless its
+response is taken by that edge, and so is one accepted on the first or
+second clk_cfg edge after ``rst_cfg_n`` falls, so the chip must reset its
+AXI4-Lite master with ``rst_cfg_n`` or let its transfers end first.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -784,15 +787,17 @@ takes place as the table says.
 Port            ``rst_core_n`` falls                  ``rst_cfg_n`` falls
 ==============  ====================================  ====================================
 AXI4-Lite       A transfer accepted on clk_cfg edge   A transfer accepted on clk_cfg edge
-                1 or 2 completes with its response.   1 is abandoned. From edge 2
-                From edge 3 ``axil_awready``,         ``axil_awready``, ``axil_wready``,
-                ``axil_wready`` and ``axil_arready``  ``axil_arready``, ``axil_bvalid``
-                are low.                              and ``axil_rvalid`` are low.
+                1 or 2 completes with its response.   1 or 2 is abandoned, and a response
+                From edge 3 ``axil_awready``,         is taken on edge 2 at the latest.
+                ``axil_wready`` and ``axil_arready``  From edge 3 ``axil_awready``,
+                are low.                              ``axil_wready``, ``axil_arready``,
+                                                      ``axil_bvalid`` and ``axil_rvalid``
+                                                      are low.
 AXI4-Stream     ``axis_tvalid`` is low from the       not affected
                 fall, so no beat is taken on any
                 edge after it.
 lane k          The lane ignores its port from the    LANE_ENABLE is 0 from clk_cfg edge
-                fall. Words sampled before it are     1, and the lane ignores its port
+                fall. Words sampled before it are     2, and the lane ignores its port
                 lost with the open slice.             from the second clk_core edge after
                                                       that.
 ==============  ====================================  ====================================

@@ -67,7 +67,9 @@
       "+test=numbers +seed=7",
       "+test=dead_lane +seed=8",
       "+test=cfg_reset +seed=9",
-      "+test=rules +seed=10"
+      "+test=rules +seed=10",
+      "+test=reset_edges +seed=12",
+      "+test=corner_cases +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

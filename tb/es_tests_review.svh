@@ -1055,8 +1055,9 @@
       bench_error("held read never accepted");
     else if (!answered && !(configuration && in_reset))
       bench_error($sformatf("held read accepted on edge %0d got no response", index));
-    // the answer to a read taken in a core reset comes after the reset has reached the slave, so it is zero
-    else if (!configuration && in_reset && data != '0)
+    // the answer to a read taken in a core reset comes after the reset has reached the slave, so it gives the
+    // values after the reset, with STATUS bit 5 set
+    else if (!configuration && in_reset && data != ((address == REG_STATUS) ? 32'h0000_0020 : 32'h0))
       bench_error($sformatf("held read accepted on edge %0d of the core reset returned %h", index, data));
     #(20 * period_ns);
   endtask

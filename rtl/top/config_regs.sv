@@ -340,13 +340,27 @@ module config_regs
     end
   end
 
-  // status and counters of the core read as zero while the core reset is asserted. registers without the
-  // asynchronous reset can take a partial value on the clk_core edge that first samples the fall, but the core
-  // reset here leaves the synchronizer on that edge too, because the fall reaches its first stage sooner.
-  logic read_from_core;
-  logic read_error;
+  // status and counters of the core read as their reset values while the core reset is asserted, STATUS with bit 5
+  // set. registers without the asynchronous reset can take a partial value on the clk_core edge that first samples
+  // the fall, but the core reset here leaves the synchronizer on that edge too, because the fall reaches its first
+  // stage sooner.
+  logic                       read_from_core;
+  logic                       read_status;
+  logic [AXIL_DATA_WIDTH-1:0] read_answer;
+  logic                       read_error;
 
   assign read_from_core = ar_index >= WORD_INDEX_WIDTH'('h010 >> 2) && ar_index < WORD_INDEX_WIDTH'(CONDITION_BASE);
+  assign read_status = ar_index == WORD_INDEX_WIDTH'('h010 >> 2);
+
+  always_comb begin
+    if (!read_mapped) begin
+      read_answer = '0;
+    end else if (read_from_core && !core_rst_n) begin
+      read_answer = {26'd0, read_status, 5'd0};
+    end else begin
+      read_answer = read_value;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +369,7 @@ module config_regs
       read_error <= 1'b0;
     end else if (ar_held) begin
       axil_rvalid <= 1'b1;
-      axil_rdata <= (read_mapped && (core_rst_n || !read_from_core)) ? read_value : '0;
+      axil_rdata <= read_answer;
       read_error <= ~read_mapped;
     end else if (axil_rready) begin
       axil_rvalid <= 1'b0;

@@ -378,8 +378,9 @@ Register map
      - 0
      - [3:0] lanes aligned, [4] sequencer running, [5] core in reset,
        [31:16] next expected slice number (0 while not running). Bit 5
-       always reads 0, because the slave reads STATUS as zero during a core
-       reset.
+       reads 1 only in a read answered during a core reset, which the
+       slave accepts no later than clk_cfg edge 2 after ``rst_core_n``
+       falls.
    * - 0x020
      - SLICES_DECIDED
      - RO
@@ -752,8 +753,9 @@ progress on the stream is cut without ``axis_tlast``, and the stream's
 receiver must treat the core reset as the end of any packet. A read or write
 accepted before the third clk_cfg edge after ``rst_core_n`` falls still gets
 its response. A read of STATUS, a counter or a lane counter then returns its
-value before the reset or zero, and zero when it is answered from the second
-clk_core edge after the fall until the reset has ended. A commit that is
+value before or after the reset, and after it when it is answered from the
+second clk_core edge after the fall until the reset has ended. A STATUS read
+returning its value after the reset has bit 5 set. A commit that is
 pending is applied during the reset or at the latest |commit idle| after it.
 
 Configuration reset alone

@@ -388,7 +388,7 @@ module event_select
       end
     end
 
-    // no reset, because the partition clears the counters and the configuration reads them as zero during a core reset
+    // no reset, because the partition clears the counters and the slave answers them as zero during a core reset
     for (genvar i = 0; i < 7; i++) begin : g_stat
       if (i == 4 && REGIONS >= REGION_SPAN) begin : g_no_region_drops
         // with every region of the channel field built the partition ties this counter to zero

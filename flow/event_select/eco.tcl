@@ -19,13 +19,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # partitions' scan hold is repaired for the pin budgets of their scan constraints. buffers in front of the muxes'
 # scan_clk inputs, which no functional path passes, or in front of the scan_clk branch, delay each side until its
 # earliest pin lies near the middle of the range that the budget leaves for it. the pins are judged on the wires
-# of a repaired and rerouted round. hold keeps a margin for the sign-off's extraction.
+# of a repaired and rerouted round. hold keeps a margin for the sign-off's extraction, which read the status paths
+# from clk_core into the AXI4-Lite read data 12 ps below this stage once the clk_cfg offset and misalignment took
+# their spare hold, and for the 0.03 ns that a release keeps.
 # the first round's design repair sees scan_enable and scan_mode without their case analysis, because it leaves the
 # constant nets behind them alone, and a setup repair had left one inverter of the scan_enable tree driving 61 loads
 # at 2.51 ns of slew at the slow corner.
 # the setup repair of the first rounds leaves the clock tree alone: closing a near miss into an output buffer memory
 # by the tree moved the clock under the configuration's paths into the engine, which then took some 350 hold cells.
-set hold_margin 0.04
+set hold_margin 0.05
 set setup_margin 0.06
 set slew_margin 40
 set eco_rounds 3

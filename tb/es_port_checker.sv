@@ -90,10 +90,10 @@ module es_port_checker (
       failures++;
     end
 
-  // the counters hold the edges before this one, so 2 is edge 3 after the fall
+  // the counters hold the edges before this one, so 1 is edge 2 and 2 is edge 3 after the fall
   property no_accept_in_reset;
     @(posedge clk_cfg) disable iff (!armed)
-      (cfg_reset_cycles >= 2 || core_reset_cfg_cycles >= 2) |-> !axil_awready && !axil_wready && !axil_arready;
+      (cfg_reset_cycles >= 1 || core_reset_cfg_cycles >= 2) |-> !axil_awready && !axil_wready && !axil_arready;
   endproperty
   assert property (no_accept_in_reset)
     else begin

@@ -886,7 +886,7 @@
       review_cfg_edges_core = rst_core_n ? 0 : review_cfg_edges_core + 1;
       handshake = (axil_awvalid && axil_awready) || (axil_wvalid && axil_wready) || (axil_arvalid && axil_arready);
       if (review_edge_checks && armed) begin
-        if (handshake && review_cfg_edges_cfg >= 3)
+        if (handshake && review_cfg_edges_cfg >= 2)
           bench_error($sformatf("AXI4-Lite transfer accepted on clk_cfg edge %0d after rst_cfg_n fell", review_cfg_edges_cfg));
         if ((axil_bvalid || axil_rvalid) && review_cfg_edges_cfg >= 3)
           bench_error($sformatf("AXI4-Lite response valid on clk_cfg edge %0d after rst_cfg_n fell", review_cfg_edges_cfg));
@@ -1049,8 +1049,8 @@
              configuration ? "configuration" : "core", fall_offset,
              in_reset ? $sformatf("accepted on clk_cfg edge %0d after the fall", index) : "accepted outside the reset",
              answered ? "answered" : "not answered");
-    // a configuration reset abandons a read accepted on the first or second edge after its fall, and one
-    // accepted before it is answered on the second edge at the latest
+    // a configuration reset abandons a read accepted on the first edge after its fall, and one accepted before
+    // it is answered on the second edge at the latest
     if (!accepted)
       bench_error("held read never accepted");
     else if (!answered && !(configuration && in_reset))
@@ -1074,8 +1074,6 @@
       review_held_read(REG_ID, offset, 1);
     if (review_late_handshakes[1] == seen_before[1])
       bench_error("no AXI4-Lite transfer was accepted on the first clk_cfg edge of a configuration reset");
-    if (review_late_handshakes[2] == seen_before[2])
-      bench_error("no AXI4-Lite transfer was accepted on the second clk_cfg edge of a configuration reset");
     load_conditions(0);
     commit();
     set_lanes(4'hF);

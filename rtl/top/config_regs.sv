@@ -66,8 +66,9 @@ module config_regs
   logic [STROBES-1:0]            w_strobe;
   logic                          write_execute;
 
-  assign axil_awready = accept & ~aw_held & ~axil_bvalid;
-  assign axil_wready = accept & ~w_held & ~axil_bvalid;
+  // the readies also take the configuration reset, so no transfer is accepted on the edge that clears the handshake
+  assign axil_awready = accept & rst_n & ~aw_held & ~axil_bvalid;
+  assign axil_wready = accept & rst_n & ~w_held & ~axil_bvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,7 +285,7 @@ module config_regs
   logic                        ar_held;
   logic [WORD_INDEX_WIDTH-1:0] ar_index;
 
-  assign axil_arready = accept & ~ar_held & ~axil_rvalid;
+  assign axil_arready = accept & rst_n & ~ar_held & ~axil_rvalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

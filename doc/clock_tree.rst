@@ -283,7 +283,8 @@ trees serves. The offset is therefore set at the fast corner: ``clk_cfg``'s mean
 ns behind ``clk_core``'s, within 0.02 ns or at the nearer of the last two buffer steps
 (``cfg_offset``). That is 0.1 ns more than the copies' hold needs with the two clocks aligned at the
 pins, because the constraints carry the chip's misalignment of up to 0.1 ns in either direction. The
-paths the other way are status reads through the AXI4-Lite read mux, which have hold to spare.
+paths the other way are mostly status reads through the AXI4-Lite read mux, and the hold repair
+takes care of the few short ones (the timed core reset into the slave, the commit grant).
 
 In the scan modes ``scan_clk`` reaches both trees through the muxes' scan inputs. Their delay
 cells, which bring the partitions' ``clk_core`` pins into their budget, now form one chain in front

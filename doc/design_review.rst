@@ -266,11 +266,12 @@ yet settled.
        the registers between the domains take the reset from their timed
        outputs on the second edge. The interface gives the edge on which each
        port stops: AXI4-Lite on clk_cfg edge 3 after ``rst_core_n`` falls and
-       edge 3 after ``rst_cfg_n`` falls, the stream and the lanes at the fall.
+       edges 2 (readies) and 3 (responses) after ``rst_cfg_n`` falls, the
+       stream and the lanes at the fall.
        The minimums count these edges.
      - test=reset_edges, reads held across each reset falling in each clk_core
        cycle around their handshake (answered on edge 1 or 2 of the core reset,
-       abandoned on edge 1 or 2 of the configuration reset, none later) and the
+       abandoned on edge 1 of the configuration reset, none later) and the
        core reset in each cycle after a packet starts, which pass
    * - C8
      - A lane's last close of a run is dropped at a full queue and the front

@@ -754,7 +754,7 @@ receiver must treat the core reset as the end of any packet. A read or write
 accepted before the third clk_cfg edge after ``rst_core_n`` falls still gets
 its response. A read of STATUS, a counter or a lane counter then returns its
 value before or after the reset, and after it when it is answered from the
-second clk_core edge after the fall until the reset has ended. A STATUS read
+third clk_core edge after the fall until the reset has ended. A STATUS read
 returning its value after the reset has bit 5 set. A commit that is
 pending is applied during the reset or at the latest |commit idle| after it.
 
@@ -766,9 +766,9 @@ the rule for no lane left taking part. All conditions are disabled in both
 sets on one ``clk_cfg`` edge, the second after ``rst_cfg_n`` falls, so every
 slice whose evaluation begins after that edge is rejected. The status
 counters keep counting. A write or read in flight is abandoned unless its
-response is taken by that edge, and so is one accepted on the first or
-second clk_cfg edge after ``rst_cfg_n`` falls, so the chip must reset its
-AXI4-Lite master with ``rst_cfg_n`` or let its transfers end first.
+response is taken by that edge, and so is one accepted on the first clk_cfg
+edge after ``rst_cfg_n`` falls, so the chip must reset its AXI4-Lite master
+with ``rst_cfg_n`` or let its transfers end first.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -794,12 +794,12 @@ takes place as the table says.
 Port            ``rst_core_n`` falls                  ``rst_cfg_n`` falls
 ==============  ====================================  ====================================
 AXI4-Lite       A transfer accepted on clk_cfg edge   A transfer accepted on clk_cfg edge
-                1 or 2 completes with its response.   1 or 2 is abandoned, and a response
-                From edge 3 ``axil_awready``,         is taken on edge 2 at the latest.
-                ``axil_wready`` and ``axil_arready``  From edge 3 ``axil_awready``,
-                are low.                              ``axil_wready``, ``axil_arready``,
-                                                      ``axil_bvalid`` and ``axil_rvalid``
-                                                      are low.
+                1 or 2 completes with its response.   1 is abandoned, and a response is
+                From edge 3 ``axil_awready``,         taken on edge 2 at the latest. From
+                ``axil_wready`` and ``axil_arready``  edge 2 ``axil_awready``,
+                are low.                              ``axil_wready`` and ``axil_arready``
+                                                      are low, and from edge 3
+                                                      ``axil_bvalid`` and ``axil_rvalid``.
 AXI4-Stream     ``axis_tvalid`` is low from the       not affected
                 fall, so no beat is taken on any
                 edge after it.

@@ -659,7 +659,8 @@ while {$branch_count < 40} {
 # into the engine, with no logic between, whose hold at the fast corner the offset keeps (Clock tree, section
 # Configuration clock). the constraints give those paths 0.1 ns more hold uncertainty for the misalignment that the
 # chip may bring, so the offset is 0.1 ns more than the 0.08 ns that the copies' hold took without it. the paths the
-# other way are status reads through the AXI4-Lite read mux, with hold to spare.
+# other way are mostly status reads through the AXI4-Lite read mux, and the hold repair takes care of the few short
+# ones (the timed core reset into the slave, the commit grant).
 set cfg_offset 0.18
 set cfg_tolerance 0.02
 set roots [dict create]

@@ -67,7 +67,8 @@
       "+test=numbers +seed=7",
       "+test=dead_lane +seed=8",
       "+test=cfg_reset +seed=9",
-      "+test=rules +seed=10"
+      "+test=rules +seed=10",
+      "+test=full_rate +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

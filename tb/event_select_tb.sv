@@ -1670,6 +1670,7 @@ module event_select_tb;
   `include "es_tests_review.svh"
   `include "es_tests_mutants.svh"
   `include "es_tests_veto.svh"
+  `include "es_tests_rate.svh"
 
   // watchdog
   initial begin
@@ -1717,6 +1718,8 @@ module event_select_tb;
         run_review_test(test_name, known);
         if (!known)
           run_mutant_test(test_name, known);
+        if (!known)
+          run_rate_test(test_name, known);
         if (!known)
           bench_error($sformatf("unknown test %s", test_name));
       end

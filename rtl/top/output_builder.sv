@@ -31,7 +31,9 @@ module output_builder
   localparam int STAGE_WORDS = STAGE_LINES * LINE_WORDS;
   localparam int STAGE_POINTER_WIDTH = 5;
   localparam int STAGE_LINE_WIDTH = 3;
-  localparam int STAGE_HOLD = 8;
+  localparam int HOLD_ROUND_TRIP = 4;
+  localparam int HOLD_LINE_WRITES = HOLD_ROUND_TRIP / 2;
+  localparam int STAGE_HOLD = (HOLD_LINE_WRITES + 1) * LINE_WORDS;
   localparam int BUFFER_COUNT_WIDTH = SRAM_ADDRESS_WIDTH + 1;
   localparam int BUFFER_RESERVE = 16;
   localparam int TOTAL_HITS_WIDTH = HIT_COUNT_WIDTH + 2;
@@ -324,8 +326,14 @@ module output_builder
     .read_data  (read_data[127:96])
   );
 
-  // the words still on the way after a hold, up to five cycles of four lanes, fit in the staging and the reserved lines
+  // The hold takes two registers to stop the partitions' words and two more before the last of them
+  // arrives, so four cycles of words follow it and the same four cycles pass before words return.
+  // Released below STAGE_HOLD, the staging still fills the two line writes of that time, and held
+  // from STAGE_HOLD + 3 it takes the 16 words on the way less those two lines.
   assign copy_hold = (stage_count >= STAGE_POINTER_WIDTH'(STAGE_HOLD)) | (buffer_count > BUFFER_COUNT_WIDTH'(BUFFER_LINES - BUFFER_RESERVE));
+
+  // in four-state simulation the count is unknown until the reset has acted
+  staging_bound : assert property (@(posedge clk) disable iff (!rst_n || $isunknown(stage_count)) stage_count <= STAGE_POINTER_WIDTH'(STAGE_WORDS));
 
   // line tags from the packet descriptor
   logic                       read_in_header;

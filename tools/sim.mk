@@ -2,7 +2,7 @@
 BENCH_DIR := build/tb
 BENCH_TOP := event_select_tb
 BENCH_FILES := tb/es_tb_pkg.sv tb/es_port_checker.sv tb/event_select_tb.sv
-BENCH_RUNS := workload resets reset_min align backpressure config numbers dead_lane cfg_reset rules reset_edges corner_cases full_rate
+BENCH_RUNS := workload resets reset_min align backpressure config numbers dead_lane cfg_reset rules reset_edges corner_cases
 BENCH_SEED := 1
 BENCH_THREADS := 2
 

@@ -248,7 +248,13 @@
   task automatic run_mutant_test(string name, output bit known);
     known = 1;
     case (name)
-      "corner_cases": run_corner_cases();
+      // the sign-off takes twelve runs, so the full-rate case follows the corner cases
+      "corner_cases": begin
+        run_corner_cases();
+        drain();
+        all_resets_pulse();
+        run_full_rate();
+      end
       default: known = 0;
     endcase
   endtask

@@ -44,6 +44,8 @@
     real phase;
     int sent;
     int lost = 0;
+    int delivered_before [LANES];
+    int packets_before = scoreboard.packets;
     logic [15:0] first = 16'd200;
     if (!$value$plusargs("long_hits=%d", long_hits))
       long_hits = 32;
@@ -54,6 +56,8 @@
     if (!$value$plusargs("lane_phase_ns=%f", phase))
       phase = 0.001 * $urandom_range(0, 6666);
 
+    foreach (delivered_before[k])
+      delivered_before[k] = scoreboard.delivered[k];
     tready_mode = 0;
     #400;
     rate_lane_clocks(phase);
@@ -65,16 +69,17 @@
       logic [31:0] fifo_drops;
       logic [31:0] nohalf_drops;
       bit ok;
+      int delivered = scoreboard.delivered[k] - delivered_before[k];
       reg_read(12'h040 + 12'(32 * k + 4 * STAT_FIFO), fifo_drops, ok);
       reg_read(12'h040 + 12'(32 * k + 4 * STAT_NOHALF), nohalf_drops, ok);
-      $display("lane %0d: %0d hits sent, %0d delivered, drops fifo %0d no-half %0d", k, sent, scoreboard.delivered[k],
+      $display("lane %0d: %0d hits sent, %0d delivered, drops fifo %0d no-half %0d", k, sent, delivered,
                fifo_drops, nohalf_drops);
-      lost += sent - scoreboard.delivered[k];
-      if (scoreboard.delivered[k] != sent || fifo_drops != 0 || nohalf_drops != 0)
-        bench_error($sformatf("lane %0d lost %0d of %0d hits", k, sent - scoreboard.delivered[k], sent));
+      lost += sent - delivered;
+      if (delivered != sent || fifo_drops != 0 || nohalf_drops != 0)
+        bench_error($sformatf("lane %0d lost %0d of %0d hits", k, sent - delivered, sent));
     end
-    if (scoreboard.packets != count)
-      bench_error($sformatf("%0d packets for %0d slices", scoreboard.packets, count));
+    if (scoreboard.packets - packets_before != count)
+      bench_error($sformatf("%0d packets for %0d slices", scoreboard.packets - packets_before, count));
     $display("full_rate slices %0d and %0d, %0d slices, lane phase %0.3f ns: %0d hits lost", long_hits, short_hits,
              count, phase, lost);
     check_counters();

@@ -326,14 +326,15 @@ module output_builder
     .read_data  (read_data[127:96])
   );
 
-  // The hold takes two registers to stop the partitions' words and two more before the last of them
+  // the hold takes two registers to stop the partitions' words and two more before the last of them
   // arrives, so four cycles of words follow it and the same four cycles pass before words return.
-  // Released below STAGE_HOLD, the staging still fills the two line writes of that time, and held
+  // released below STAGE_HOLD, the staging still fills the two line writes of that time, and held
   // from STAGE_HOLD + 3 it takes the 16 words on the way less those two lines.
   assign copy_hold = (stage_count >= STAGE_POINTER_WIDTH'(STAGE_HOLD)) | (buffer_count > BUFFER_COUNT_WIDTH'(BUFFER_LINES - BUFFER_RESERVE));
 
-  // in four-state simulation the count is unknown until the reset has acted
-  staging_bound : assert property (@(posedge clk) disable iff (!rst_n || $isunknown(stage_count)) stage_count <= STAGE_POINTER_WIDTH'(STAGE_WORDS));
+  // checked from a count in range, so that a random start state before the first reset is left alone
+  staging_bound : assert property (@(posedge clk) disable iff (!rst_n || $isunknown(stage_count))
+    stage_count <= STAGE_POINTER_WIDTH'(STAGE_WORDS) |=> stage_count <= STAGE_POINTER_WIDTH'(STAGE_WORDS));
 
   // line tags from the packet descriptor
   logic                       read_in_header;

@@ -730,7 +730,7 @@ estimate_parasitics -placement
 set hold_margin 0.0
 repair_design
 repair_timing -setup
-repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes
+repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes $::inter_clock_hold_uncertainty
 detailed_placement
 check_placement
 write_hold_slacks $flow_reports/hold_placement.txt \

@@ -64,7 +64,7 @@ for {set round 1} {1} {incr round} {
     hold_scan_budget
   }
   repair_timing -setup -setup_margin $setup_margin {*}[expr {$round < $eco_rounds ? "-skip_last_gasp" : ""}]
-  repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes
+  repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes $::inter_clock_hold_uncertainty
   detailed_placement
   global_route -end_incremental
 

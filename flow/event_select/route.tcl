@@ -59,13 +59,13 @@ set hold_margin 0.08
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes
+repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes $::inter_clock_hold_uncertainty
 
 # the setup slack beyond the target goes back into smaller cells, for area and power, as in the partition, and hold
 # is repaired again on what that changed. without it the hold cells that a build's skew asks for here (692 in a
 # trial of release 1.4) took the top over its cell-area goal.
 repair_timing -recover_power 100
-repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes
+repair_hold_to_margin $hold_margin $::hold_uncertainty $top_modes $::inter_clock_hold_uncertainty
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

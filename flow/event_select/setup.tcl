@@ -1,6 +1,10 @@
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 
+# hold uncertainty between clk_cfg and clk_core as the functional constraints set it, which the hold repair raises
+# by its margin like every clock's own
+set inter_clock_hold_uncertainty {clk_cfg clk_core 0.15 clk_core clk_cfg 0.15}
+
 # partitions: one row along the south edge, R0, stepped by a whole number of supply strap pitches
 set partition_master lane_partition
 set partition_margin 4.80

@@ -275,8 +275,8 @@ written on the same lane clock edge as the pointer that exposes it, and the head
 pointer has passed two ``clk_core`` stages, so a word bounded like its pointer has settled before it is read. The
 top's resets are asynchronous at their ports and reach only the clear pins of the reset synchronizers. They have no
 input delay, only the bound and the cut hold. The registers with a synchronous reset take it from a further
-synchronizer flop, which has no clear and samples the first stage, so that reset leaves a clock edge and its paths are
-ordinary setup and hold paths of ``clk_core`` and ``clk_cfg``, with no exception.
+synchronizer flop, which has no clear and samples a cleared first stage of its own, so that reset leaves a clock edge
+and its paths are ordinary setup and hold paths of ``clk_core`` and ``clk_cfg``, with no exception.
 
 The top's scan ports are idle in functional mode, where every flop ignores its scan input, but they are timed like
 any clocked port. Each scan input takes the clock of the flop at the head of its chain, and each scan output the

@@ -8,6 +8,7 @@ module reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic timed_first_stage;
   logic timed_stage;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -20,9 +21,18 @@ module reset_sync (
     end
   end
 
-  // no clear, so the assertion leaves this flop on a clock edge and it releases with the second stage
+  // a chain of its own, because a first stage may feed only its second. the last flop has no clear, so the
+  // assertion leaves it on a clock edge, and it releases on the same edge as the second stage above.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      timed_first_stage <= 1'b0;
+    end else begin
+      timed_first_stage <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    timed_stage <= first_stage;
+    timed_stage <= timed_first_stage;
   end
 
   // scan bypass

@@ -60,6 +60,11 @@ modes = ["scan_shift", "scan_capture"]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[allow]]
+what = "unread_input"
+names = ["axil_awaddr[1]", "axil_awaddr[0]", "axil_araddr[1]", "axil_araddr[0]"]
+reason = "the AXI4-Lite slave ignores address bits 1 and 0 of its 12-bit byte addresses (interface, section AXI4-Lite)"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk_cfg to clk_core, so that shift keeps its hold margin"

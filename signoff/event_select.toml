@@ -107,10 +107,12 @@ reason = "scan flops are swapped in and stitched during placement, so only funct
 # goals of release 1.1 (cell area at 67 % of the free core area after routing, the workload's power with the four
 # partitions included), raised in release 1.4 by the veto logic's synthesized area of 9,881.1 um2 and its estimate of
 # 0.437 mW, its 130 registers' share of the clock power (0.091 mW), and the 43 spare groups of 310.23 um2 and
-# 3.76 nW each with the partitions' 56 groups of 3.69 nW (run record Release 1.4, section Goals)
+# 3.76 nW each with the partitions' 56 groups of 3.69 nW (run record Release 1.4, section Goals). the cell area was
+# raised in release 1.5 by the synthesized area of its RTL over release 1.4's, 996,938.3 - 984,749.2 = 12,189.1 um2
+# (run record Release 1.5, section Goals)
 [[goal]]
 figure = "cell_area_um2"
-max = 1019221
+max = 1031410
 
 [[goal]]
 figure = "clock_power_mw"

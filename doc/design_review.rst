@@ -551,3 +551,64 @@ below held, and the plan was changed for each.
      - The ECO's scripts retire with the veto stage. The next ECO starts from release 1.3's
        scripts at its commit.
      - The head of main at release 1.4, where every script has a make target and a CI step.
+
+Review of release 1.5
+---------------------
+
+Release 1.5 gives the registers with a synchronous reset a reset whose assertion leaves a clock edge,
+lets the AXI4-Lite slave ignore address bits 1 and 0, and carries the chip's misalignment of up to
+100 ps between ``clk_cfg`` and ``clk_core`` in the constraints. These changes were reviewed from the
+requirements, the specification and the changed RTL and constraints, by working edges through them
+without runs. The five cases below were reported. The change to the output builder's copy pace was
+not part of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``rst_cfg_n`` falls between two ``clk_cfg`` edges and a read is offered on edge 2. The slave's
+       accept register saw the timed reset one edge late, so ``axil_arready`` was high on edge 2,
+       the edge on which the handshake registers take the reset, and the read was accepted and
+       never answered.
+     - medium
+     - The readies also take the timed configuration reset, so only a transfer on edge 1 is
+       abandoned, and the interface gives the readies low from edge 2.
+     - test=reset_edges and the port checker, which fail a handshake from edge 2 of a
+       configuration reset
+   * - T2
+     - The specification still placed ``clk_cfg`` 0.08 ns behind ``clk_core`` and gave no
+       uncertainty between the two clocks beyond each clock's own.
+     - low
+     - The specification's sections Clock structure and Timing budgets give the offset of 0.18 ns
+       and the 0.1 ns between the clocks.
+     - The documents of release 1.5
+   * - T3
+     - The flow and the clock tree document said that the paths from ``clk_core`` into
+       ``clk_cfg`` have hold to spare, but the timed core reset into the slave's accept register
+       and the commit grant are one to three gates deep and need about 0.33 ns at the fast corner.
+     - low
+     - The texts say that the hold repair takes care of those paths. The repair now adds its margin
+       to the uncertainty between the two clocks as well.
+     - The top's sign-off, slack check
+   * - T4
+     - The reset ports are bounded to one ``clk_core`` period up to the synchronizers, longer than
+       the clock's insertion, so a fall just before an edge at the pins can be sampled an edge late.
+       A status read answered on the second ``clk_core`` edge of a core reset can then return the
+       value before the reset.
+     - low
+     - The interface gives the value after the reset only for reads answered from the third
+       ``clk_core`` edge. The port edges of the table hold with that slip.
+     - None by a run: a simulation without delays does not show the slip
+   * - T5
+     - A lane reset from LANE_ENABLE clears the partition's lane counters through their clear pins,
+       and the top's copies sample them without a timed path through that clear. A read of the lane's
+       counters at that moment could return a partly cleared value.
+     - low
+     - None in release 1.5, which changes no lane reset. It is listed among the open items.
+     - (none)

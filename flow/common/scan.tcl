@@ -257,12 +257,13 @@ proc scan_stitch {chains in_port out_port row_pitch lockup_master tie_master ord
   return [list $total $lockups]
 }
 
-# the chain element that a net feeds: a scan input, a lockup latch or a scan output, seen through buffers and
-# through pairs of inverters, which repair and synthesis may have put on the way
+# the chain element that a net feeds: a scan input, a lockup latch or a scan output port, seen through buffers and
+# through pairs of inverters, which repair and synthesis may have put on the way. a functional output port on the
+# net of a chain flop is passed by, or the chain would end there.
 proc scan_successor {net {inverted 0}} {
   if {!$inverted} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
         return [list port $bterm]
       }
     }

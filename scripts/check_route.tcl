@@ -167,6 +167,16 @@ if {!$spare_faults} {
   pass route_check/$flow_level/spare "[dict size $spare_tied] spare flops and clock gates tied with open outputs, left out of the clock checks"
 }
 
+# an input port whose net reaches no pin
+proc unread_input {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  return [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0}]
+}
+
 # endpoints without a check, unclocked registers, loops, stray generated clocks
 foreach mode $modes {
   set_mode $mode
@@ -196,6 +206,10 @@ foreach mode $modes {
       incr items
       if {[dict exists $spare_tied [file dirname $item]]} {
         puts "NOTE $key/$item $kind, a tied spare"
+        continue
+      }
+      if {[unread_input $item]} {
+        puts "NOTE $key/$item $kind, an input port that reaches nothing, which the sign-off's structure check judges"
         continue
       }
       judge $key/$item "$kind"

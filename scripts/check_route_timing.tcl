@@ -84,6 +84,13 @@ foreach name [split [string trim $listed] "\n"] {
       continue
     }
   }
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+      continue
+    }
+  }
   puts $result "unannotated $name"
   incr unannotated
 }

@@ -198,3 +198,14 @@ final-34,lane_partition,GDS,0.287,0.000,0.051,0,0,255324,"release 1.4 make signo
 final-top-52,event_select,GDS,0.122,0.000,0.085,0,0,1014320,"the same make signoff: DEF byte for byte final-top-51's"
 signoff-24,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"release 1.4 make signoff of 585b982 with --record: SIGNOFF PASS, 29 checks, the figures of signoff-23"
 signoff-top-21,event_select,sign-off,0.122,0.000,0.085,0,0,1014320,"the same make signoff, after the partition's run: SIGNOFF PASS, 31 checks; own checks and account pass, 7 of 7 steps in 69 min 43 s; flat setup +0.123, flat hold +0.079 (func) and +0.023 ns (scan) at fast; flat skew 0.436 ns, insertion 2.572 ns at slow"
+final-top-53,event_select,GDS,0.109,0.000,0.029,0,0,1011633,"234edd5 with the clk_cfg misalignment in the constraints and clk_cfg 0.18 ns behind clk_core at fast (0.182 reached): sign-off slack, sdc, clocks, constrained and exceptions checks pass; hold +0.029 ns func fast on stat_held[14] of lane 1 into axil_rdata[14], under the 0.03 ns of a release; 424 hold cells"
+final-top-54,event_select,GDS,,,,0,,,"eco stage hold margin 0.05 on the same RTL: the eco stage still read +0.041 ns, 456 hold cells (the paths between clk_cfg and clk_core kept no margin, found in final-top-56)"
+final-top-55,event_select,GDS,0.113,0.000,0.070,0,0,1018809,"timed reset merged (fa50d9c) with STATUS bit 5: sign-off slack check setup +0.113 ns, hold +0.070 ns; 271 hold cells"
+final-top-56,event_select,GDS,0.120,0.000,-0.008,0,0,1012769,"copy pace merged (cc27ecb): sign-off slack check fails hold by 0.008 ns in func at fast on scan_in[1] into the head of a clk_cfg chain, which the eco stage read at +0.021 ns: the hold repair's margin did not reach uncertainties between two clocks"
+final-top-57,event_select,GDS,0.127,0.000,0.069,0,0,1015262,"377e7fd, repair margin on the clk_cfg and clk_core pairs: sign-off slack check setup +0.127 ns, hold +0.069 ns; 411 hold cells"
+signoff-25,lane_partition,sign-off,,,,0,0,,"make signoff of 9f50eaf (trial, timed reset without the copy pace): SIGNOFF PASS with the twelve bench runs"
+signoff-top-22,event_select,sign-off,,,,0,0,,"the same trial, stopped during mutants: structure failed on the unread address bits 1 and 0, crossings on the core reset's first stage feeding two flops; every other check that finished passed"
+final-top-58,event_select,GDS,0.124,0.000,0.063,0,0,1024291,"33387a7's timed chain of its own and the unread-input list: sign-off structure, crossings and slack pass, setup +0.124 ns, hold +0.063 ns; 972 hold cells and 1,024,291 um2 of cells, over the goal of 1,019,221, which 954cb1e raises by the RTL's synthesized area"
+ci-15a,both,CI,,,,,,,"CI on 954cb1e (no home folder, fresh clone): 19 of 22 steps; the top's placed utilization 65.37 % over its band, the scan spare self-test on a chain list cut at a functional output port (764 of 2,277 flops), the route check on the unread address bits"
+final-top-59,event_select,GDS,,,0.060,0,0,1020382,"e3aaf4a, 362 rows: placed utilization 64.20 %, floorplan check passes; the eco stage reads setup +0.061 ns, hold +0.060 ns; 718 hold cells"
+final-top-60,event_select,GDS,,,0.060,0,0,1020382,"e66b7b7, the scan trace's end at scan_out only: DEF byte for byte final-top-59's, and the partition's final-36's"

@@ -167,13 +167,13 @@ if {!$spare_faults} {
   pass route_check/$flow_level/spare "[dict size $spare_tied] spare flops and clock gates tied with open outputs, left out of the clock checks"
 }
 
-# an input port whose net reaches no pin
+# an input port whose net, which carries the port's name, reaches no pin
 proc unread_input {name} {
   set port [get_ports -quiet $name]
   if {$port eq "" || [get_property $port direction] ne "input"} {
     return 0
   }
-  set net [get_nets -quiet -of_objects $port]
+  set net [get_nets -quiet $name]
   return [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0}]
 }
 

@@ -84,9 +84,9 @@ foreach name [split [string trim $listed] "\n"] {
       continue
     }
   }
-  set port [get_ports -quiet $name]
-  if {$port ne ""} {
-    set net [get_nets -quiet -of_objects $port]
+  # a port's net carries the port's name
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
       continue
     }

@@ -208,4 +208,9 @@ signoff-top-22,event_select,sign-off,,,,0,0,,"the same trial, stopped during mut
 final-top-58,event_select,GDS,0.124,0.000,0.063,0,0,1024291,"33387a7's timed chain of its own and the unread-input list: sign-off structure, crossings and slack pass, setup +0.124 ns, hold +0.063 ns; 972 hold cells and 1,024,291 um2 of cells, over the goal of 1,019,221, which 954cb1e raises by the RTL's synthesized area"
 ci-15a,both,CI,,,,,,,"CI on 954cb1e (no home folder, fresh clone): 19 of 22 steps; the top's placed utilization 65.37 % over its band, the scan spare self-test on a chain list cut at a functional output port (764 of 2,277 flops), the route check on the unread address bits"
 final-top-59,event_select,GDS,,,0.060,0,0,1020382,"e3aaf4a, 362 rows: placed utilization 64.20 %, floorplan check passes; the eco stage reads setup +0.061 ns, hold +0.060 ns; 718 hold cells"
-final-top-60,event_select,GDS,,,0.060,0,0,1020382,"e66b7b7, the scan trace's end at scan_out only: DEF byte for byte final-top-59's, and the partition's final-36's"
+final-top-60,event_select,GDS,,,0.060,0,0,1020382,"e66b7b7, the scan trace's end at scan_out only: DEF byte for byte final-top-59's, and the partition's DEF unchanged too"
+final-36,lane_partition,GDS,0.287,0.000,0.051,0,0,255324,"release 1.5 make signoff from a fresh clone of aaecbfa"
+final-top-61,event_select,GDS,0.122,0.000,0.085,0,0,1020382,"the same make signoff: DEF byte for byte final-top-60's"
+signoff-26,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"release 1.5 make signoff of aaecbfa with --record: SIGNOFF PASS, 29 checks, twelve bench runs; power 8.95 mW, mutants 96.7/95 %"
+signoff-top-23,event_select,sign-off,0.122,0.000,0.085,0,0,1020382,"the same make signoff, after the partition's run: SIGNOFF PASS, 31 checks; own checks and account pass, 7 of 7 steps in 85 min 48 s; flat setup +0.121, flat hold +0.079 (func) and +0.068 ns (scan) at fast; flat skew 0.486 ns, insertion 2.499 ns at slow; scan hold +0.097 ns at fast"
+ci-15c,both,CI,,,,,,,"CI on 6cb4d8a (no home folder, fresh clone): 22 of 22 steps in 24 min 29 s"

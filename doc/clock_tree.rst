@@ -310,7 +310,8 @@ The 1.0 figures are those of the final layout in the Cell account of release 1.0
 figures those of the release 1.1 build (runs final-18 and final-top-24), the 1.2 figures those
 of the release 1.2 build (Cell account of release 1.2), and the 1.2.1 figures those of the
 release 1.2.1 build (Cell account of release 1.2.1), whose partition is that of release 1.2, and the
-1.4 figures those of the release 1.4 build (Cell account of release 1.4). Tree buffers and leaf drivers include the
+1.4 and 1.5 figures those of the release builds (Cell accounts of releases 1.4 and 1.5), whose
+partitions have the same figures. Tree buffers and leaf drivers include the
 SRAM buffers, and at the top the tree buffers also include the branch, balance, scan delay and
 host-link cells. Levels count cells from the root to a register's clock pin.
 
@@ -326,17 +327,17 @@ levels              6 to 7 (clk_core),    6 to 7 (clk_core),    5 to 6 (clk_core
                     7 to 8 (lclk)         5 to 6 (lclk)         5 to 6 (lclk)         6 to 7 (lclk)
 =================== ===================== ===================== ===================== =====================
 
-=================== ===================== ===================== ===================== ===================== ===================== =====================
-``event_select``    1.0                   1.1                   1.2                   1.2.1                 1.3                   1.4
-=================== ===================== ===================== ===================== ===================== ===================== =====================
-tree buffers        2,719                 1,718                 1,726                 1,728                 1,748                 1,682
-leaf drivers        1,464                 1,315                 1,331                 1,331                 1,349                 1,301
-upper buffers       1,223                 362                   395                   397                   399                   332
-mean sinks per leaf 6.14                  6.80                  6.72                  6.72                  6.73                  6.96
-clock wire          370,078 um            334,705 um            337,147 um            337,202 um            341,823 um            351,390 um
-levels              16 to 20 (clk_core),  8 to 9 (clk_core),    7 to 10 (clk_core),   8 to 11 (clk_core),   8 to 11 (clk_core),   10 to 11 (clk_core),
-                    17 to 18 (clk_cfg)    9 to 10 (clk_cfg)     12 (clk_cfg)          13 (clk_cfg)          13 to 14 (clk_cfg)    13 to 14 (clk_cfg)
-=================== ===================== ===================== ===================== ===================== ===================== =====================
+=================== ===================== ===================== ===================== ===================== ===================== ===================== =====================
+``event_select``    1.0                   1.1                   1.2                   1.2.1                 1.3                   1.4                   1.5
+=================== ===================== ===================== ===================== ===================== ===================== ===================== =====================
+tree buffers        2,719                 1,718                 1,726                 1,728                 1,748                 1,682                 1,636
+leaf drivers        1,464                 1,315                 1,331                 1,331                 1,349                 1,301                 1,259
+upper buffers       1,223                 362                   395                   397                   399                   332                   328
+mean sinks per leaf 6.14                  6.80                  6.72                  6.72                  6.73                  6.96                  7.21
+clock wire          370,078 um            334,705 um            337,147 um            337,202 um            341,823 um            351,390 um            353,496 um
+levels              16 to 20 (clk_core),  8 to 9 (clk_core),    7 to 10 (clk_core),   8 to 11 (clk_core),   8 to 11 (clk_core),   10 to 11 (clk_core),  9 to 10 (clk_core),
+                    17 to 18 (clk_cfg)    9 to 10 (clk_cfg)     12 (clk_cfg)          13 (clk_cfg)          13 to 14 (clk_cfg)    13 to 14 (clk_cfg)    14 to 15 (clk_cfg)
+=================== ===================== ===================== ===================== ===================== ===================== ===================== =====================
 
 Both levels stay above the floor of the fanout limit (363 and 1,095 buffers), in release 1.2 the
 partition by 161 and the top by 631. At the top the rest are mostly the upper buffers, of which
@@ -365,3 +366,8 @@ and the west host-link stage takes a feed of its own from the mux (section Host 
 tree has 10 to 11 levels from the clk_core mux against 8 to 11, for the balance buffers in front of
 its own branch, and 66 fewer buffers than in release 1.3; the flat skew of clk_core is 0.436 ns at the slow corner,
 against 0.561 ns in release 1.2.1 and 0.791 ns in release 1.3.
+
+Release 1.5 builds the top's tree again for the timed resets and the two more rows, with
+``clk_cfg`` 0.18 ns behind ``clk_core`` at the fast corner (0.174 ns in the sign-off's arrivals).
+The clk_cfg tree has 14 to 15 levels, for the balance cells of the larger offset, and the top's own
+tree 9 to 10; the flat skew of clk_core is 0.486 ns and its insertion 2.499 ns at the slow corner.

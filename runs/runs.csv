@@ -214,3 +214,5 @@ final-top-61,event_select,GDS,0.122,0.000,0.085,0,0,1020382,"the same make signo
 signoff-26,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"release 1.5 make signoff of aaecbfa with --record: SIGNOFF PASS, 29 checks, twelve bench runs; power 8.95 mW, mutants 96.7/95 %"
 signoff-top-23,event_select,sign-off,0.122,0.000,0.085,0,0,1020382,"the same make signoff, after the partition's run: SIGNOFF PASS, 31 checks; own checks and account pass, 7 of 7 steps in 85 min 48 s; flat setup +0.121, flat hold +0.079 (func) and +0.068 ns (scan) at fast; flat skew 0.486 ns, insertion 2.499 ns at slow; scan hold +0.097 ns at fast"
 ci-15c,both,CI,,,,,,,"CI on 6cb4d8a (no home folder, fresh clone): 22 of 22 steps in 24 min 29 s"
+release-10,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"signoff --release on final-36 in the clone of aaecbfa beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 25.2 min"
+release-top-7,event_select,sign-off,0.122,0.000,0.085,0,0,1020382,"signoff --release on final-top-61 after signoff-26: SIGNOFF PASS, 32 checks, lock, record, levels, goals and faults compared, 44.1 min; stricter antenna deck 0 markers on its GDS"

@@ -246,7 +246,7 @@ Open, and what was not run
 - The top's synthesized area grew by more than the added logic suggests, and the goal was raised
   after a layout had come out over it (section Goals).
 - The design review of release 1.5 did not cover the output builder's change.
-- The four-state bench ran on the two changes before they were merged (all runs on the copy change,
-  the four reset runs on the reset change), and not on the merged head; ``make mutant-proofs`` ran
-  on the reset change before its timed output became a chain of its own, and not after.
+- The four-state bench (``make bench-four-state``, 12 of 12) and ``make mutant-proofs`` (both
+  proofs) passed on the head after the release's records, whose RTL and testbench are those of
+  ``6cb4d8a``; condition 21's active enable keeps its undecided proof, which was not run again.
 - Trial layouts took 236 to 972 hold cells at the top on the same scripts.

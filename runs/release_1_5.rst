@@ -16,8 +16,8 @@ route check, which ``make signoff`` does not run, and the runs table. ``signoff 
 passed on both levels in that clone beside the locked files, on its build: release-10 (partition, 30
 checks, lock and record compared, 25.2 min) and release-top-7 (top, 32 checks, lock, record, levels,
 goals and faults compared, 44.1 min). CI (``.ci/run`` with no home folder, from a fresh clone)
-passed 22 of 22 steps on ``6cb4d8a`` in 24 min 29 s, after ci-15a on ``954cb1e`` had failed three
-(section Runs that decided something).
+passed 22 of 22 steps on ``6cb4d8a`` in 24 min 29 s and on ``1d4ccbd``, with the records, in 20 min
+12 s, after ci-15a on ``954cb1e`` had failed three (section Runs that decided something).
 
 =========================== ======== ===============================================================
 Step (``aaecbfa``)          Time     Result

@@ -216,3 +216,4 @@ signoff-top-23,event_select,sign-off,0.122,0.000,0.085,0,0,1020382,"the same mak
 ci-15c,both,CI,,,,,,,"CI on 6cb4d8a (no home folder, fresh clone): 22 of 22 steps in 24 min 29 s"
 release-10,lane_partition,sign-off,0.287,0.000,0.051,0,0,255324,"signoff --release on final-36 in the clone of aaecbfa beside the locked files: SIGNOFF PASS, 30 checks, lock and record compared, 25.2 min"
 release-top-7,event_select,sign-off,0.122,0.000,0.085,0,0,1020382,"signoff --release on final-top-61 after signoff-26: SIGNOFF PASS, 32 checks, lock, record, levels, goals and faults compared, 44.1 min; stricter antenna deck 0 markers on its GDS"
+ci-15d,both,CI,,,,,,,"CI on 1d4ccbd, the head with the records and the README (no home folder, fresh clone): 22 of 22 steps in 20 min 12 s"

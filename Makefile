@@ -437,6 +437,7 @@ $(foreach level,$(LEVELS),$(eval ci_command_equiv-$(level) = $$(MAKE) --no-print
 ci_command_equiv-selftest = $(MAKE) --no-print-directory equiv-selftest
 ci_command_floorplan-selftest = $(MAKE) --no-print-directory -o $(BUILD)/event_select/place.odb ci-check-floorplan-selftest
 ci_command_antenna-selftest = $(MAKE) --no-print-directory antenna-strict-selftest
+ci_command_lane-reset-selftest = $(MAKE) --no-print-directory CHECKS=$(BUILD)/checks check-lane-reset-selftest
 ci_command_account-selftest = $(MAKE) --no-print-directory -o $(BUILD)/lane_partition/final.odb ci-account-selftest \
 	hold-margin-selftest
 ci_needs_account-selftest := flow-lane_partition
@@ -482,7 +483,7 @@ CI_STEPS := function-lane_partition function-event_select \
 	flow-event_select-synth flow-event_select-place flow-event_select \
 	check-route-lane_partition check-route-event_select check-route-selftest \
 	early-lane_partition early-event_select floorplan-lane_partition floorplan-event_select floorplan-selftest \
-	equiv-lane_partition equiv-event_select equiv-selftest antenna-selftest account-selftest scan-selftest
+	equiv-lane_partition equiv-event_select equiv-selftest antenna-selftest account-selftest scan-selftest lane-reset-selftest
 CI_FLOW_STEPS := flow-lane_partition-place flow-lane_partition views-lane_partition \
 	flow-event_select-synth flow-event_select-place flow-event_select \
 	check-route-lane_partition check-route-event_select

@@ -34,9 +34,9 @@ endef
 
 .PHONY: checks check-selftest check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan-shift
 .PHONY: check-scan-shift-partition check-scan-shift-block check-scan-shift-selftest check-scan-spare-selftest
-.PHONY: check-flat-timing check-flat-timing-estimate check-clock-report check-capture-table
+.PHONY: check-flat-timing check-flat-timing-estimate check-clock-report check-capture-table check-lane-reset-timing
 
-checks: check-reset-x check-scan-shift check-flat-timing check-clock-report check-capture-table
+checks: check-reset-x check-scan-shift check-flat-timing check-lane-reset-timing check-clock-report check-capture-table
 
 # four-state reset, on the rtl and on the netlists
 RESET_X_PARTITION_NETLIST ?= build/synth/lane_partition/synth.v
@@ -171,6 +171,18 @@ endef
 
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
+# lane resets: no core-clock register cleared from a clock, in the functional mode at both corners
+define lane_reset_session
+.PHONY: check-lane-reset-timing-$(1)
+check-lane-reset-timing-$(1):
+	$$(call run_check,$$(call flat_env,func,$(1)) FLAT_TOOL_OPTIONS=$(PNR_OPTIONS) FLAT_REPORT=$(CHECKS)/lane_reset_timing/$(1).txt \
+		$$(CHECK_PNR) scripts/lane_reset_timing.tcl,$(CHECKS)/lane_reset_timing/$(1).log)
+
+check-lane-reset-timing: check-lane-reset-timing-$(1)
+endef
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call lane_reset_session,$(corner))))
+
 # capture table, functional mode at both corners
 define capture_session
 $(CHECKS)/capture_table/$(1).rows: FORCE
@@ -199,8 +211,21 @@ case_env = FLAT_TOP=case_top FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(slow_C
 	FLAT_PART_SPEF=$(CASE)/$(1).spef FLAT_SDC="$(CASE)/case_func.sdc $(2)" FLAT_PENDING=$(CASE)/$(3) \
 	CLOCK_PORTS="din dout" CAPTURE_DATA_PORTS="lane%d_d"
 SELFTEST := $(CHECKS)/selftest
+LANE_RESET_CASE := tests/cases/lane_reset
+lane_reset_case_env = FLAT_TOP=case_top FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(slow_CHECK_LIBS)" FLAT_INSTANCES=u_lane0 \
+	FLAT_NETLISTS="$(LANE_RESET_CASE)/case_part_$(1).v $(LANE_RESET_CASE)/case_top.v" FLAT_ESTIMATE=1 FLAT_TOP_SPEF=none \
+	FLAT_PART_SPEF=none FLAT_SDC=$(LANE_RESET_CASE)/case_func.sdc FLAT_TOOL_OPTIONS=$(PNR_OPTIONS)
 
-check-selftest: $(SCAN_NETLIST) check-scan-shift-selftest
+# the lane reset check passes a partition whose lane clear acts on a clock edge and refuses one that clears through
+# clear pins
+.PHONY: check-lane-reset-selftest
+check-lane-reset-selftest:
+	$(call run_check,$(call lane_reset_case_env,timed) FLAT_REPORT=$(SELFTEST)/lane_reset_timed.txt \
+		$(CHECK_PNR) scripts/lane_reset_timing.tcl,$(SELFTEST)/lane_reset_timed.log)
+	$(call expect_failure,$(call lane_reset_case_env,cleared) FLAT_REPORT=$(SELFTEST)/lane_reset_cleared.txt \
+		$(CHECK_PNR) scripts/lane_reset_timing.tcl,$(SELFTEST)/lane_reset_cleared.log,clear pins of core-clock registers follow .* fail)
+
+check-selftest: $(SCAN_NETLIST) check-scan-shift-selftest check-lane-reset-selftest
 	$(call expect_failure,$(CHECK_SIM) tests/cases/reset_x/lane_partition_unreset_valid.sv \
 		tests/reset_x/reset_x_partition_tb.sv --top reset_x_partition_tb,$(SELFTEST)/reset_x.log,unknown values)
 	$(call require,$(SCAN_CHAINS) $(SCAN_NETLIST))

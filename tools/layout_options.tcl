@@ -47,3 +47,13 @@ proc repair_hold_to_margin {margin uncertainty modes {pairs {}}} {
   }
   set_mode [lindex $modes 0]
 }
+
+# timing through the clear-to-output arcs of registers, which the timer leaves out by default
+proc time_clear_arcs {on} {
+  set ::sta_preset_clear_arcs_enabled [expr {$on ? 1 : 0}]
+}
+
+# register inputs and other ends that a pin reaches through wires and combinational cells
+proc fanout_endpoints {pins} {
+  return [get_fanout -from $pins -endpoints_only -flat]
+}

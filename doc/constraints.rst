@@ -278,6 +278,13 @@ input delay, only the bound and the cut hold. The registers with a synchronous r
 synchronizer flop, which has no clear and samples a cleared first stage of its own, so that reset leaves a clock edge
 and its paths are ordinary setup and hold paths of ``clk_core`` and ``clk_cfg``, with no exception.
 
+The lane reset leaves the partition's enable register, a ``clk_core`` flop, and reaches only the clear pins of the
+lane reset synchronizer, so its bound is that of a crossing into ``lclk``. On the core side the same register is a
+synchronous clear, and its paths are ordinary ``clk_core`` paths. The timer follows no path through a clear pin, so
+the flat timing's lane reset check looks for core-clock registers whose clear pin a lane enable drives, and times the
+lane side's clear, through the lane clock's clear pins, into the core side's synchronizers against the third edge
+after the fall, both at each corner.
+
 The top's scan ports are idle in functional mode, where every flop ignores its scan input, but they are timed like
 any clocked port. Each scan input takes the clock of the flop at the head of its chain, and each scan output the
 clock of the flop at its end. The top's own chains start and end on ``clk_core`` or ``clk_cfg``, which are timed

@@ -610,5 +610,7 @@ not part of this review.
        and the top's copies sample them without a timed path through that clear. A read of the lane's
        counters at that moment could return a partly cleared value.
      - low
-     - None in release 1.5, which changes no lane reset. It is listed among the open items.
-     - (none)
+     - The enable register is a synchronous clear of the lane's core side, counters and
+       synchronizers included, so no core-clock register is cleared from a clock and the copies
+       take the value before the clear or 0, on ordinary paths of ``clk_core``.
+     - The flat timing's lane reset check, at both corners

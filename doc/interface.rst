@@ -444,7 +444,8 @@ Register map
 The other addresses are unmapped: 0x014 to 0x01C, 0x038 to 0x03C, 0x05C +
 0x20 k, 0x0BC to 0x0FC, and 0x280 to 0xFFC. The counters at 0x020 to 0x034
 and the lane counters are cleared by the core reset, and the lane counters
-also by their lane's reset. The RW registers are cleared by the
+also by their lane's reset. A read of a lane counter while its lane is reset
+returns its value before the clear or 0. The RW registers are cleared by the
 configuration reset only, so they keep their values through a core reset.
 
 Mask bit 16p + r of a condition selects region r of lane p. Bits with r at
@@ -774,10 +775,11 @@ Lane reset alone
 ~~~~~~~~~~~~~~~~
 
 The lane's open slice is lost and the lane stops taking part. The other
-lanes and the configuration carry on. The lane reset clears the receiver,
-the lane counters and both sides of the FIFO as soon as it is asserted,
-whether or not the lane clock runs, and only its release waits for the lane
-clock. A lane is in reset at the latest
+lanes and the configuration carry on. The lane reset clears the receiver and
+the FIFO's write side as soon as it is asserted, whether or not the lane
+clock runs, and the FIFO's read side, the sorter and the lane counters on the
+next clk_core edge. Only its release waits for the lane clock. A lane is in
+reset at the latest
 |lane stop| after the response of the write that clears its enable.
 
 Transfers during and after a reset

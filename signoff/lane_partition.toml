@@ -65,7 +65,8 @@ reason = "with REGIONS at 16 every region of the channel field is built, so no h
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray"]
-reason = "Gray write pointer of the lane fifo, into clk_core through a two-flop synchronizer"
+gated_by = ["u_port.lane_active"]
+reason = "Gray write pointer of the lane fifo, into clk_core through a two-flop synchronizer that the lane enable clears on a clock edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -75,7 +76,8 @@ reason = "Gray read pointer of the lane fifo, back into lclk through a two-flop 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_receiver.idle_count_gray", "u_receiver.frame_error_count_gray", "u_fifo.drop_count_gray", "u_fifo.lost_end_count_gray"]
-reason = "lclk status counters, Gray coded so that one bit changes per count, each through a two-flop synchronizer"
+gated_by = ["u_port.lane_active"]
+reason = "lclk status counters, Gray coded so that one bit changes per count, each through a two-flop synchronizer that the lane enable clears on a clock edge"
 
 [[crossing]]
 scheme = "qualified"

@@ -3,6 +3,7 @@ module sync_cell #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             scan_mode,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
@@ -13,6 +14,9 @@ module sync_cell #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      first_stage <= '0;
+      second_stage <= '0;
+    end else if (clear) begin
       first_stage <= '0;
       second_stage <= '0;
     end else begin

@@ -3,7 +3,6 @@ module hit_sorter
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
-  input  logic                                        lane_rst_n,
   input  logic                                        lane_active,
   input  logic                                        scan_enable,
   input  logic                                        head_valid,
@@ -132,9 +131,17 @@ module hit_sorter
     end
   end
 
-  // slice state
-  always_ff @(posedge clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
+  // slice state, cleared with the lane on a clock edge so that every path from the clear is timed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+      open_half <= 1'b0;
+      last_half <= 1'b1;
+      aligned <= 1'b0;
+      hit_count <= '0;
+      slot_overflow <= 1'b0;
+      nohalf_overflow <= 1'b0;
+    end else if (!lane_active) begin
       open_valid <= 1'b0;
       open_half <= 1'b0;
       last_half <= 1'b1;
@@ -169,11 +176,11 @@ module hit_sorter
   end
 
   // bank write request
-  always_ff @(posedge clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= hit_accept;
+      write_valid <= lane_active & hit_accept;
     end
   end
 

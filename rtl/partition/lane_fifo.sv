@@ -5,6 +5,7 @@ module lane_fifo
   input  logic                  rst_write_n,
   input  logic                  clk_read,
   input  logic                  rst_read_n,
+  input  logic                  read_active,
   input  logic                  scan_mode,
   input  logic                  scan_enable,
   input  logic                  word_valid,
@@ -152,6 +153,7 @@ module lane_fifo
   ) u_read_pointer_sync (
     .clk       (clk_write),
     .rst_n     (rst_write_n),
+    .clear     (1'b0),
     .scan_mode (scan_mode),
     .d         (read_gray),
     .q         (read_gray_sync)
@@ -162,6 +164,7 @@ module lane_fifo
   ) u_write_pointer_sync (
     .clk       (clk_read),
     .rst_n     (rst_read_n),
+    .clear     (~read_active),
     .scan_mode (scan_mode),
     .d         (write_gray),
     .q         (write_gray_sync)
@@ -173,8 +176,14 @@ module lane_fifo
   assign full = write_gray_sync == {~read_gray[4:3], read_gray[2:0]};
   assign head_load = ~empty & (~head_valid | head_pop);
 
+  // the lane's clear acts on a clock edge, so that every path from it is timed
   always_ff @(posedge clk_read or negedge rst_read_n) begin
     if (!rst_read_n) begin
+      read_gray <= '0;
+      read_binary <= '0;
+      head_valid <= 1'b0;
+      head_is_end <= 1'b0;
+    end else if (!read_active) begin
       read_gray <= '0;
       read_binary <= '0;
       head_valid <= 1'b0;

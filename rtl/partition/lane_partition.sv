@@ -133,7 +133,8 @@ module lane_partition
     .clk_write           (lane_clk),
     .rst_write_n         (lane_clk_rst_n),
     .clk_read            (clk_core),
-    .rst_read_n          (lane_rst_n),
+    .rst_read_n          (rst_core_n),
+    .read_active         (lane_active),
     .scan_mode           (scan_mode),
     .scan_enable         (scan_enable),
     .word_valid          (word_valid),
@@ -151,7 +152,6 @@ module lane_partition
   hit_sorter u_sorter (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .lane_rst_n    (lane_rst_n),
     .lane_active   (lane_active),
     .scan_enable   (scan_enable),
     .head_valid    (head_valid),
@@ -215,7 +215,6 @@ module lane_partition
   partition_port u_port (
     .clk                    (clk_core),
     .rst_n                  (rst_core_n),
-    .lane_rst_n             (lane_rst_n),
     .scan_mode              (scan_mode),
     .scan_enable            (scan_enable),
     .cfg_lane_enable        (cfg_lane_enable),

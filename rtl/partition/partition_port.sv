@@ -3,7 +3,6 @@ module partition_port
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
-  input  logic                                        lane_rst_n,
   input  logic                                        scan_mode,
   input  logic                                        scan_enable,
 
@@ -199,7 +198,8 @@ module partition_port
     .WIDTH (STAT_WIDTH)
   ) u_idle_sync (
     .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .rst_n     (rst_n),
+    .clear     (~lane_active),
     .scan_mode (scan_mode),
     .d         (idle_count_gray),
     .q         (idle_sync)
@@ -209,7 +209,8 @@ module partition_port
     .WIDTH (STAT_WIDTH)
   ) u_frame_error_sync (
     .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .rst_n     (rst_n),
+    .clear     (~lane_active),
     .scan_mode (scan_mode),
     .d         (frame_error_count_gray),
     .q         (frame_error_sync)
@@ -219,7 +220,8 @@ module partition_port
     .WIDTH (STAT_WIDTH)
   ) u_fifo_drop_sync (
     .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .rst_n     (rst_n),
+    .clear     (~lane_active),
     .scan_mode (scan_mode),
     .d         (fifo_drop_count_gray),
     .q         (fifo_drop_sync)
@@ -229,14 +231,21 @@ module partition_port
     .WIDTH (STAT_WIDTH)
   ) u_lost_end_sync (
     .clk       (clk),
-    .rst_n     (lane_rst_n),
+    .rst_n     (rst_n),
+    .clear     (~lane_active),
     .scan_mode (scan_mode),
     .d         (lost_end_count_gray),
     .q         (lost_end_sync)
   );
 
-  always_ff @(posedge clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
+  // the lane counters clear with the lane on a clock edge, so that the top's copies of them only see timed paths
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_idle_words <= '0;
+      stat_frame_errors <= '0;
+      stat_fifo_drops <= '0;
+      stat_lost_eos <= '0;
+    end else if (!lane_active) begin
       stat_idle_words <= '0;
       stat_frame_errors <= '0;
       stat_fifo_drops <= '0;
@@ -249,19 +258,21 @@ module partition_port
     end
   end
 
-  // core clock counters, clocked during the lane reset because it can be low from power-up with no edge
+  // core clock counters, clocked while the lane is held so that its clear takes effect
   logic slot_drop_clk;
   logic nohalf_drop_clk;
 
   clock_gate u_slot_drop_gate (
     .clk         (clk),
-    .enable      (~lane_rst_n | slot_drop),
+    .enable      (~lane_active | slot_drop),
     .scan_enable (scan_enable),
     .gated_clk   (slot_drop_clk)
   );
 
-  always_ff @(posedge slot_drop_clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
+  always_ff @(posedge slot_drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_slot_drops <= '0;
+    end else if (!lane_active) begin
       stat_slot_drops <= '0;
     end else begin
       stat_slot_drops <= stat_slot_drops + 1'b1;
@@ -270,13 +281,15 @@ module partition_port
 
   clock_gate u_nohalf_drop_gate (
     .clk         (clk),
-    .enable      (~lane_rst_n | nohalf_drop),
+    .enable      (~lane_active | nohalf_drop),
     .scan_enable (scan_enable),
     .gated_clk   (nohalf_drop_clk)
   );
 
-  always_ff @(posedge nohalf_drop_clk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
+  always_ff @(posedge nohalf_drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_nohalf_drops <= '0;
+    end else if (!lane_active) begin
       stat_nohalf_drops <= '0;
     end else begin
       stat_nohalf_drops <= stat_nohalf_drops + 1'b1;
@@ -289,13 +302,15 @@ module partition_port
 
     clock_gate u_region_drop_gate (
       .clk         (clk),
-      .enable      (~lane_rst_n | region_drop),
+      .enable      (~lane_active | region_drop),
       .scan_enable (scan_enable),
       .gated_clk   (region_drop_clk)
     );
 
-    always_ff @(posedge region_drop_clk or negedge lane_rst_n) begin
-      if (!lane_rst_n) begin
+    always_ff @(posedge region_drop_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stat_region_drops <= '0;
+      end else if (!lane_active) begin
         stat_region_drops <= '0;
       end else begin
         stat_region_drops <= stat_region_drops + 1'b1;

@@ -98,10 +98,11 @@ reason = "scan flops are swapped in and stitched during placement, so only funct
 
 # goals of release 1.1 (cell area at 66 % of the free core area after routing, the workload's power), raised in
 # release 1.4 by the 14 spare groups of 308.41 um2 and 3.69 nW of leakage each (run record Release 1.4, section
-# Goals). the spare flops and clock gates are tied, so clock power stays.
+# Goals). the spare flops and clock gates are tied, so clock power stays. the cell area is raised in release 1.6 by
+# the synthesized area of the lane's synchronous clear, 2,528.71 um2 (run record Release 1.6, section Goals).
 [[goal]]
 figure = "cell_area_um2"
-max = 255718
+max = 258247
 
 [[goal]]
 figure = "clock_power_mw"

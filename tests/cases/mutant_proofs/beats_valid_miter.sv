@@ -12,7 +12,6 @@ module beats_valid_miter
   input  logic                                        scan_enable,
   input  logic                                        rst_core_n,
   input  logic                                        sequencer_beats_valid,
-  input  logic                                        lane_rst_n,
   input  logic                                        cfg_lane_enable,
   input  logic                                        seq_beats_half,
   input  logic                                        seq_copy_valid,
@@ -139,7 +138,6 @@ module beats_valid_miter
   partition_port u_reference_port (
     .clk                     (core_clk),
     .rst_n                   (partition_rst_n),
-    .lane_rst_n              (lane_rst_n),
     .scan_mode               (scan_mode),
     .scan_enable             (scan_enable),
     .cfg_lane_enable         (cfg_lane_enable),
@@ -197,7 +195,6 @@ module beats_valid_miter
   partition_port u_mutant_port (
     .clk                     (core_clk),
     .rst_n                   (partition_rst_n),
-    .lane_rst_n              (lane_rst_n),
     .scan_mode               (scan_mode),
     .scan_enable             (scan_enable),
     .cfg_lane_enable         (cfg_lane_enable),

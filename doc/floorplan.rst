@@ -1,7 +1,7 @@
 Partition floorplan
 ===================
 
-The lane partition is a rectangle of 720.48 by 805.14 um (1,501 sites by 213 rows), with its core
+The lane partition is a rectangle of 720.48 by 812.70 um (1,501 sites by 215 rows), with its core
 half a row inside the die at the north and south edges, so that the via pads of the edge rails
 stay inside the outline. The four bank SRAMs stand turned in one row across the middle. Hits
 enter at the middle of the south edge and flow north: the lane receiver, FIFO and hit sorter
@@ -22,7 +22,7 @@ and it must land between 62 and 63 % on the placed design.
 The height comes from the block. Four partitions of about 0.58 mm2 and the top's band, at
 2.2:1, give a block about 1,350 um tall, and the top's band needs about 520 um of it, which
 leaves about 805 um. That is too short for two SRAMs on end (833.28 um), so the four stand in
-one row of 416.64 um across the middle, and 212 rows of core give 388.7 um for the two bands.
+one row of 416.64 um across the middle, and 214 rows of core give 396.3 um for the two bands.
 
 The width was first sized from the frozen netlist (run synth-5 of the runs table) at 722.40 um,
 which placed at 62.27 % in release 1.0. Release 1.2 narrowed it to 714.72 um for the smaller placed
@@ -36,6 +36,12 @@ sites (4.80 um) at the top's west and east edges, 2,964.96 less two margins and 
 the gaps between partitions narrow to 24.48 um. The 12 sites are shared between the two logic
 columns, so the SRAM row and both band heights stay.
 
+Release 1.6 adds the synchronous clear of the lane's core side, 389 cells and 2,529 um2 of
+synthesized area, which places the 212-row outline at 63.32 % (CI run ci-16a), over the band.
+The partition row holds the width, so the core grows by two rows, both in the north band, to 214
+rows and a die 812.70 um high, which places at 62.35 % (run final-38). The top grows by the same
+two rows (Top-level floorplan, section Outline).
+
 ======================================================== ============
 Quantity                                                 Value
 ======================================================== ============
@@ -47,6 +53,9 @@ core width (1,501 sites of 0.48 um)                      720.48 um
 core area                                                577,364 um2
 free area                                                379,410 um2
 placed utilization with spare groups (build final-31)    62.76 %
+placed utilization, release 1.6 on 212 rows (ci-16a)     63.32 %
+core area, release 1.6 (214 rows)                        582,811 um2
+placed utilization, release 1.6 (final-38)               62.35 %
 ======================================================== ============
 
 Bands and columns
@@ -54,35 +63,41 @@ Bands and columns
 
 ================== ================================= =============== ========== ==========
 Region             Extent (um)                       Contents        Placed,    Placed,
-                                                                     1.2        1.4
+                                                                     1.4        1.6
 ================== ================================= =============== ========== ==========
-south band         0 to 202.23 in y, 53 rows         lane receiver,  62.86 %    63.31 %
+south band         0 to 202.23 in y, 53 rows         lane receiver,  63.31 %    62.13 %
                                                      FIFO, sorter,
                                                      bank queues
-logic column west  118.78 to 240.00 in x             read capture of 59.27 %    57.74 %
+logic column west  118.78 to 240.00 in x             read capture of 57.74 %    64.84 %
                                                      SRAMs 0 and 1,
                                                      bitmaps
-logic column east  480.70 to 601.44 in x             read capture of 56.64 %    57.67 %
+logic column east  480.70 to 601.44 in x             read capture of 57.67 %    57.80 %
                                                      SRAMs 2 and 3,
                                                      bitmaps
-north band         618.87 to 803.25 in y             bitmaps, port   65.55 %    66.67 %
-                                                     registers
+north band         618.87 to 810.81 in y (803.25     bitmaps, port   66.67 %    63.97 %
+                   in release 1.4)                   registers
 ================== ================================= =============== ========== ==========
 
 The columns are placement area at the same density as the rest, not channels. Global
-placement spreads the logic until no bin exceeds its target density, so the bands fill up to the
-target and the columns take what is left. At the target of 0.70 of release 1.1 that was about
-40 % in the columns, and in the narrower outline one column still placed at 39.7 % at that target.
-The target is therefore set at 0.67, six points over the 61.2 % that global placement sees before
-repair (its log). The columns' fill does not follow the target smoothly. At placement, targets of
-0.63, 0.64, 0.66, 0.67 and 0.69 kept every region within ten points of the average, while 0.65,
-0.68 and 0.70 left one column at 49, 47 and 40 %. A lower target also spreads the registers of
-each clock gate further, which lengthens the tree's leaves and takes larger leaf drivers. Built in
-full, the partition's clock cells drew 2.33, 2.22 and 1.97 mW at the workload for 0.66, 0.67 and
-0.69 (the sign-off's power of each build, summed over the tree buffers and clock gates), against
-the goal of 2.3 mW. 0.67 keeps its lowest column 4.3 points inside the spread, where 0.69 keeps
-2.4. The figures of the table are the floorplan check's on the placed partition of the final build, which fails a band or column more
-than ten points from the average. The south band's 53 rows (200.34 um) hold the units that the
+placement spreads the logic until no bin exceeds its target density, so with nothing else to hold
+them the bands fill up to the target and the columns take what is left: about 40 % in the columns
+at the target of 0.70 of release 1.1, and a fill that jumped between 40 and 60 % from one target
+or netlist to the next (targets from 0.63 to 0.70 in release 1.4). In release 1.6 the lane's
+synchronous clear, at the same target of 0.67, left the east column at 49.75 % (ci-16a), and a
+target of 0.63 at 48.60 %, since the bands then still passed the target by the overflow that global
+placement leaves and by the repair's buffers.
+
+Global placement therefore runs with a partial placement blockage over each band that leaves 96 %
+of the band's sites to it. At the target of 0.67 a band holds at most 0.63 of its area, about three
+points over the 60 % of the cell area over the free area, so the columns take the rest wherever the
+bands reach that bound. The blockages are removed before the spare groups, legalization and repair,
+which see the whole core. On the 212-row outline they gave 62.98 and 57.11 % in the columns, and on
+the 214-row outline of release 1.6 57.80 % at the lowest (final-38). The target of 0.67 stays,
+because a lower target spreads the registers of each clock gate further, which lengthens the tree's
+leaves and takes larger leaf drivers (2.33, 2.22 and 1.97 mW of clock cells at 0.66, 0.67 and 0.69
+in release 1.4, against the goal of 2.3 mW). The figures of the table are the floorplan check's on
+the placed partition of each release's final build, which fails a band or column more than ten
+points from the average. The south band's 53 rows (200.34 um) hold the units that the
 placed area of the lane path and the sorter needs, and the north band takes the rest. The SRAMs
 keep a 5 um keep-out, in which rows are cut.
 

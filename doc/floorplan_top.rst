@@ -1,7 +1,7 @@
 Top-level floorplan
 ===================
 
-The top, ``event_select``, is a rectangle of 2,964.96 by 1,372.14 um (2.161:1). The four lane
+The top, ``event_select``, is a rectangle of 2,964.96 by 1,379.70 um (2.149:1). The four lane
 partitions stand in one row along the south edge, all R0, above a strip of rows for the lane
 port buffers. The top logic fills the band between the partition row and the north edge, where
 the four output buffer SRAMs sit in two pairs on either side of a central pin field. The host
@@ -25,7 +25,9 @@ margins. The height then follows from the free area that the top's placed cells 
 Release 1.4 adds the veto logic and 43 spare groups (section Spare cells), and the wider
 partitions take 18,549 um2 more of the core, so the core grows from 355 to 360 rows. Release 1.5
 adds the timed reset chains and the slave's read masks, which take the placed design on 360 rows
-to 65.37 %, over the band, so the core grows to 362 rows.
+to 65.37 %, over the band, so the core grows to 362 rows. Release 1.6 makes the partitions two
+rows taller (Partition floorplan, section Outline), which takes 21,786 um2 of the top's free area,
+so the top's core grows by the same two rows to 364, and places at 64.18 % (run final-top-63).
 
 ========================================================== ==============
 Quantity                                                   Value
@@ -41,20 +43,22 @@ placed utilization with spare groups (build final-top-42)  64.59 %
 placed utilization, release 1.5 on 360 rows (954cb1e)      65.37 %
 core, release 1.5 (362 rows)                               4,057,132 um2
 placed utilization, release 1.5 (final-top-59)             64.20 %
+core, release 1.6 (364 rows)                               4,079,548 um2
+placed utilization, release 1.6 (final-top-63)             64.18 %
 ========================================================== ==============
 
 The core is half a row inside the die at the north and south edges, as in the partition, which
-gives 1,372.14 um, a ratio of 2.161:1 and a die of 4,068,340 um2.
+gives 1,379.70 um, a ratio of 2.149:1 and a die of 4,090,756 um2.
 
 ================================= ============ ==============
 Part, south to north              Height (um)  Top edge (um)
 ================================= ============ ==============
 margin below the core             1.89         1.89
 strip of lane port rows           20.79        22.68
-partition row                     805.14       827.82
-band of top logic                 423.65       1,251.47
-SRAMs                             118.78       1,370.25
-margin above the core             1.89         1,372.14
+partition row                     812.70       835.38
+band of top logic                 423.65       1,259.03
+SRAMs                             118.78       1,377.81
+margin above the core             1.89         1,379.70
 ================================= ============ ==============
 
 Partition row

@@ -14,10 +14,11 @@ set partition_core_inset [expr {3.78 / 2.0}]
 
 # outline: the width follows from the partition row, the height from the top's placed area at 64.5 %. the veto
 # logic, the spare groups and the timed resets take the placed area to about 994,000 um2, which need about
-# 1,541,000 um2 of core outside the macros, or 362 rows at this width
+# 1,541,000 um2 of core outside the macros, or 362 rows at this width; the partitions' two more rows of release 1.6
+# take two more
 set row_height 3.78
 set die_width 2964.96
-set core_rows 362
+set core_rows 364
 
 # the core is half a row inside the die at the north and south edges, as in the partition, so that the partitions'
 # rows continue the top's

@@ -86,6 +86,18 @@ foreach load [net_loads [[[block] findBTerm lclk] getNet]] {
 }
 puts "lane path: $fixed cells fixed"
 
+# partial blockages over the two bands during global placement, so that the bands hold at most about the average
+# density and the logic columns between the srams take their share (floorplan documents, section Bands and columns);
+# they are removed before the spare groups and legalization
+set sram_box [[lindex [instances_of_master $sram_master] 0] getBBox]
+set core_box [[block] getCoreArea]
+set band_blockages {}
+foreach {y0 y1} [list [$core_box yMin] [$sram_box yMin] [$sram_box yMax] [$core_box yMax]] {
+  set blockage [odb::dbBlockage_create [block] [$core_box xMin] $y0 [$core_box xMax] $y1]
+  $blockage setMaxDensity $band_max_density
+  lappend band_blockages $blockage
+}
+
 # first placement, for the chain order
 global_placement -density $place_density
 set stitched [scan_stitch $scan_chains scan_in scan_out $scan_row_pitch $lockup_master $tie_high_master \
@@ -99,6 +111,9 @@ global_connect
 # early iterations and keep those buffers, so it only weights nets here, and repair runs on the legal placement.
 # the scan enable and scan mode nets are under case analysis in both modes and get their fanout trees there too.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # spare groups on their grid, fixed before the rest is legalized around them
 lassign [place_spare_groups $spare_pitch $spare_units $spare_dense_share $spare_mix $spare_width $spare_high_pins \

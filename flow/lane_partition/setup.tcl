@@ -1,10 +1,11 @@
 source flow/common/setup.tcl
 source flow/common/scan.tcl
 
-# outline at 62.5 % utilization with the spare groups: 1,501 sites by 213 rows, with half a row between core and die
-# at the north and south edges, so the via pads of the edge rails stay inside the die
+# outline at about 62.4 % utilization with the spare groups and the lane's synchronous clear: 1,501 sites by 214
+# rows, with half a row between core and die at the north and south edges, so the via pads of the edge rails stay
+# inside the die
 set row_height 3.78
-set core_rows 212
+set core_rows 214
 set core_inset [expr {$row_height / 2.0}]
 set die_width 720.48
 set die_height [expr {$core_rows * $row_height + 2 * $core_inset}]
@@ -55,6 +56,9 @@ set tie_high_master sg13g2_tiehi
 
 # placement
 set place_density 0.67
+# the share of each band's sites that global placement may fill, in percent: at the target of 0.67 a band then
+# holds at most 0.63 of its area, three points over the 60 % of its cells over the free area, and the columns the rest
+set band_max_density 96
 
 # spare cells: groups of the masters that the partition's own netlist uses most, on a grid of tiles near this pitch,
 # with a group in each quarter of the third of the tiles in which the control units' cells, found by their

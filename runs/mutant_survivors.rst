@@ -4,7 +4,12 @@ Surviving mutants of the sign-off
 The sign-off draws 30 mutants over all modules and 20 more in control logic at each level, on the
 RTL with the veto conditions. This record gives every mutant that no bench run caught, at both
 levels, and what answers it: a catching test, a decided equivalence proof, or the reason why there
-is neither. The draws and scores are those of the runs in the run record Testbench of release 1.4.
+is neither. The draws, numbers and scores are those of release 1.6's sign-off (signoff-29 and
+signoff-top-26 of the runs table): 93.3 % of all and 90 % of control mutants caught in the
+partition, 90 % and 95 % at the top. The lane's synchronous clear of release 1.6 changed the RTL,
+so the draw changed: partition survivors 12 and 95 are new, the top's survivor 30 of release 1.5
+(bit 4 of a Gray count of lost ends, which needs 16 lost ends) was not drawn, and the others keep
+their mutants under new numbers or lines.
 
 =====  =========  ==========================================  ===================================
 Level  Survivor   Mutant                                      Answer
@@ -12,23 +17,24 @@ Level  Survivor   Mutant                                      Answer
 top    1          ``u_lane1.u_receiver.fall_frame`` never     equivalent, proof decided
                   reset (``lane_receiver.sv`` line 46)
 top    11         ``seq_beats_valid`` never reset             equivalent in functional mode, proof
-                  (``event_select.sv`` line 423)              decided
-top    26         ``rst_n`` stuck at 1 for                    argued equivalent with clk_cfg at
+                  (``event_select.sv`` line 421)              decided
+top    28         ``rst_n`` stuck at 1 for                    argued equivalent with clk_cfg at
                   ``g_condition[21].active_enable_held``      half of clk_core, proof undecided
-                  (``config_regs.sv`` line 267)
-top    30         bit 4 of ``u_lane0.u_fifo.lost_end_         none: needs 16 lost ends
-                  count_gray`` stuck at 0 in its increment
-                  (``es_pkg.sv`` line 69)
+                  (``config_regs.sv`` line 265)
 top    98         ``word_valid[0]`` stuck at 1 in the load    none: changes only words that
                   of staging line 2 (``output_builder.sv``    ``axis_tkeep`` leaves out
-                  line 177)
+                  line 179)
 part   0          ``rst_n_in`` inverted in the scan bypass    none: changes only scan mode
                   of ``u_lane_reset_sync``
-                  (``reset_sync.sv`` line 22)
-part   97         ``u_receiver.rise_frame`` never reset       proved different: changes only a
+                  (``reset_sync.sv`` line 39)
+part   12         ``scan_mode`` stuck at 0 in the lane        none: changes only scan mode
+                  reset's select (``lane_partition.sv``
+                  line 109)
+part   95         bit 14 of ``u_port.stat_slot_drops`` stuck  none: needs 16,384 slot drops on
+                  at 0 (``partition_port.sv`` line 272)       one lane
+part   98         ``u_receiver.rise_frame`` never reset       proved different: changes only a
                   (``lane_receiver.sv`` line 33)              word that the interface leaves open
 =====  =========  ==========================================  ===================================
-
 
 The mutants as applied are patches in ``tests/cases/mutant_proofs/``, so that the sign-off's change
 and the copy that a proof reads can be compared line by line. A lost reset is the register with its
@@ -86,7 +92,7 @@ once through the bypass. The tester sets ``scan_mode`` before the reset and hold
 does not occur on the chip. The same miter with the mutant register stuck at 1 differs in nine
 steps.
 
-Survivor 26, active enable of condition 21. Without its reset the register loads the shadow enable
+Survivor 28, active enable of condition 21 (survivor 26 of release 1.5). Without its reset the register loads the shadow enable
 on the first clk_cfg edge of a configuration reset and 0 on the second, since the shadow enable is
 cleared on the first. The engine's local copy follows it while ``active_update`` is 1, which the
 reset holds until the first clk_cfg edge after it ends, and only an evaluation reads the copy.
@@ -110,7 +116,7 @@ the argument above. A decision needs the miter to state that the two register se
 for condition 21's enable, which needs a checker that matches registers of two designs, or a unit
 in which the mutant register stands beside the original inside one copy.
 
-Survivor 30, Gray count of lost ends. The stuck bit shows only once lane 0 has lost 16 end-of-slice
+Survivor 30 of release 1.5, Gray count of lost ends, which this release's draw does not hold. The stuck bit shows only once lane 0 has lost 16 end-of-slice
 words at a full FIFO. An end of slice is lost only when it arrives while another waits at a full
 FIFO, and a sorter that waits for a half drops the oldest hit in each cycle in which the FIFO is
 full, so the FIFO leaves the full state within a few lane-clock cycles. Sixteen more ends sent in a
@@ -133,7 +139,21 @@ clocks and holds ``scan_mode`` at 0, as the configurations' ``[[inserted]]`` tab
 netlists, and a case in scan mode would need the bench to run the block on ``scan_clk``. No such
 case was written, and the change is not equivalent.
 
-Partition survivor 97, receiver's rising-half frame. The proof finds the difference, and finds it
+Partition survivor 12, select of the lane reset. In scan mode the lane reset synchronizer takes the
+core reset port in place of the lane enable; with the select stuck at 0 it takes the enable in scan
+mode too. The change shows only while ``scan_mode`` is 1, so it has no catching case for the reason
+given for survivor 0, and it is not equivalent.
+
+Partition survivor 95, lane counter of slot drops. The stuck bit shows only once a lane has dropped
+16,384 hits beyond the 32 slots of their region since its last reset. At one word per lane-clock
+cycle that takes at least 330 us of simulated time on a lane, against 195 us for the longest of
+the twelve runs, and the sign-off runs every run from four starts on both gate-level netlists as
+well. A case that sends 33 slices of 544 hits in one region on each lane, which the model's slot
+count and the counter check already follow, would catch it; it was not written in release 1.6,
+since it would about double the sign-off's gate-level simulation, and the mutant stays a
+survivor.
+
+Partition survivor 98, receiver's rising-half frame (survivor 97 of release 1.5). The proof finds the difference, and finds it
 again with ``scan_mode`` held at 0 in a copy of the miter. The lane reset ends just after a rising edge of the lane clock, and without its reset
 ``rise_frame`` holds the frame sampled on that edge, so the mutant takes the word whose high half
 was sampled as the reset ended, which the original drops. The interface, section Transfers during

@@ -5,8 +5,7 @@ Release 1.6 mends the last open part of release 1.5's reset item: a lane reset c
 partition's core side, the lane counters among it, through clear pins that no timing followed
 (Design review, case T5). Both levels are laid out again on a taller outline. The specification's
 full-rate condition is corrected twice, for runs of decreasing sizes and for hits that fall in one
-SRAM, and the hand-off tables are regenerated from the new layout. The release commit is given in
-the README.
+SRAM, and the hand-off tables are regenerated from the new layout. Its commit is ``00c4d88``.
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2`` from a fresh clone of ``ad68972`` into an
 empty build folder passed 7 of 7 steps in 49 min 3 s: SIGNOFF PASS for the partition (signoff-29,
@@ -19,7 +18,17 @@ levels in a clone of ``d79ac72`` beside the locked files, on that build: release
 checks, lock and record compared, 16.0 min) and release-top-8 (top, 32 checks, lock, record,
 levels, goals and faults compared, 28.0 min). CI (``.ci/run`` with no home folder, from a fresh
 clone) failed one step on ``982eb13`` (ci-16a) and one on ``ad68972`` (ci-16b), both mended
-(section Floorplan).
+(section Floorplan), and passed 23 of 23 steps on ``00c4d88`` in 15 min 44 s (ci-16c).
+
+On the release commit ``00c4d88``, ``make signoff SIGNOFF_JOBS=2`` from a fresh clone into an empty
+build folder passed 7 of 7 steps in 46 min 3 s: SIGNOFF PASS for the partition (signoff-30, 30
+checks, the record compared) and the top (signoff-top-27, 32 checks), with DEFs byte for byte those
+of final-39 and final-top-64 and the same figures. ``signoff run --release`` then passed in that
+clone on its build: release-12 (partition, 30 checks, lock and record compared, 13.8 min) and
+release-top-9 (top, 32 checks, lock, record, levels, goals and faults compared, 24.4 min). The
+stricter antenna deck (``make antenna-strict``) found 0 markers over 31 rules on the top's GDS of
+final-top-64 in 31.5 min, and on ``00c4d88`` the four-state bench passed 12 of 12 runs and
+``make mutant-proofs`` both proofs.
 
 =========================== ======== ===============================================================
 Step (``ad68972``)          Time     Result
@@ -314,7 +323,4 @@ Open, and what was not run
   which changes only scan mode, and bit 14 of the slot-drop count, which needs 16,384 slot drops
   on one lane; that case was not written, since it would about double the gate-level simulation.
 - The flat scan hold at the fast corner fell to +0.008 ns (section Figures).
-- The stricter antenna deck (``make antenna-strict``) had not finished on the top's GDS of
-  final-top-64 when this record was written.
-- The four-state bench and ``make mutant-proofs`` were not run again in this release; the bench
-  runs of the sign-off (two-state, and gate level on the synthesized and final netlists) passed.
+- Condition 21's active enable keeps its undecided proof, which was not run again.

@@ -111,9 +111,45 @@ with the first SRAM and are not counted.
 Figures
 -------
 
-Release 1.7 has release 1.6's netlists, layouts and figures: the table Targets and results of the
-README repeats them, and the record of this release's ``make signoff`` follows in section Release
-runs.
+Release 1.7 has release 1.6's netlists, layouts and figures: the ``make signoff`` of the release
+commit (section Release runs) gave setup +0.248 / +0.166 ns at the slow corner, hold +0.063 /
++0.065 ns at the fast corner, cell area 258,113 / 1,017,472 um2, power 9.05 / 71.15 mW, 12,103 /
+55,081 placed cells and 1,092,913 / 4,811,113 um of wire (partition / top), those of signoff-29
+and signoff-top-26, and both record checks compared them with ``runs/signoff.csv``.
+
+Release runs
+------------
+
+On the release commit ``d458028``, ``make signoff SIGNOFF_JOBS=2`` from a fresh clone into an empty
+build folder passed 7 of 7 steps in 75 min 46 s, with CI and then the partition's release run
+beside it, and ``signoff run --release`` passed on both levels in that clone beside the locked
+files, on its build. The final DEFs of this build have MD5 sums ``f6c2fca3de50395369088bc6c135c9df``
+(partition) and ``1dea7371f8d2d403b4770b71add0b12d`` (top); release 1.6's build was not kept, so
+they were not compared byte for byte with its DEFs. CI (``.ci/run`` with no home folder, from a
+fresh clone of ``d458028``) passed 23 of 23 steps in 25 min 16 s beside the sign-off.
+
+=========================== ======== ===============================================================
+Step (``d458028``)          Time     Result
+=========================== ======== ===============================================================
+build-lane_partition        134 s    synthesis and layout to GDS (final-41)
+build-views                 33 s     the partition's abstract and one timing model per corner
+build-event_select          685 s    synthesis and layout to GDS (final-top-66)
+signoff-lane_partition      1,836 s  SIGNOFF PASS, 30 checks (signoff-31), record compared
+signoff-event_select        2,476 s  SIGNOFF PASS, 32 checks (signoff-top-28), beside the
+                                     partition's, record, levels, goals and faults compared
+checks                      99 s     reset, scan shift through all 20 chains, flat timing, lane
+                                     reset timing, flat clocks and capture table
+account                     10 s     cell account of both levels, every target met
+release-13                  24.5 min ``signoff run --release``, lane_partition, SIGNOFF PASS, 30
+                                     checks, lock and record compared
+release-top-10              35.6 min ``signoff run --release``, event_select, SIGNOFF PASS, 32
+                                     checks, lock, record, levels, goals and faults compared
+ci-17a                      25.3 min ``.ci/run``, 23 of 23 steps
+=========================== ======== ===============================================================
+
+The step times are those that ``make signoff`` printed; the two sign-off steps ran side by side,
+and the machine also ran CI and the partition's release run, so they are longer than release
+1.6's.
 
 Open, and what was not run
 --------------------------

@@ -159,7 +159,7 @@ Open, and what was not run
   design. The longest alternation with 16 hits that lost no hit is 31 and 16, which the
   condition also refuses (its wait of 34 is over the bound).
 - No bound is stated for lane clocks faster than 20 ns: with the lanes 1 % fast, pairs inside the
-  condition lost a hit in 3 of 3,120 runs of 40 pairs.
+  condition lost a hit in 3 of 2,640 runs of 40 pairs.
 - Where both bounds meet (37 and 21 hits) the condition keeps no hit of the longer slice in hand.
 - REGIONS 7 to 9 and 11 to 15 were not built, and REGIONS 10 ran 277 runs only; lane clocks
   slower than 20 ns were not run.
